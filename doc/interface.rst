@@ -1,0 +1,333 @@
+Interface
+=========
+
+foremast-gmf has five functional ports, a scan port, two clocks and two
+resets. Every functional port except the register port is synchronous to
+``clk``. The register port is synchronous to ``reg_clk``, which is
+asynchronous to ``clk``. All signals are active high unless the name ends
+in ``_n``. A cycle is one period of the named clock, and "cycle n" is the
+interval that follows rising edge n.
+
+Top-level ports
+---------------
+
+``NUM_BANKS`` is 8 in this release, which gives ``NP = NUM_BANKS / 2 = 4``
+bank pairs and ``SCAN_CHAINS = 4 * NUM_BANKS + 9 = 41``.
+
+=================== ====== ========== ===================================================
+Port                Dir    Width      Description
+=================== ====== ========== ===================================================
+clk                 in     1          Main clock, 714 ps
+rst_n               in     1          Reset of the ``clk`` domain, active low
+reg_clk             in     1          Register port clock, 2857 ps
+reg_rst_n           in     1          Reset of the ``reg_clk`` domain, active low
+dsp_valid           in     1          Dispatch beat valid
+dsp_ready           out    1          Dispatch beat accepted when high with ``dsp_valid``
+dsp_addr            in     12         ``{slot[8:0], chunk[1:0], half}``
+dsp_data            in     512        64 bytes of one row slice half
+meta_valid          in     1          Metadata word valid
+meta_ready          out    1          Metadata word accepted when high with ``meta_valid``
+meta_data           in     32         Metadata word
+arr_valid           out    1          Array beat valid, one per cycle at most
+arr_data            out    1024       ``{half 1, half 0}`` of one row slice, zero when masked
+arr_mask            out    1          The beat is a padded row and carries zeros
+arr_first           out    1          First beat of an expert in a pass
+arr_error           out    1          An uncorrectable word in either half of the beat
+arr_credit          in     1          One buffer slot returned by the array
+arr_link_up         out    1          High while the egress is out of reset
+wsd_valid           out    1          Weight-switch descriptor valid
+wsd_ready           in     1          Descriptor accepted when high with ``wsd_valid``
+wsd_data            out    64         Weight-switch descriptor
+reg_req             in     1          Register request (four-phase)
+reg_ack             out    1          Register acknowledge (four-phase)
+reg_write           in     1          1 for a write, 0 for a read
+reg_addr            in     12         Byte address, bits [1:0] ignored
+reg_wdata           in     32         Write data
+reg_rdata           out    32         Read data, valid while ``reg_ack`` is high
+scan_en             in     1          Scan shift enable
+test_mode           in     1          Holds reset synchronisers and clock gates controllable
+scan_in             in     41         Scan chain inputs
+scan_out            out    41         Scan chain outputs
+=================== ====== ========== ===================================================
+
+``arr_data[511:0]`` carries half 0 (from the east banks) and
+``arr_data[1023:512]`` half 1 (from the west banks). Scan chain ``4k + c``
+is chain ``c`` of bank ``k`` for ``k`` from 0 to ``NUM_BANKS - 1``. Chains
+32 to 39 are the spine's ``clk`` chains and chain 40 is its ``reg_clk``
+chain.
+
+Valid/ready transfers
+---------------------
+
+The dispatch, metadata and descriptor ports transfer one item in every
+cycle in which valid and ready are both high at the rising edge of
+``clk``. The sender must hold valid and the item stable until the
+transfer. The receiver may raise and lower ready in any cycle. A ready
+output is low in every cycle in which the logic behind it is in reset,
+and for at least one cycle after the reset ends.
+
+Data organisation
+-----------------
+
+A token occupies one slot ``s`` from 0 to 511. Its 512 bytes form four
+row slices, one for each K chunk ``j`` from 0 to 3, and each row slice has
+two 64-byte halves ``h``. Half ``h`` of slice ``(s, j)`` is stored in bank
+``h * NP + p`` at bank row ``(j div NP) * 512 + s``, where
+``p = (s + j) mod NP``. Banks 0 to ``NP - 1`` are the east banks (half 0)
+and banks ``NP`` to ``NUM_BANKS - 1`` the west banks (half 1). With eight
+banks the bank row is ``s``. Slots 0 to 255 are the low slot half and
+slots 256 to 511 the high slot half.
+
+Dispatch port
+-------------
+
+A dispatch beat writes one half of one row slice:
+``dsp_addr = {slot[8:0], chunk[1:0], half}``. Beat data byte ``b`` is
+``dsp_data[8b+7:8b]`` and arrives at the array as byte ``b`` of that half.
+
+Dispatch beats belong to panels in metadata order. The first
+``beat count`` beats accepted after a panel's header has loaded belong to
+that panel, the next ones to the next panel, and so on. The port accepts
+no beat until the header of the panel it belongs to has loaded. A beat
+whose slot lies in a slot half that an earlier panel still reads is held
+(``dsp_ready`` low) until that panel's last read has passed the SRAM.
+Writes to one bank row are kept in the order of the port.
+
+Metadata port
+-------------
+
+A panel's metadata is a header word, 32 count words and the index words,
+sent in that order with no other word between them.
+
+Header word:
+
+======= ============ ========================================================
+Bits    Field        Meaning
+======= ============ ========================================================
+12:0    beats        Dispatch beats of the panel, 0 to 4096
+14:13   half         Slot halves read by the panel: 1 low, 2 high, 3 both
+18:15   passes       Pass count minus one (1 to 16 passes)
+31:19   reserved     Written as 0
+======= ============ ========================================================
+
+A ``half`` of 0 is taken as 3.
+
+Count word ``k`` (k from 0 to 31) carries the row counts of experts
+``2k`` (bits 15:0) and ``2k + 1`` (bits 31:16). A count is 0 to 512 and
+uses bits [9:0] of its field; bits [15:10] are written as 0. The sum of
+the 64 counts, ``N``, must not exceed 512.
+
+Index words follow, ``ceil(N / 2)`` of them. Index word ``i`` carries
+list entries ``2i`` (bits 15:0) and ``2i + 1`` (bits 31:16), each a slot
+number in bits [8:0] of its field, bits [15:9] written as 0. When ``N`` is
+odd, the upper field of the last word is ignored. The list is sorted by
+expert: the first ``count[0]`` entries are expert 0's rows, the next
+``count[1]`` expert 1's, and so on. A slot may appear more than once.
+
+The metadata is kept in one of two index buffers, used in turn. A buffer
+is in use from its header word until the panel's last read has passed
+the SRAM. ``meta_ready`` is low while both buffers are in use, so the next
+header waits. A panel commits when its last index word (its last count
+word when ``N`` is 0) is accepted.
+
+Gather order and the array port
+-------------------------------
+
+A panel is gathered once for each of its passes. Its tiles are formed per
+expert: expert ``e`` with ``count[e]`` rows has ``ceil(count[e] / 32)``
+tiles, and tile ``t`` of expert ``e`` covers list entries
+``base(e) + 32t`` onward, where ``base(e)`` is the sum of the counts of
+the experts below ``e``. The gather order is::
+
+  for each pass 0 .. passes-1
+    for each expert e ascending with count[e] > 0
+      for each tile t of e
+        for each chunk j 0 .. 3
+          for each row r 0 .. 31
+            one beat
+
+Row ``r`` of a tile is list entry ``base(e) + 32t + r`` when that entry
+belongs to expert ``e``, and a padded row otherwise. A data beat carries
+slice ``(s, j)`` of that entry's slot ``s``, with ``arr_mask`` low. A
+padded beat carries zeros with ``arr_mask`` high and reads no bank.
+``arr_first`` is high on the first beat (tile 0, chunk 0, row 0) of each
+expert in each pass. ``arr_error`` is high when either half of a data
+beat holds an uncorrectable word.
+
+A panel starts only when it has committed, all its ``beats`` writes have
+reached the SRAMs, the previous panel has issued its last beat, and the
+``PAUSE`` bit is 0. A panel with ``N = 0`` sends no beat and no
+descriptor. Its buffer is freed once its writes have reached the SRAMs.
+
+Credits
+~~~~~~~
+
+Every beat, padded or not, spends one credit. The feeder's credit counter
+is 0 after reset and counts up to 255. The array returns one credit for
+each ``arr_credit`` cycle in which ``arr_link_up`` is high, and must
+never hold more than 255 credits unspent at the feeder. After each rise
+of ``arr_link_up`` the array sends its buffer depth as ``arr_credit``
+cycles. Credits sent while ``arr_link_up`` is low are dropped. A reset of
+the ``clk`` domain drops the beats in flight, lowers ``arr_link_up`` for
+the whole reset and raises it in the cycle after the reset ends.
+
+Latency
+~~~~~~~
+
+A beat that issues in cycle ``n`` is on the array port in cycle
+``n + 9``, for every bank. Issue is not visible at the ports. When the
+gather is held only by a credit count of zero, an ``arr_credit`` cycle
+``t`` gives a beat in cycle ``t + 12``.
+
+Weight-switch descriptor port
+-----------------------------
+
+The feeder sends one descriptor for each expert with rows in each pass,
+in gather order. The descriptor of the first expert of the first panel
+after reset leaves when that panel commits. Each later descriptor leaves
+when the previous expert's first beat issues, or when its own panel
+commits if that is later. So the loader holds exactly one descriptor
+ahead of the array. An expert's first beat waits until its descriptor has
+been accepted.
+
+======= ============ ========================================================
+Bits    Field        Meaning
+======= ============ ========================================================
+5:0     expert       Expert number
+9:6     pass         Pass index, 0 to 15
+19:10   rows         ``count[expert]``, 1 to 512
+24:20   tiles        Tiles of the expert, 1 to 16
+25      first        First expert of the pass
+26      last         Last expert of the pass
+27      final        Last pass of the panel
+28      buffer       Index buffer of the panel (0 or 1)
+63:29   reserved     0
+======= ============ ========================================================
+
+The weight loader must discard every accepted descriptor whose expert
+has not yet seen ``arr_first`` when ``arr_link_up`` falls, because a
+reset of the ``clk`` domain abandons the panels that it held.
+
+Register port
+-------------
+
+The register port is a four-phase handshake in ``reg_clk``. The requester
+sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``,
+and holds them until ``reg_ack`` rises. The feeder raises ``reg_ack``
+once the access is done, with ``reg_rdata`` valid for a read. The
+requester then lowers ``reg_req``, and the feeder lowers ``reg_ack``. A
+new request may start once ``reg_ack`` is low. ``reg_ack`` is low while
+``reg_rst_n`` is low.
+
+An access completes only while the ``clk`` domain is out of reset. An
+access made while ``rst_n`` is low waits, and completes after the reset
+ends.
+
+Register map
+~~~~~~~~~~~~
+
+Unlisted addresses read 0 and ignore writes. Counters are 32 bits,
+saturate at all ones, and clear on any write.
+
+======= ================== ====== ========== ===========================================
+Offset  Name               Access Reset      Fields
+======= ================== ====== ========== ===========================================
+0x000   ID                 RO     0x474D0108 [31:16] 0x474D, [15:8] version 1, [7:0] NUM_BANKS
+0x004   CONTROL            RW     0          [0] PAUSE: no panel starts and no beat issues
+0x008   STATUS             RO     \-         [0] link up, [1] gather busy, [3:2] buffers in use, [15:8] credits
+0x00C   ECC_INJECT         RW     0          [1:0] MODE, applied to the next accepted dispatch beat, then 0
+0x010   ECC_CORRECTED      RC     0          Bank reads with at least one corrected word
+0x014   ECC_UNCORRECTABLE  RC     0          Bank reads with at least one uncorrectable word
+0x018   ECC_LAST_ERROR     RC     0          [8:0] row, [11:9] bank, [12] uncorrectable, [31] valid
+0x01C   PERF_DATA_BEATS    RC     0          Data beats sent
+0x020   PERF_PAD_BEATS     RC     0          Padded beats sent
+0x024   PERF_CREDIT_STALLS RC     0          Cycles a beat was ready and the credit count was 0
+0x028   PERF_DESC_STALLS   RC     0          Cycles a first beat waited for its descriptor
+0x02C   PERF_PANELS        RC     0          Panels whose last beat issued
+======= ================== ====== ========== ===========================================
+
+RC registers read their count and clear on any write. ``ECC_INJECT``
+``MODE`` 1 flips data bit 0 of each of the eight 64-bit words of the beat
+as it is written, after the check bits are formed, and ``MODE`` 2 flips
+bits 0 and 1 of each word. ``MODE`` 3 is taken as 0. A read of such a row
+reports a corrected word (``MODE`` 1, data returned corrected) or an
+uncorrectable word (``MODE`` 2, data returned as stored, ``arr_error``
+high) in each of its eight words. ``ECC_LAST_ERROR`` takes the most recent
+bank read with an error; when both halves of one beat have one, the half
+with an uncorrectable word wins, and otherwise half 0. A PAUSE write takes
+effect at a beat boundary and a panel in progress resumes from the next
+beat when it is cleared.
+
+Meeting requests
+----------------
+
+=========================================== =========================================================
+Case                                        Outcome
+=========================================== =========================================================
+Read and write of one bank row in a cycle   The read returns the old data, the write then lands
+Write into a slot half an earlier panel     Held at the dispatch port until that panel's last read
+reads                                       has passed the SRAM
+Metadata while both buffers are in use      ``meta_ready`` low until a buffer is freed
+Dispatch beat before its panel's header     ``dsp_ready`` low until the header has loaded
+Register write during a gather              Takes effect between two beats; the order against a
+                                            beat in flight is free
+Register read of a counter while it counts  Returns the value before or after that cycle's event
+Counter clear and event in one cycle        The clear wins
+Register access while ``rst_n`` is low      Waits, and completes after the reset ends
+=========================================== =========================================================
+
+Resets
+------
+
+=============== =================== ============================================================
+Reset           Minimum length      Effect
+=============== =================== ============================================================
+``rst_n``       16 ``clk`` cycles   Clears the ``clk`` domain: panels, buffers, credits, beats in
+                                    flight, counters and registers. ``arr_link_up``,
+                                    ``dsp_ready``, ``meta_ready``, ``wsd_valid`` and
+                                    ``arr_valid`` are low. SRAM contents are kept. A register
+                                    access in progress completes after the reset ends with its
+                                    original address and data.
+``reg_rst_n``   8 ``reg_clk``       Clears the ``reg_clk`` front end. ``reg_ack`` is low. An
+                cycles and 8 ``clk`` access whose request has reached the ``clk`` domain
+                cycles              completes there with its original content or is not made.
+=============== =================== ============================================================
+
+``rst_n`` is asserted asynchronously and released synchronously to
+``clk``. ``reg_rst_n`` is asserted asynchronously and released
+synchronously to ``reg_clk``. Both clocks must run during their resets.
+The first transfer after a reset can be made in the cycle after the
+ready or acknowledge signal allows it.
+
+Partition ports (gmf_bank)
+--------------------------
+
+Each bank partition is one ``gmf_bank``. Its inputs are sampled by its
+input register, and its outputs come from registers.
+
+=================== ====== ======== ==========================================================
+Port                Dir    Width    Description
+=================== ====== ======== ==========================================================
+clk                 in     1        Main clock
+rst                 in     1        Synchronous reset, active high
+req_rd_valid        in     1        Read request
+req_rd_row          in     9        Bank row of the read
+req_wr_valid        in     1        Write request
+req_wr_row          in     9        Bank row of the write
+req_wr_data         in     512      Write data, eight 64-bit words
+req_wr_inject       in     2        ``ECC_INJECT`` mode for this write
+rsp_data            out    512      Corrected read data
+rsp_corrected       out    1        A word of the read was corrected
+rsp_uncorrectable   out    1        A word of the read was uncorrectable
+rsp_wr_done         out    1        One pulse for each write when it reaches its SRAM
+rsp_wr_wait         out    1        One pulse when a waiting write has waited 16 cycles
+scan_en             in     1        Scan shift enable
+scan_in             in     4        Scan chain inputs
+scan_out            out    4        Scan chain outputs
+=================== ====== ======== ==========================================================
+
+A read sampled at partition edge 2 gives ``rsp_data`` and its flags after
+partition edge 6, so a request presented to the partition in cycle ``m``
+has its response in cycle ``m + 5``. The response registers load only on
+a read and otherwise hold their last value. The spine may send at most
+two writes to a bank whose ``rsp_wr_done`` pulses it has not seen.
