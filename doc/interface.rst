@@ -279,19 +279,19 @@ Register access while ``rst_n`` is low      Waits, and completes after the reset
 Resets
 ------
 
-=============== =================== ============================================================
-Reset           Minimum length      Effect
-=============== =================== ============================================================
-``rst_n``       16 ``clk`` cycles   Clears the ``clk`` domain: panels, buffers, credits, beats in
-                                    flight, counters and registers. ``arr_link_up``,
-                                    ``dsp_ready``, ``meta_ready``, ``wsd_valid`` and
-                                    ``arr_valid`` are low. SRAM contents are kept. A register
-                                    access in progress completes after the reset ends with its
-                                    original address and data.
-``reg_rst_n``   8 ``reg_clk``       Clears the ``reg_clk`` front end. ``reg_ack`` is low. An
-                cycles and 8 ``clk`` access whose request has reached the ``clk`` domain
-                cycles              completes there with its original content or is not made.
-=============== =================== ============================================================
+=============== ====================== ============================================================
+Reset           Minimum length         Effect
+=============== ====================== ============================================================
+``rst_n``       16 ``clk`` cycles      Clears the ``clk`` domain: panels, buffers, credits, beats in
+                                       flight, counters and registers. ``arr_link_up``,
+                                       ``dsp_ready``, ``meta_ready``, ``wsd_valid`` and
+                                       ``arr_valid`` are low. SRAM contents are kept. A register
+                                       access in progress completes after the reset ends with its
+                                       original address and data.
+``reg_rst_n``   8 ``reg_clk`` cycles   Clears the ``reg_clk`` front end. ``reg_ack`` is low. An
+                                       access whose request has reached the ``clk`` domain
+                                       completes there with its original content or is not made.
+=============== ====================== ============================================================
 
 ``rst_n`` is asserted asynchronously and released synchronously to
 ``clk``. ``reg_rst_n`` is asserted asynchronously and released

@@ -1,0 +1,527 @@
+Plan
+====
+
+foremast-gmf feeds activation rows to one 128x128 FP8 weight-stationary
+systolic array for grouped-expert matrix multiplication. It takes token
+rows from the dispatch network, holds a 512-wide FP8 K panel for up to 512
+tokens, and streams the rows to the array in expert-sorted tiles of 32
+rows, one 1024-bit row slice per cycle. Ahead of each change of expert it
+sends the weight loader a descriptor of the next expert. The die carries
+16 such slices, each a feeder and its array.
+
+The block is built in the ASAP7 PDK for 1.4 GHz (714 ps) at the SS corner.
+It contains about 280,000 cells and 82 SRAM macros, in a top level that
+holds the spine logic and eight placements of one hardened bank partition
+with ten SRAMs each. You will find the ports, formats, register map and
+resets in ``interface.rst``, and the modules, files and signals between
+units in ``units.rst``.
+
+Levels, names and modes
+-----------------------
+
+=================== ==============================================================
+Item                Name
+=================== ==============================================================
+Top level           ``foremast_gmf`` (spine and partitions), ``signoff/foremast_gmf.toml``
+Partition           ``gmf_bank``, one abstract placed eight times, ``signoff/gmf_bank.toml``
+Sizing parameter    ``NUM_BANKS`` on ``foremast_gmf``, 8 in this release
+Main clock          ``clk``, 714 ps (1.4 GHz)
+Register clock      ``reg_clk``, 2857 ps (350 MHz), asynchronous to ``clk``
+Functional mode     ``func``, both clocks at speed
+Shift mode          ``shift``, scan shift with all clocks at 5 ns (200 MHz)
+Resets              ``rst_n`` for the ``clk`` domain, ``reg_rst_n`` for the ``reg_clk`` domain
+Port prefixes       ``arr_`` array, ``wsd_`` descriptors, ``dsp_`` dispatch, ``meta_`` metadata,
+                    ``reg_`` registers, ``scan_`` and ``test_mode`` for test
+=================== ==============================================================
+
+The limits in ``signoff/*.limits.toml`` use these names. The partition has
+only ``clk``, its synchronous reset ``rst``, scan ports and its request and
+response ports. ``NUM_BANKS`` accepts 4, 6 or 8, in mirrored pairs, and the
+cost of the smaller counts is given under Other bank counts.
+
+Data organisation
+-----------------
+
+A token occupies one of 512 slots. Its 512 bytes form four row slices, one
+for each K chunk, and each row slice is split into two 64-byte halves.
+Half 0 is stored in an east bank and half 1 in the west bank of the same
+pair, at the same bank row. The pair is the slot plus the chunk, modulo
+the number of pairs, and with eight banks the bank row is the slot. The map
+is given in full under Data organisation in ``interface.rst``.
+
+A bank row holds 512 data bits and 64 check bits as eight (72,64) Hsiao
+SEC-DED words. Rows 0 to 255 are SRAM set 0 and rows 256 to 511 are set 1.
+Each set contains four ``fakeram_256x128`` for the data and one
+``fakeram_256x64`` for the check bits, so a partition contains ten SRAMs.
+The expert-sorted index list is kept in two ``fakeram7_256x32`` in the
+spine, which brings the block to 82 macros.
+
+The map is free of bank conflicts by construction. A row slice is one read
+in each of the two banks of one pair, and its two halves lie in different
+banks, so the gather can issue one slice per cycle in any token order.
+Adding the chunk to the slot spreads the reads of one chunk over all four
+pairs. The low slot half (slots 0 to 255) and the high slot half (256 to
+511) lie in different SRAM sets. While one panel is gathered from one half,
+the next panel can therefore be written into the other half without a read
+and a write meeting on one SRAM.
+
+Units
+-----
+
+The module and file of each unit are listed in ``units.rst``. The first
+four units are inside the partition and the rest are in the spine.
+
+Request queue
+  The partition takes one read and one write in each cycle. A read goes
+  straight to its SRAM set. A write that meets a read on the same set
+  waits in one of two write entries. Each write pulses ``rsp_wr_done``
+  when it reaches its SRAM, whether it waited or not, and the spine counts
+  these pulses as write credits. A write that has waited too long raises
+  ``rsp_wr_wait``, and the gather then leaves one cycle without a read.
+
+ECC encoder
+  Eight (72,64) encoders form the check bits of the write data. Error
+  injection flips data bits after the check bits are formed.
+
+SRAM array
+  The ten SRAMs sit behind one wrapper module for each macro type. In
+  simulation the project has a model for each macro name, in which a write
+  replaces the row and the output holds its last read while the macro is
+  idle. The kit's models OR a write into the old row and drive X on idle
+  cycles, which would report false double errors and unknown first reads.
+
+ECC decoder
+  A syndrome stage is followed by correction and the corrected and
+  uncorrectable flags of each read. Its registers load only on a read.
+
+Dispatch ingress
+  The ``dsp_`` input register feeds a 4-entry FIFO. The ingress assigns
+  each beat to its panel, holds beats that would overwrite a panel still
+  being read, and distributes the writes by bank, with two write credits
+  for each bank. The write bus is registered at write stations on its way
+  to the partitions.
+
+Metadata loader
+  The loader parses a header, 32 count words (two experts each) and up to
+  256 index words (two slots each) into the idle one of the two index
+  buffers. The header gives the panel's slot half (or both), its dispatch
+  beat count and its pass count.
+
+Tile mapper
+  While the counts load, the mapper forms for each buffer the row prefix
+  sums and the prefix sums of 32-row tiles over the 64 experts. A search
+  in two stages (a parallel compare, then a priority encoder over the tile
+  prefix sums) gives each tile its expert, its list base and its row count.
+
+Gather scheduler
+  The scheduler starts a panel once it has committed and its writes have
+  reached the SRAMs, counted from the returned write credits. It walks the
+  passes, tiles, chunks and rows, fetches a tile's 32 slots into a
+  double-buffered tile buffer, and forms the pair and row of each beat.
+  Padded rows are masked. Each beat waits for a credit, and the first beat
+  of an expert also waits for its descriptor. The scheduler frees the index
+  buffer when the panel's last read has passed the SRAM.
+
+8-to-2 crossbar
+  The crossbar has two lanes. The east lane carries half 0 from the four
+  east banks and the west lane half 1 from the four west banks. Each lane
+  is one 512-bit bus that passes all four partition rows and takes that row's
+  data through an AND-OR select, driven by the pair number in the
+  sideband. Idle registers may hold stale data and can be clock-gated
+  freely.
+
+Array egress
+  The egress contains the ``arr_`` output registers, the sideband delay
+  line that matches the read pipeline, the credit input register and the
+  ``arr_link_up`` output, which is high while the egress is out of reset.
+
+Weight-switch sequencer
+  The sequencer sends one 64-bit descriptor for each expert with rows in
+  each pass, in gather order, and keeps one expert ahead of the gather
+  across passes and panels.
+
+Register block
+  A four-phase request/acknowledge front end in ``reg_clk`` passes each
+  access through synchronisers to the register file in ``clk``. The file
+  holds control, status, the ECC counters and last error row, ECC error
+  injection and the performance counters.
+
+Reset and clock
+  This unit contains the reset synchronisers, the pipelined synchronous
+  reset to each partition and the wrappers of the clock gates and
+  synchronisers.
+
+Read pipeline
+-------------
+
+A gather read reaches the array port nine cycles after issue for every
+bank, so the beats leave in issue order and no reorder buffer is needed.
+The 9-cycle bound leaves room for one station in each direction between
+the north cluster and the farthest partition row.
+
+=========== =============================== ===========================================
+Clock edge  Register                        Place
+=========== =============================== ===========================================
+0           Issue register                  Spine, north cluster
+1           Request station                 Spine, halfway to the pair's row
+2           Partition input register        Partition, spine edge
+3           SRAM access                     SRAM
+4           Raw data register (576 bits)    Partition, beside the SRAM columns
+5           Syndrome register               Partition
+6           Corrected data register         Partition, spine edge
+7           Response station                Spine, beside rows 0 and 1, and at mid height
+                                            for rows 2 and 3
+8           Lane merge register             Spine, north third
+9           Array output register           Spine, north edge
+=========== =============================== ===========================================
+
+The sideband (valid, read, mask, first, pair and row) runs in the egress
+delay line, selects each row's data onto the lanes and meets the data at
+edge 9. No hop is longer than about 400 um (an estimate before
+placement), which a buffered wire covers in one cycle at SS with OCV. The
+SRAMs have only a typical timing view, so the margin of the SRAM stage is
+an estimate, and the SRAMs are timed with a 10% derate instead of 5%.
+Writes have no fixed latency.
+
+Two registers ahead of issue hold the incoming credit and the credit
+count, so a credit that reaches an empty counter produces a beat after the
+delay given under Latency in ``interface.rst``.
+
+Gather order and throughput
+---------------------------
+
+For each pass, the gather visits the experts in ascending order, skipping
+the empty ones, and for each tile of an expert it sends chunks 0 to 3,
+each as rows 0 to 31. A pass is one 128-column block of the experts'
+outputs, so a panel is gathered once for each pass that its header gives.
+A beat carries one row slice, or zeros with ``arr_mask`` set when the row
+is padding, and a padded row reads no bank. Each beat spends one credit.
+The exact order, the flags and the credit rules are given under Gather
+order and the array port in ``interface.rst``.
+
+Throughput figure
+~~~~~~~~~~~~~~~~~
+
+The throughput figure is the number of data beats (``arr_valid`` high and
+``arr_mask`` low) divided by the number of ``clk`` cycles from the first
+beat of the run on the array port to its last, both included. Padded beats
+are left out of the count, and the gaps between panels stay in the cycles. The workload run of the
+testbench prints the figure as ``FIGURE slices_per_cycle`` and prints the
+padded beats and the rate of all beats beside it. No other run prints that
+line. The target is 0.9.
+
+The sustained workload is a run of 256-token panels in alternating slot
+halves, at least three into each half. In each panel the tokens arrive in
+random order and each is routed to two of 16 experts, which gives each
+expert 32 rows and one full tile. Each panel has two passes. The next
+panel is dispatched and its metadata loaded while the current one is
+gathered. Stalls caused by the testbench's array and weight loader models
+stay in the figure.
+
+A 256-token panel takes 2,048 dispatch beats and 4,096 gather beats (two
+passes of 16 tiles of 128 beats), so the dispatch port does not limit the
+run. A single 512-token panel cannot overlap its refill and is not a
+sustained case. Throughput is lost only to credit and descriptor stalls,
+to the cycles without a read given to waiting writes, and to the start of
+each panel, so the design aims at about 0.97 (an estimate).
+
+Only data beats are counted because padding would hide a slow gather.
+With 256 tokens routed to two of 64 experts, each expert has about 8 rows,
+so about 24 of every 32 beats are padded. Counting all beats, a fault
+that limits data reads to 0.75 per cycle would still read about 0.92. The
+random64 run keeps this 64-expert mix and prints both rates.
+
+Dispatch, metadata and hazards
+------------------------------
+
+The dispatcher sends a panel's metadata on the ``meta_`` port and its rows
+on the ``dsp_`` port, one half of one row slice for each beat. The two
+ports may run in any order relative to each other, and the following rules
+keep the reads and writes of different panels apart.
+
+- Dispatch beats are assigned to panels in metadata order. The first
+  beats accepted after a panel's header has loaded, up to the header's beat
+  count, belong to that panel, and the next ones to the next panel.
+- The port accepts no beat before the header of its panel has loaded.
+- A beat whose slot half an earlier panel still reads is held until that
+  panel's last read has passed the SRAM. If panel A fills slots 0 to 255
+  and panel B slots 256 to 511, a beat of panel C to slot 0 therefore waits
+  until A has been gathered, even when it arrives before A's metadata.
+- A panel starts only when it has committed, all the writes that its
+  header counts have reached the SRAMs, and the previous panel has issued
+  its last beat.
+- An index buffer is in use from its header until its panel's last read
+  has passed the SRAM, and ``meta_ready`` is low while both are in use.
+- Writes to one bank row stay in port order. A read and a write of one row
+  in the same cycle return the old data to the read, and a read does not
+  see a write that is still waiting.
+
+The sequencer sends each descriptor one expert ahead, and the first beat of
+an expert waits until its descriptor has been accepted. Because the
+loader may hold a descriptor that the feeder has not used, a reset of the
+feeder alone could leave the loader one expert out of step, and each later
+expert would be loaded with the weights of the one before it. The weight
+loader must therefore discard every accepted descriptor whose expert has
+not yet had its first beat when ``arr_link_up`` falls. This is an
+integration rule at the loader, stated under Weight-switch descriptor port
+in ``interface.rst``, and the testbench's loader model follows it through
+the reset.
+
+Clocks and resets
+-----------------
+
+``clk`` enters at the centre of the north edge and ``reg_clk`` on the south
+edge. The register port crosses into ``clk`` with a four-phase handshake.
+Its request and acknowledge pass through two-flop synchronisers while the
+address, data and direction are held. These hold registers have no reset,
+so a reset of one domain does not change what the other domain is
+sampling.
+
+``rst_n`` is asserted asynchronously and released through a synchroniser,
+and is then pipelined to the partitions as a synchronous reset that is
+released on the same edge as the spine's. ``reg_rst_n`` is synchronised in
+the same way in the ``reg_clk`` domain. A reset of either domain alone
+behaves as follows.
+
+- A reset of the ``clk`` domain abandons the panels in the buffers, the
+  credits and the beats in flight and clears the counters and registers.
+  The SRAM contents are kept. ``arr_link_up`` falls, so the array sends its
+  buffer depth again after it rises and the weight loader discards its
+  unused descriptors. A register access that is in progress waits and
+  completes after the reset with its original address and data.
+- A reset of the ``reg_clk`` domain clears only the front end, and the
+  gather runs on. An access whose request has already reached the ``clk``
+  domain completes there with its original content or is not made.
+
+No port accepts a transfer while the logic behind it is in reset, and each
+ready or acknowledge output stays low for at least one cycle after its
+reset ends. The minimum length of each reset is given under Resets in
+``interface.rst``. It covers the synchroniser, the reset pipeline to the
+partitions and the handshake of the crossing. The reset_clk and reset_reg
+runs of the testbench apply each reset at that length, alone and together,
+in mid-traffic, from a random start state and in each cycle of a register
+transfer, and make an access in the first cycle after each reset.
+
+Test
+----
+
+The design uses full scan with SDFH flops. These flops have no reset,
+which is why the datapath resets synchronously. Each partition has four
+chains, and the top has eight chains in ``clk`` and one in ``reg_clk`` and
+brings the partitions' chains out to ``scan_in`` and ``scan_out`` on the
+south edge. The chain numbering is given under Top-level ports in
+``interface.rst``. A chain stays in one clock domain and never ends on the
+first stage of a synchroniser.
+
+Clock gates sit behind the ICG wrapper on the partition's write entries
+and read pipeline and on the spine's stations and FIFOs, with ``scan_en``
+as their test enable. ``test_mode`` passes the asynchronous resets
+straight through the reset synchronisers and holds the clock gates
+controllable. A scan shift simulation checks each chain in the ``shift``
+mode.
+
+Floorplan
+---------
+
+The spine runs north to south through the centre of the block, with four
+partition rows on each side. The east partitions are placed R0 and the
+west partitions MY, so the pins of each partition face the spine. Pair
+``p`` occupies row ``p``, counted from the north edge, with bank ``p`` in
+the east and bank ``4 + p`` in the west.
+
+Partition
+~~~~~~~~~
+
+You size the partition at 62% utilisation, counted as cells and macros
+over the core area, from the scan netlist plus the SRAM hold buffers plus
+15% for the clock tree and repair. Each SRAM input needs about five
+buffers for its 50 ps hold, and a partition has 1,252 SRAM inputs (138 on
+each ``fakeram_256x128`` and 74 on each ``fakeram_256x64``). The cell
+figures below are estimates that the first synthesis replaces, and the
+partition is resized then.
+
+=============================================================== ===========
+Item                                                            Area (um2)
+=============================================================== ===========
+Scan netlist, about 30,000 cells at about 0.115 um2             3,450
+SRAM hold buffers, about 6,300                                  400
+Clock tree and repair, 15%                                      580
+Ten SRAMs (8 of 16.72 by 84 um, 2 of 16.72 by 42 um)            12,640
+Total                                                           17,070
+Core at 62%                                                     27,530
+=============================================================== ===========
+
+This gives about 160 by 172 um. The ten SRAMs stand in five columns two
+high, four columns of two ``fakeram_256x128`` and one of the two
+``fakeram_256x64``, each 168 um tall, which sets the height with 2 um at
+each end. Across the width, a logic strip of about 45 um runs along the
+spine edge, the SRAM columns take 84 um, and about 31 um is left for the
+channels that the SRAM pin edges face, in which the raw data registers
+sit.
+
+The pins lie only on the spine edge (the west edge of the master), on M4
+and M6, in the same order for all eight placements, with the clock pin at the
+middle of the edge. The partition has about 1,060 signal pins against
+about 6,300 tracks of M4 and M6 along its 172 um edge. Partition signals
+use M1 to M6, and its supply straps run on M5 and M6 with the supply pins
+on M6.
+
+Block
+~~~~~
+
+Four rows of 172 um with three 5 um channels between them come to 703 um,
+and with a small margin at the north and south edges the block is about
+705 um tall. For 1.6:1 it is then about 440 um wide, which leaves 110 um
+for the spine after two partitions of 160 um and a 5 um channel on each
+side of the spine. The channels are plain, with no
+cells in them.
+
+The spine's cells take well under a tenth of its area, so its width is
+set by the wiring. The two 512-bit lanes, the write bus and the request
+lines need about 1,600 north-south wires, against about 4,000 tracks of M5
+and M7 across 110 um. The spine has three parts:
+
+- a north cluster with the array egress, the lane merge, the issue
+  register, the gather scheduler, the tile mapper, the index SRAMs and the
+  sequencer
+- a middle section with the request and response stations
+- a south cluster with the dispatch ingress, the metadata loader, the
+  register front end and the reset synchronisers
+
+The east lane runs along the east side of the spine and the west lane
+along its west side, and the write bus runs up the centre.
+
+The ``arr_`` and ``wsd_`` ports (about 1,100 pins) sit on the north edge
+over the spine, on M5 and M7, with the east lane's bits on the east half.
+The ``dsp_``, ``meta_``, ``reg_``, ``scan_``, ``rst_n``, ``reg_rst_n`` and
+``test_mode`` ports (about 730 pins) sit on the south edge. The top routes
+signals up to M7 and its supplies on M7 to M9.
+
+Clock tree
+----------
+
+The top tree runs from the ``clk`` pin to the centre of the block and then
+in balanced branches to each partition's clock pin and to the spine.
+Spine registers are balanced to the partitions' mean arrival. The
+insertion delay to the flops and SRAM clock pins across both levels is
+read at SS with the 5% late derate, and its target is split as follows.
+
+=================================================== =========
+Part                                                Budget
+=================================================== =========
+Top, ``clk`` pin to partition clock pins            360 ps
+Partition, clock pin to flops and SRAM clock pins   250 ps
+Clock-port offset of the partition's timing view    40 ps
+Total                                               650 ps
+=================================================== =========
+
+The longest branch, from the north edge through the centre to the middle
+of the spine edge of a corner partition, is about 680 um. An RVT trunk on
+M5 would take about 490 ps over that length (an estimate), so the trunk
+runs on M7 with LVT clock buffers. Inside the partition the longest
+branches go to the SRAM clock pins of the column farthest from the spine
+edge, and they must also arrive within the 250 ps. Write the partition's timing views from an SDC
+without ``set_driving_cell`` on ``clk``, because the view would otherwise
+count that driving cell into each arc and show the top a boundary hold
+that flat timing does not.
+
+Power
+-----
+
+The IR-drop targets assume all banks busy, with these SRAM powers.
+
+=================== ============= ======== ===========
+SRAM                Power each    Count    Power
+=================== ============= ======== ===========
+fakeram_256x128     6 mW          64       384 mW
+fakeram_256x64      3 mW          16       48 mW
+fakeram7_256x32     1.5 mW        2        3 mW
+Total                                      435 mW
+=================== ============= ======== ===========
+
+A partition draws 54 mW in its SRAMs. The power of the logic comes from
+the activity of the sustained workload.
+
+The static drop must stay within 3% of the supply on each rail. Because
+the drops of the two levels add, 0.5% is given to the partition, from its
+M6 pins to its cells, and 2.5% to the top, from the bumps to the partition
+pins. The top's grid is fed from a bump array on M9 with a 30 um pitch,
+VDD and VSS alternating, which sign-off takes as pad areas on the M9
+straps. One VDD bump then serves 1,800 um2, so a partition lies under
+about 15 of them. At about 70 mW for each partition (54 mW of SRAM and an
+estimate for the logic), each VDD bump carries about 5 mW. At a 40 um
+pitch it would carry 8 to 9 mW, and the drop from bump to partition pin
+would be about 2.6 to 3.0%, which leaves too little of the 3% for the
+partition. These drop figures are estimates until sign-off reads them.
+
+Budgets
+-------
+
+======================== ===============================================================
+Budget                   Value
+======================== ===============================================================
+Cells (estimates)        About 30,000 per partition and 38,000 in the spine, corrected at
+                         the first synthesis
+SLVT share               At most 32% of the cells at each level
+IR drop                  0.5% in the partition, 2.5% from bump to partition pin
+Clock insertion          360 ps top, 250 ps partition, 40 ps view offset
+Array port               250 ps outside, 444 ps left inside
+Descriptor port          320 ps outside, 374 ps left inside
+Dispatch, metadata       360 ps outside, 334 ps left inside
+Register port            1.4 ns outside, 1.437 ns left inside (``reg_clk``)
+Partition ports          Derived from the station placement, in the partition's SDC and
+                         ``integration.rst``
+======================== ===============================================================
+
+The time left inside is the period less the outside delay and the 20 ps
+setup uncertainty, with the port delays taken against the mean clock
+arrival. Each partition input is sampled by its input register and each
+output comes from a register, so each boundary path is one register stage
+split between a spine station and the partition.
+
+Other bank counts
+-----------------
+
+``NUM_BANKS`` accepts 4 to 8 banks in mirrored pairs, with deeper banks at
+the smaller counts. This release builds 8.
+
+With four banks each bank is 1,024 rows deep in four SRAM sets. The
+sustained throughput falls to 0.75 row slices per cycle, below the target,
+and the cell count by about 40%.
+
+With six banks each bank needs 1,024 rows, but chunk 3 fills only a third
+of rows 512 to 1023, so a third of each bank's rows go unused (120 SRAMs
+where about 90 would do). A derivative at six banks should change the map
+first.
+
+Targets
+-------
+
+These are the targets of the statement of work. None of them is relaxed,
+and a target that is not yet met is listed in ``signoff/pending`` with its
+figure.
+
+=============================== ====================================================== =============================
+Target                          Value                                                  Checked by
+=============================== ====================================================== =============================
+Main clock                      1.4 GHz (714 ps), a sixth of the 8.4 Gb/s HBM pin rate Sign-off timing
+Corners                         SS, 0.63 V, 100 C, 5% OCV, hold also at FF             Sign-off timing
+Clock uncertainty               20 ps setup, 8 ps hold                                 Sign-off timing
+Register clock                  350 MHz, asynchronous to ``clk``                       Sign-off timing and CDC
+Modes                           Functional, and scan shift at 200 MHz                  Sign-off timing
+Test                            Full scan and clock gating                             Scan shift simulation
+Port delays                     Array 250 ps, descriptors 320 ps, dispatch and         Sign-off port budgets
+                                metadata 360 ps, register port 1.4 ns
+Insertion delay                 At most 650 ps to every flop and SRAM clock pin        Insertion-delay script
+                                across both levels
+Partition utilisation           62%                                                    Floorplan check script
+Channels between partitions     Plain, at most 10 um                                   Floorplan check script
+Block shape                     About 1.6:1, taller than wide                          Floorplan check script
+Layers                          Partitions M1 to M6, spine to M7, M8 and M9 for power  Floorplan check script
+SLVT share                      At most 32% of the cells at each level                 Project script
+Static IR drop                  Within 3% per rail, SRAM powers as above, all banks    Sign-off ir
+                                busy
+Sustained throughput            At least 0.9 data row slices per cycle                 Workload run
+Read latency                    Every bank's uncontended read at the array port at     Latency run and netlist
+                                most 9 cycles after issue                              latency simulation
+=============================== ====================================================== =============================
