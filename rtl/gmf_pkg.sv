@@ -8,4 +8,25 @@ package gmf_pkg;
   localparam int WORDS = 8;
   localparam int SCAN_BANK = 4;
 
+  // Partition sizes
+  localparam int SETS = 2;
+  localparam int SET_ROW_BITS = 8;
+  localparam int CHECK_BITS = 8;
+  localparam int WAIT_CYCLES = 16;
+
+  // Hsiao (72,64) check rows
+  // Data bit i of a word enters check bit k when bit i of row k is set. The
+  // columns are the 56 patterns of weight 3 followed by the eight rotations of
+  // 8'h1f, so every check bit covers 26 data bits.
+  localparam logic [CHECK_BITS-1:0][63:0] ECC_ROW = {
+    64'hf8fffff800000000,
+    64'h7cfc0007fff00000,
+    64'h3e83e007c00ffc00,
+    64'h1f421e043c0f03f0,
+    64'h8f2111c22388e38e,
+    64'hc710893112649a6d,
+    64'he30844a88952555b,
+    64'hf104225844b12cb7
+  };
+
 endpackage
