@@ -90,7 +90,9 @@ Dispatch beats belong to panels in metadata order. The first
 that panel, the next ones to the next panel, and so on. The port accepts
 no beat until the header of the panel it belongs to has loaded. A beat
 whose slot lies in a slot half that an earlier panel still reads is held
-(``dsp_ready`` low) until that panel's last read has passed the SRAM.
+in the port's FIFO, and is not written, until that panel's last read has
+passed the SRAM. Beats behind it wait too, and ``dsp_ready`` falls once the
+input register and the four FIFO entries are full.
 Writes to one bank row are kept in the order of the port.
 
 Metadata port
