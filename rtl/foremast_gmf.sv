@@ -45,6 +45,7 @@ module foremast_gmf
   logic                                rst;
   logic [NUM_BANKS-1:0]                bank_rst;
   logic                                reg_rst;
+  logic                                reg_port_enable;
 
   logic [1:0]                          panel_loaded;
   logic [12:0]                         panel_beats0;
@@ -124,7 +125,8 @@ module foremast_gmf
     .test_mode(test_mode),
     .rst(rst),
     .bank_rst(bank_rst),
-    .reg_rst(reg_rst)
+    .reg_rst(reg_rst),
+    .reg_port_enable(reg_port_enable)
   );
 
   // Dispatch ingress and write bus
@@ -306,6 +308,7 @@ module foremast_gmf
   gmf_reg_frontend u_reg_frontend (
     .reg_clk(reg_clk),
     .reg_rst(reg_rst),
+    .port_enable(reg_port_enable),
     .scan_en(scan_en),
     .reg_req(reg_req),
     .reg_ack(reg_ack),

@@ -3,6 +3,7 @@
 module gmf_reg_frontend (
   input  logic        reg_clk,
   input  logic        reg_rst,
+  input  logic        port_enable,
   input  logic        scan_en,
   input  logic        reg_req,
   output logic        reg_ack,
@@ -19,6 +20,7 @@ module gmf_reg_frontend (
 );
 
   logic acknowledge_sync;
+  logic ack_state;
   logic start;
   logic finish;
   logic hold_clk;
@@ -37,13 +39,13 @@ module gmf_reg_frontend (
   // Step through request, acknowledge and release
   // A new crossing waits for the acknowledge of the last one to fall, which
   // also covers a reset of this side while clk still holds its acknowledge.
-  assign start = reg_req & ~request_level & ~reg_ack & ~acknowledge_sync;
+  assign start = reg_req & ~request_level & ~ack_state & ~acknowledge_sync;
   assign finish = request_level & acknowledge_sync;
 
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
       request_level <= 1'b0;
-      reg_ack <= 1'b0;
+      ack_state <= 1'b0;
     end else begin
       if (start) begin
         request_level <= 1'b1;
@@ -51,12 +53,17 @@ module gmf_reg_frontend (
         request_level <= 1'b0;
       end
       if (finish) begin
-        reg_ack <= 1'b1;
+        ack_state <= 1'b1;
       end else if (!reg_req) begin
-        reg_ack <= 1'b0;
+        ack_state <= 1'b0;
       end
     end
   end
+
+  // Drop the acknowledge while reg_rst_n is low
+  // The synchronised reset asserts at once, while the state flops clear two
+  // edges later, so the port is closed by gating.
+  assign reg_ack = ack_state & port_enable;
 
   // Hold the request for the clk side
   // These flops have no reset, so a reset of either side never changes what

@@ -10,7 +10,8 @@ module gmf_reset #(
   input  logic                 test_mode,
   output logic                 rst,
   output logic [NUM_BANKS-1:0] bank_rst,
-  output logic                 reg_rst
+  output logic                 reg_rst,
+  output logic                 reg_port_enable
 );
 
   logic                 clk_rst_n;
@@ -53,6 +54,9 @@ module gmf_reset #(
     rst <= reset_spine_middle;
     bank_rst <= reset_bank_middle;
   end
+
+  // Close the register port as soon as its reset asserts
+  assign reg_port_enable = reg_clk_rst_n;
 
   // Pipeline the reg_clk reset
   always_ff @(posedge reg_clk) begin
