@@ -1,0 +1,51 @@
+{
+  "top": "gmf_bank",
+  "files": [
+    "rtl/gmf_pkg.sv",
+    "rtl/gmf_clock_gate.sv",
+    "rtl/gmf_sram_256x128.sv",
+    "rtl/gmf_sram_256x64.sv",
+    "rtl/gmf_ecc_encode.sv",
+    "rtl/gmf_ecc_decode.sv",
+    "rtl/gmf_bank_queue.sv",
+    "rtl/gmf_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.714, "target_ns": 0.714}],
+  "reset": {"port": "rst", "active": "high", "sync": true},
+  "bench": {
+    "top": "foremast_gmf_tb",
+    "files": [
+      "rtl/gmf_sync.sv",
+      "rtl/gmf_reset_sync.sv",
+      "rtl/gmf_sram_256x32.sv",
+      "rtl/gmf_reset.sv",
+      "rtl/gmf_dispatch_ingress.sv",
+      "rtl/gmf_write_station.sv",
+      "rtl/gmf_request_station.sv",
+      "rtl/gmf_response_lane.sv",
+      "rtl/gmf_array_egress.sv",
+      "rtl/gmf_reg_frontend.sv",
+      "rtl/gmf_reg_file.sv",
+      "rtl/gmf_meta_loader.sv",
+      "rtl/gmf_tile_mapper.sv",
+      "rtl/gmf_gather.sv",
+      "rtl/gmf_wsd_sequencer.sv",
+      "rtl/gmf_scheduler.sv",
+      "rtl/foremast_gmf.sv",
+      "tb/gmf_ref_model.sv",
+      "tb/foremast_gmf_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.g_bank[0].u_bank",
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/gmf_ref_model.sv",
+  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/gmf_bank.mk", "sdc": ["constraints/gmf_bank.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

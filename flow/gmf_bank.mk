@@ -1,0 +1,69 @@
+# gmf_bank partition flow
+
+gmf_bank_TOP := gmf_bank
+gmf_bank_SDC := constraints/gmf_bank.sdc
+gmf_bank_MACROS := fakeram_256x128 fakeram_256x64
+gmf_bank_SIGNAL_LAYERS := M2-M6
+gmf_bank_CLOCK_LAYERS := M4-M6
+GMF_BANK := $(BUILD)/gmf_bank
+GMF_BANK_STAMPS := $(GMF_BANK)/stamps
+
+# The partition's RTL, package first
+GMF_BANK_RTL := rtl/gmf_pkg.sv rtl/gmf_clock_gate.sv rtl/gmf_sram_256x128.sv rtl/gmf_sram_256x64.sv \
+  rtl/gmf_ecc_encode.sv rtl/gmf_ecc_decode.sv rtl/gmf_bank_queue.sv rtl/gmf_bank.sv
+
+GMF_BANK_VIEWS := $(GMF_BANK)/views/gmf_bank.lef $(foreach corner,SS TT FF,$(GMF_BANK)/views/gmf_bank_$(corner).lib)
+
+.PHONY: synth-gmf_bank floorplan-gmf_bank pdn-gmf_bank place-gmf_bank views-gmf_bank
+synth-gmf_bank: $(GMF_BANK)/1_synth.v
+floorplan-gmf_bank: $(GMF_BANK)/2_floorplan.odb
+pdn-gmf_bank: $(GMF_BANK)/3_pdn.odb
+place-gmf_bank: $(GMF_BANK)/4_place.odb
+views-gmf_bank: $(GMF_BANK_VIEWS)
+
+# Synthesis
+$(GMF_BANK_STAMPS)/synth: FORCE $(GMF_BANK_RTL) $(gmf_bank_SDC) $(TOOL_FILES)
+	@$(call flow_stamp,$@,$(SYNTH_RUN) $(gmf_bank_MACROS),$(filter-out FORCE,$^))
+
+$(GMF_BANK)/1_synth.v: $(GMF_BANK_STAMPS)/synth
+	set -o pipefail; mkdir -p $(GMF_BANK)/logs && \
+	$(SYNTH_RUN) -top gmf_bank -sdc $(gmf_bank_SDC) -out $@ -report $(GMF_BANK)/reports \
+	  -macros '$(gmf_bank_MACROS)' -rtl '$(GMF_BANK_RTL)' 2>&1 | tee $(GMF_BANK)/logs/1_synth.log
+
+# Floorplan, SRAMs, pins, taps and scan flops
+$(GMF_BANK_STAMPS)/floorplan: FORCE $(GMF_BANK)/1_synth.v $(gmf_bank_SDC) $(FLOW_COMMON_TCL) \
+    flow/common/scan_swap.tcl flow/gmf_bank/floorplan.tcl flow/gmf_bank/macros.tcl \
+    flow/gmf_bank/pins.tcl flow/gmf_bank/straps.tcl $(TOOL_FILES)
+	@$(call flow_stamp,$@,$(PNR_RUN) $(gmf_bank_SIGNAL_LAYERS) $(gmf_bank_CLOCK_LAYERS),$(filter-out FORCE,$^))
+
+$(GMF_BANK)/2_floorplan.odb: $(GMF_BANK_STAMPS)/floorplan
+	$(call flow_pnr,gmf_bank,flow/gmf_bank/floorplan.tcl,2_floorplan)
+
+# Power grid
+$(GMF_BANK_STAMPS)/pdn: FORCE $(GMF_BANK)/2_floorplan.odb $(gmf_bank_SDC) $(FLOW_COMMON_TCL) \
+    flow/gmf_bank/pdn.tcl flow/gmf_bank/straps.tcl $(TOOL_FILES)
+	@$(call flow_stamp,$@,$(PNR_RUN) $(gmf_bank_SIGNAL_LAYERS) $(gmf_bank_CLOCK_LAYERS),$(filter-out FORCE,$^))
+
+$(GMF_BANK)/3_pdn.odb: $(GMF_BANK_STAMPS)/pdn
+	$(call flow_pnr,gmf_bank,flow/gmf_bank/pdn.tcl,3_pdn)
+
+# Placement and scan chains
+$(GMF_BANK_STAMPS)/place: FORCE $(GMF_BANK)/3_pdn.odb $(gmf_bank_SDC) $(FLOW_COMMON_TCL) \
+    flow/common/scan_stitch.tcl flow/gmf_bank/place.tcl $(TOOL_FILES)
+	@$(call flow_stamp,$@,$(PNR_RUN) $(gmf_bank_SIGNAL_LAYERS) $(gmf_bank_CLOCK_LAYERS),$(filter-out FORCE,$^))
+
+$(GMF_BANK)/4_place.odb $(GMF_BANK)/4_place.def &: $(GMF_BANK_STAMPS)/place
+	$(call flow_pnr,gmf_bank,flow/gmf_bank/place.tcl,4_place)
+
+# Views for the top, one session for each corner
+# They are written from the newest layout, the placement once it exists.
+GMF_BANK_VIEW_STAGE ?= 4_place
+$(GMF_BANK_STAMPS)/views: FORCE $(GMF_BANK)/$(GMF_BANK_VIEW_STAGE).odb $(gmf_bank_SDC) $(FLOW_COMMON_TCL) \
+    flow/gmf_bank/views.tcl $(TOOL_FILES)
+	@$(call flow_stamp,$@,$(PNR_RUN) $(gmf_bank_SIGNAL_LAYERS) $(gmf_bank_CLOCK_LAYERS) $(GMF_BANK_VIEW_STAGE),$(filter-out FORCE,$^))
+
+$(GMF_BANK_VIEWS) &: $(GMF_BANK_STAMPS)/views
+	set -e; for corner in SS TT FF; do \
+	  export FLOW_CORNERS=$$corner FLOW_VIEW_STAGE=$(GMF_BANK_VIEW_STAGE); \
+	  $(call flow_pnr,gmf_bank,flow/gmf_bank/views.tcl,views_$$corner); \
+	done

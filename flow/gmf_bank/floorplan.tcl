@@ -1,0 +1,57 @@
+# gmf_bank floorplan
+
+source flow/common/setup.tcl
+source flow/common/report.tcl
+source flow/common/scan_swap.tcl
+source flow/gmf_bank/straps.tcl
+flow_read_stage synth
+
+# Outline
+# The width is set for 62% utilisation (cells, taps and macros over the
+# core) once the tree, hold buffers and repair are in. From the first
+# synthesis of 8,890 cells and 2,797 flops:
+#
+#   synthesized cells                          1,440 um2
+#   scan swap, 2,797 x 0.073                     204
+#   SRAM hold buffers, 1,252 x 5 x 0.073         456
+#   tree and repair, 15% of the above            315
+#   taps                                         120
+#   SRAMs (LEF)                               12,641
+#   total                                     15,176
+#   core at 62%                               24,477  = 172.26 x 142.1
+#
+# The height holds two 84 um SRAMs with about 2 um at each end, and the
+# width is rounded up to the 0.432 um macro grid. The core stands one row
+# inside the die at the bottom and the top, so that the supply rails on the
+# row edges stay within the outline.
+set die_width 142.128
+set die_height 172.8
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0.27 $die_width [expr {$die_height - 0.27}]]
+source $platform_dir/openRoad/make_tracks.tcl
+flow_routing_layers
+puts "floorplan: die $die_width by $die_height um"
+
+# Place the SRAMs
+source flow/gmf_bank/macros.tcl
+
+# Cut rows round the SRAMs and add taps
+# The halo keeps cells clear of the SRAM pins, and its height also removes
+# the rows above and below the data columns, which would be too short for a
+# tap of their own.
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 1.5 \
+  -halo_width_y 2.5
+
+# Place the pins
+source flow/gmf_bank/pins.tcl
+
+# Swap in the scan flops
+flow_scan_swap scan_en
+
+flow_report 2_floorplan
+write_db $flow_dir/2_floorplan.odb
+write_def $flow_dir/2_floorplan.def

@@ -1,0 +1,31 @@
+# gmf_bank views for the top
+
+# Each timing view is written in a session with its corner alone, because a
+# view written with several corners loaded takes the slow clock-to-output.
+# The constraints are read without their input drivers, which a view would
+# count into every arc.
+source flow/common/setup.tcl
+if {[llength $flow_corners] != 1} {
+  error "views: load exactly one corner, not $flow_corners"
+}
+set corner $flow_corners
+set stage $::env(FLOW_VIEW_STAGE)
+set ::gmf_bank_view 1
+flow_read_stage $stage
+set views $flow_dir/views
+file mkdir $views
+
+# Write the timing view of this corner
+if {$stage ne "2_floorplan"} {
+  estimate_parasitics -placement
+}
+write_timing_model -library_name gmf_bank_$corner -cell_name gmf_bank $views/gmf_bank_$corner.lib
+puts "views: gmf_bank_$corner.lib from $stage"
+
+# Write the abstract once, from the slow session
+# Layers M1 to M6 are closed over the whole partition, so the top routes
+# over it on M7 and reaches the pins from the spine edge alone.
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/gmf_bank.lef
+  puts "views: gmf_bank.lef from $stage"
+}

@@ -1,0 +1,64 @@
+# gmf_bank: implementation settings for sign-off
+include = "signoff/gmf_bank.limits.toml"
+design = "designs/gmf_bank.json"
+
+[files]
+synth = "build/gmf_bank/1_synth.v"
+def = "build/gmf_bank/6_final.def"
+gds = "build/gmf_bank/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gmf_bank.sdc"]
+vars = { FLOW_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gmf_bank.sdc"]
+vars = { FLOW_MODE = "shift" }
+
+# Port budgets, from the station placement
+[[timing.port]]
+name = ["req_rd_*"]
+modes = ["func"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["req_wr_*", "rst", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = ["rsp_data*", "rsp_corrected", "rsp_uncorrectable"]
+modes = ["func"]
+output_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = ["rsp_wr_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after synthesis"
