@@ -1,0 +1,16 @@
+// Clock gate cell model
+module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA;
+  input SE;
+  input CLK;
+
+  reg enable_latched;
+
+  // Hold the enable while the clock is high
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latched <= ENA | SE;
+
+  assign GCLK = CLK & enable_latched;
+endmodule
