@@ -47,3 +47,7 @@ check-floorplan-selftest: $(BUILD)/gmf_bank/4_place.def
 	grep -q 'FAIL  sram_pin_channels' $(BUILD)/selftest/bad_place.log
 	grep -q 'FAIL  clock_pin' $(BUILD)/selftest/bad_place.log
 	@echo "floorplan selftest: the damaged layout failed as it must"
+
+# The checks that CI runs
+ci:
+	scripts/ci.sh

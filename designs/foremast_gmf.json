@@ -80,7 +80,9 @@
   "model": "tb/gmf_ref_model.sv",
   "macros": [
     "gmf_bank",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "fakeram_256x128",
+    "fakeram_256x64"
   ],
   "platform": "asap7",
   "flow": {

@@ -11,8 +11,18 @@
     "rtl/gmf_bank.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.714, "target_ns": 0.714}],
-  "reset": {"port": "rst", "active": "high", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
   "bench": {
     "top": "foremast_gmf_tb",
     "files": [
@@ -29,6 +39,7 @@
       "rtl/gmf_reg_file.sv",
       "rtl/gmf_meta_loader.sv",
       "rtl/gmf_tile_mapper.sv",
+      "rtl/gmf_tile_buffer.sv",
       "rtl/gmf_gather.sv",
       "rtl/gmf_wsd_sequencer.sv",
       "rtl/gmf_scheduler.sv",
@@ -39,13 +50,29 @@
     "inc": [],
     "instance": "dut.g_bank[0].u_bank",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/gmf_ref_model.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/gmf_bank.mk", "sdc": ["constraints/gmf_bank.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/gmf_bank.mk",
+    "sdc": [
+      "constraints/gmf_bank.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -62,3 +62,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after synthesis"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/models/fakeram7_256x32.v"]
+
+[[extra_bench]]
+top = "gmf_bank_tb"
+files = ["tb/gmf_ref_model.sv", "tb/gmf_bank_tb.sv"]
+plusargs = ["+test=basic", "+test=collide", "+test=random", "+test=reset"]
