@@ -44,10 +44,11 @@ flow_source $platform_dir/setRC.tcl
 
 # Bar cells that layout or scan can't take
 # The platform bars the fractional drives to ease congestion. DFFHQx4 has no
-# scan twin, scan flops come from the flow, and the negative-edge, set-reset
-# and latch cells have no use here. Flops are kept to LVT, the first flavour,
-# so that their clock-to-output stays short.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*}
+# scan twin, scan flops come from the flow, and the negative-edge and latch
+# cells have no use here. The set-reset flop stays free for the reset
+# synchronisers, whose asynchronous clear has no other cell. Flops are kept
+# to LVT, the first flavour, so that their clock-to-output stays short.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQ* DHL* DLL*}
 set_dont_use {DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL}
 
 # Keep registers as written for the equivalence check and the scan count
