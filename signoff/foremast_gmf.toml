@@ -39,3 +39,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after synthesis"
+
+# Scan ports in functional mode
+# The locked budgets give scan ports none in func, where scan_en holds them
+# out of use; a zero delay keeps them constrained there.
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]

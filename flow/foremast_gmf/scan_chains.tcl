@@ -1,0 +1,120 @@
+# Spine scan chains by place
+
+# The partitions bring their own chains 0 to 31 to the ports. The spine's clk
+# flops form chains 32 to 39 and its reg_clk flops chain 40, so that no chain
+# crosses a clock domain. Every chain starts and ends on the south edge,
+# where its ports are: the clk flops are cut into eight strips of equal
+# count from west to east, and each strip is walked north along its west
+# half and back south along its east half. The chains invert at every flop,
+# since SDFH has only QN.
+
+# Name the clock port that reaches a flop, through clock gates and buffers
+proc spine_clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach term [$net getBTerms] {
+      return [$term getName]
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inputs {}
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        lappend inputs [$term getMTerm] [$term getNet]
+      }
+    }
+    set clock_input [$driver findITerm CLK]
+    if {$clock_input ne "NULL"} {
+      set net [$clock_input getNet]
+    } elseif {[llength $inputs] == 2} {
+      set net [lindex $inputs 1]
+    } else {
+      break
+    }
+  }
+  error "scan chains: no clock port reaches [$inst getName]"
+}
+
+# Join one chain in the given order, from its scan input to its scan output
+proc spine_stitch_chain {block chain order} {
+  # Keep a synchroniser's first stage off the end of the chain
+  set last [lindex $order end]
+  if {[string match *first_stage* [[lindex $last 0] getName]] && [llength $order] > 1} {
+    set order [lreplace $order end-1 end $last [lindex $order end-1]]
+  }
+
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set source [$port getNet]
+  if {$source eq "NULL"} {
+    set source [odb::dbNet_create $block "scan_in_chain$chain"]
+    $port connect $source
+  }
+  foreach item $order {
+    set inst [lindex $item 0]
+    set scan_input [$inst findITerm SI]
+    if {[$scan_input getNet] ne "NULL"} {
+      $scan_input disconnect
+    }
+    $scan_input connect $source
+    set output [$inst findITerm QN]
+    set source [$output getNet]
+    if {$source eq "NULL"} {
+      set source [odb::dbNet_create $block "scan_out_chain${chain}_[$inst getName]"]
+      $output connect $source
+    }
+  }
+
+  # Drive the scan output from the last flop, in place of the RTL's tie
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set old [$port getNet]
+  $port disconnect
+  if {$old ne "NULL"} {
+    flow_remove_unread $old
+  }
+  $port connect $source
+  puts "scan chains: chain $chain has [llength $order] flops"
+}
+
+proc flow_stitch_spine {} {
+  set block [ord::get_db_block]
+
+  # Collect the spine's scan flops with their places and clocks
+  set domains {clk {} reg_clk {}}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set port [spine_clock_port $inst]
+    if {![dict exists $domains $port]} {
+      error "scan chains: [$inst getName] is clocked from $port"
+    }
+    set box [$inst getBBox]
+    dict lappend domains $port [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set flops [lsort -integer -index 1 [dict get $domains clk]]
+  set count [llength $flops]
+  puts "scan chains: $count clk flops, [llength [dict get $domains reg_clk]] reg_clk flops"
+
+  # Cut the clk flops into strips, chain 39 in the west
+  set strips 8
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set first [expr {$count * $strip / $strips}]
+    set last [expr {$count * ($strip + 1) / $strips - 1}]
+    set members [lrange $flops $first $last]
+    set middle [expr {[llength $members] / 2}]
+    set north [lsort -integer -index 2 [lrange $members 0 [expr {$middle - 1}]]]
+    set south [lsort -integer -decreasing -index 2 [lrange $members $middle end]]
+    spine_stitch_chain $block [expr {39 - $strip}] [concat $north $south]
+  }
+
+  # The reg_clk flops sit together in the south cluster: walk them by rows
+  set register_flops [lsort -integer -index 2 [dict get $domains reg_clk]]
+  spine_stitch_chain $block 40 $register_flops
+}
