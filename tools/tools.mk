@@ -15,3 +15,6 @@ PNR_RUN = $(PNR) -threads $(FLOW_THREADS) -no_splash -exit
 
 # The files above, which every stage's stamp takes in
 TOOL_FILES := tools/tools.mk tools/synth.tcl
+
+# Run a bench in four states: $(call sim_bench,TOP,FILE LIST)
+sim_bench = $(SIM) sim --threads $(FLOW_THREADS) --top $(1) -f $(2)
