@@ -4,7 +4,7 @@ gmf_bank_TOP := gmf_bank
 gmf_bank_SDC := constraints/gmf_bank.sdc
 gmf_bank_MACROS := fakeram_256x128 fakeram_256x64
 gmf_bank_SIGNAL_LAYERS := M2-M6
-gmf_bank_CLOCK_LAYERS := M4-M6
+gmf_bank_CLOCK_LAYERS := M5-M6
 GMF_BANK := $(BUILD)/gmf_bank
 GMF_BANK_STAMPS := $(GMF_BANK)/stamps
 
@@ -14,11 +14,20 @@ GMF_BANK_RTL := rtl/gmf_pkg.sv rtl/gmf_clock_gate.sv rtl/gmf_sram_256x128.sv rtl
 
 GMF_BANK_VIEWS := $(GMF_BANK)/views/gmf_bank.lef $(foreach corner,SS TT FF,$(GMF_BANK)/views/gmf_bank_$(corner).lib)
 
-.PHONY: synth-gmf_bank floorplan-gmf_bank pdn-gmf_bank place-gmf_bank views-gmf_bank
+GMF_BANK_PNR_SETTINGS = $(PNR_RUN) $(gmf_bank_SIGNAL_LAYERS) $(gmf_bank_CLOCK_LAYERS)
+
+.PHONY: synth-gmf_bank floorplan-gmf_bank pdn-gmf_bank place-gmf_bank cts-gmf_bank grt-gmf_bank \
+  route-gmf_bank eco-gmf_bank finish-gmf_bank gds-gmf_bank views-gmf_bank insertion-gmf_bank
 synth-gmf_bank: $(GMF_BANK)/1_synth.v
 floorplan-gmf_bank: $(GMF_BANK)/2_floorplan.odb
 pdn-gmf_bank: $(GMF_BANK)/3_pdn.odb
 place-gmf_bank: $(GMF_BANK)/4_place.odb
+cts-gmf_bank: $(GMF_BANK)/5_1_cts.odb
+grt-gmf_bank: $(GMF_BANK)/5_2_grt.odb
+route-gmf_bank: $(GMF_BANK)/5_3_route.odb
+eco-gmf_bank: $(GMF_BANK)/5_4_eco.odb
+finish-gmf_bank: $(GMF_BANK)/6_final.odb
+gds-gmf_bank: $(GMF_BANK)/6_final.gds
 views-gmf_bank: $(GMF_BANK_VIEWS)
 
 # Synthesis
@@ -34,7 +43,7 @@ $(GMF_BANK)/1_synth.v: $(GMF_BANK_STAMPS)/synth
 $(GMF_BANK_STAMPS)/floorplan: FORCE $(GMF_BANK)/1_synth.v $(gmf_bank_SDC) $(FLOW_COMMON_TCL) \
     flow/common/scan_swap.tcl flow/gmf_bank/floorplan.tcl flow/gmf_bank/macros.tcl \
     flow/gmf_bank/pins.tcl flow/gmf_bank/straps.tcl $(TOOL_FILES)
-	@$(call flow_stamp,$@,$(PNR_RUN) $(gmf_bank_SIGNAL_LAYERS) $(gmf_bank_CLOCK_LAYERS),$(filter-out FORCE,$^))
+	@$(call flow_stamp,$@,$(GMF_BANK_PNR_SETTINGS),$(filter-out FORCE,$^))
 
 $(GMF_BANK)/2_floorplan.odb: $(GMF_BANK_STAMPS)/floorplan
 	$(call flow_pnr,gmf_bank,flow/gmf_bank/floorplan.tcl,2_floorplan)
@@ -42,7 +51,7 @@ $(GMF_BANK)/2_floorplan.odb: $(GMF_BANK_STAMPS)/floorplan
 # Power grid
 $(GMF_BANK_STAMPS)/pdn: FORCE $(GMF_BANK)/2_floorplan.odb $(gmf_bank_SDC) $(FLOW_COMMON_TCL) \
     flow/gmf_bank/pdn.tcl flow/gmf_bank/straps.tcl $(TOOL_FILES)
-	@$(call flow_stamp,$@,$(PNR_RUN) $(gmf_bank_SIGNAL_LAYERS) $(gmf_bank_CLOCK_LAYERS),$(filter-out FORCE,$^))
+	@$(call flow_stamp,$@,$(GMF_BANK_PNR_SETTINGS),$(filter-out FORCE,$^))
 
 $(GMF_BANK)/3_pdn.odb: $(GMF_BANK_STAMPS)/pdn
 	$(call flow_pnr,gmf_bank,flow/gmf_bank/pdn.tcl,3_pdn)
@@ -50,17 +59,70 @@ $(GMF_BANK)/3_pdn.odb: $(GMF_BANK_STAMPS)/pdn
 # Placement and scan chains
 $(GMF_BANK_STAMPS)/place: FORCE $(GMF_BANK)/3_pdn.odb $(gmf_bank_SDC) $(FLOW_COMMON_TCL) \
     flow/common/scan_stitch.tcl flow/gmf_bank/place.tcl $(TOOL_FILES)
-	@$(call flow_stamp,$@,$(PNR_RUN) $(gmf_bank_SIGNAL_LAYERS) $(gmf_bank_CLOCK_LAYERS),$(filter-out FORCE,$^))
+	@$(call flow_stamp,$@,$(GMF_BANK_PNR_SETTINGS),$(filter-out FORCE,$^))
 
 $(GMF_BANK)/4_place.odb $(GMF_BANK)/4_place.def &: $(GMF_BANK_STAMPS)/place
 	$(call flow_pnr,gmf_bank,flow/gmf_bank/place.tcl,4_place)
 
+# Clock tree and repair at both corners
+$(GMF_BANK_STAMPS)/cts: FORCE $(GMF_BANK)/4_place.odb $(gmf_bank_SDC) $(FLOW_COMMON_TCL) \
+    flow/common/clock.tcl scripts/clock_insertion.tcl flow/gmf_bank/cts.tcl $(TOOL_FILES)
+	@$(call flow_stamp,$@,$(GMF_BANK_PNR_SETTINGS) $(FLOW_REPAIR_CORNERS),$(filter-out FORCE,$^))
+
+$(GMF_BANK)/5_1_cts.odb: $(GMF_BANK_STAMPS)/cts
+	export FLOW_CORNERS='$(FLOW_REPAIR_CORNERS)'; $(call flow_pnr,gmf_bank,flow/gmf_bank/cts.tcl,5_1_cts)
+
+# Global route and repair on the routes
+$(GMF_BANK_STAMPS)/grt: FORCE $(GMF_BANK)/5_1_cts.odb $(gmf_bank_SDC) $(FLOW_COMMON_TCL) \
+    flow/gmf_bank/grt.tcl $(TOOL_FILES)
+	@$(call flow_stamp,$@,$(GMF_BANK_PNR_SETTINGS) $(FLOW_REPAIR_CORNERS),$(filter-out FORCE,$^))
+
+$(GMF_BANK)/5_2_grt.odb: $(GMF_BANK_STAMPS)/grt
+	export FLOW_CORNERS='$(FLOW_REPAIR_CORNERS)'; $(call flow_pnr,gmf_bank,flow/gmf_bank/grt.tcl,5_2_grt)
+
+# Fill and detailed route
+$(GMF_BANK_STAMPS)/route: FORCE $(GMF_BANK)/5_2_grt.odb $(gmf_bank_SDC) $(FLOW_COMMON_TCL) \
+    flow/common/route.tcl flow/gmf_bank/route.tcl $(TOOL_FILES)
+	@$(call flow_stamp,$@,$(GMF_BANK_PNR_SETTINGS) $(FLOW_REPAIR_CORNERS),$(filter-out FORCE,$^))
+
+$(GMF_BANK)/5_3_route.odb: $(GMF_BANK_STAMPS)/route
+	export FLOW_CORNERS='$(FLOW_REPAIR_CORNERS)'; $(call flow_pnr,gmf_bank,flow/gmf_bank/route.tcl,5_3_route)
+
+# Hold repair on the extracted routes
+$(GMF_BANK_STAMPS)/eco: FORCE $(GMF_BANK)/5_3_route.odb $(gmf_bank_SDC) $(FLOW_COMMON_TCL) \
+    flow/common/route.tcl flow/gmf_bank/eco.tcl $(TOOL_FILES)
+	@$(call flow_stamp,$@,$(GMF_BANK_PNR_SETTINGS) $(FLOW_REPAIR_CORNERS),$(filter-out FORCE,$^))
+
+$(GMF_BANK)/5_4_eco.odb: $(GMF_BANK_STAMPS)/eco
+	export FLOW_CORNERS='$(FLOW_REPAIR_CORNERS)'; $(call flow_pnr,gmf_bank,flow/gmf_bank/eco.tcl,5_4_eco)
+
+# Final layout, netlist and parasitics
+$(GMF_BANK_STAMPS)/finish: FORCE $(GMF_BANK)/5_4_eco.odb $(gmf_bank_SDC) $(FLOW_COMMON_TCL) \
+    flow/common/route.tcl scripts/clock_insertion.tcl flow/gmf_bank/finish.tcl $(TOOL_FILES)
+	@$(call flow_stamp,$@,$(GMF_BANK_PNR_SETTINGS) $(FLOW_REPAIR_CORNERS),$(filter-out FORCE,$^))
+
+$(GMF_BANK)/6_final.odb $(GMF_BANK)/6_final.def $(GMF_BANK)/6_final.v $(GMF_BANK)/6_final.spef &: $(GMF_BANK_STAMPS)/finish
+	export FLOW_CORNERS='$(FLOW_REPAIR_CORNERS)'; $(call flow_pnr,gmf_bank,flow/gmf_bank/finish.tcl,6_final)
+
+# GDS with the kit's cells
+$(GMF_BANK_STAMPS)/gds: FORCE $(GMF_BANK)/6_final.def flow/common/stream.py
+	@$(call flow_stamp,$@,$(gmf_bank_MACROS),$(filter-out FORCE,$^))
+
+$(GMF_BANK)/6_final.gds: $(GMF_BANK_STAMPS)/gds
+	$(call flow_stream,gmf_bank,6_final)
+
+# Insertion delay of the final layout at SS
+INSERTION_LIMIT ?= 250
+insertion-gmf_bank: $(GMF_BANK)/6_final.odb
+	export FLOW_CORNERS=SS INSERTION_STAGE=6_final INSERTION_LIMIT=$(INSERTION_LIMIT); \
+	$(call flow_pnr,gmf_bank,scripts/clock_insertion.tcl,insertion)
+
 # Views for the top, one session for each corner
-# They are written from the newest layout, the placement once it exists.
-GMF_BANK_VIEW_STAGE ?= 4_place
+# They are written from the newest layout, the final one once it exists.
+GMF_BANK_VIEW_STAGE ?= 6_final
 $(GMF_BANK_STAMPS)/views: FORCE $(GMF_BANK)/$(GMF_BANK_VIEW_STAGE).odb $(gmf_bank_SDC) $(FLOW_COMMON_TCL) \
     flow/gmf_bank/views.tcl $(TOOL_FILES)
-	@$(call flow_stamp,$@,$(PNR_RUN) $(gmf_bank_SIGNAL_LAYERS) $(gmf_bank_CLOCK_LAYERS) $(GMF_BANK_VIEW_STAGE),$(filter-out FORCE,$^))
+	@$(call flow_stamp,$@,$(GMF_BANK_PNR_SETTINGS) $(GMF_BANK_VIEW_STAGE),$(filter-out FORCE,$^))
 
 $(GMF_BANK_VIEWS) &: $(GMF_BANK_STAMPS)/views
 	set -e; for corner in SS TT FF; do \

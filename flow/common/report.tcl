@@ -2,7 +2,7 @@
 
 # Write the timing and area of a stage, and print its summary
 # Cells are counted without taps, and utilisation counts cells, taps and
-# macros over the core.
+# macros over the core. Fillers and decaps count in neither.
 proc flow_report {stage} {
   global flow_reports
   set file $flow_reports/${stage}_timing.rpt
@@ -22,6 +22,9 @@ proc flow_report {stage} {
   set slvt 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
       incr slvt
     }

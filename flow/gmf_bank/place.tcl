@@ -16,7 +16,10 @@ puts "place: global placement done"
 # Stitch the scan chains by place
 flow_scan_stitch scan_in scan_out
 
-# Repair slew, load and fan-out, then legalise
+# Buffer the ports, then repair slew, load and fan-out, and legalise
+# Every switching port must meet a buffer before any logic, and the repairs
+# keep these buffers.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

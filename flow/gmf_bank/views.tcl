@@ -11,14 +11,27 @@ if {[llength $flow_corners] != 1} {
 set corner $flow_corners
 set stage $::env(FLOW_VIEW_STAGE)
 set ::gmf_bank_view 1
+if {$stage ni {2_floorplan 3_pdn 4_place}} {
+  set ::clock_tree_built 1
+}
 flow_read_stage $stage
 set views $flow_dir/views
 file mkdir $views
 
-# Write the timing view of this corner
-if {$stage ne "2_floorplan"} {
+# Time the layout
+# The final layout is timed with its extracted parasitics, and the port
+# budgets are read again against the clock arrivals that these give.
+if {[info exists ::clock_tree_built]} {
+  set_propagated_clock [all_clocks]
+}
+if {[file exists $flow_dir/$stage.spef]} {
+  read_spef $flow_dir/$stage.spef
+  read_sdc $::env(FLOW_SDC)
+} elseif {$stage ne "2_floorplan"} {
   estimate_parasitics -placement
 }
+
+# Write the timing view of this corner
 write_timing_model -library_name gmf_bank_$corner -cell_name gmf_bank $views/gmf_bank_$corner.lib
 puts "views: gmf_bank_$corner.lib from $stage"
 
