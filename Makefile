@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/common.mk
 include flow/gmf_bank.mk
 include flow/foremast_gmf.mk
+include scripts/checks.mk
 
 .PHONY: help lint sim check-bench check-early check-floorplan ci signoff
 

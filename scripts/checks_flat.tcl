@@ -1,0 +1,82 @@
+# Flat reading of both levels
+
+# Read the cells of one corner, link the top with the eight partitions as
+# their netlists, and read the parasitics of the top and of each partition
+# copy. Return the partition instances.
+proc checks_read_flat {corner} {
+  set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  foreach vt {LVT RVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+      foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] {
+        read_liberty $lib
+      }
+    }
+  }
+  foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
+    read_liberty $lib_dir/$macro.lib
+  }
+
+  # Link the top with the partitions as netlists
+  read_verilog $::env(CHECKS_BANK_NETLIST)
+  read_verilog $::env(CHECKS_TOP_NETLIST)
+  link_design foremast_gmf
+  set banks [get_cells -filter "ref_name == gmf_bank" *]
+  if {[llength $banks] != 8} {
+    error "[llength $banks] partitions linked, 8 expected"
+  }
+  foreach bank $banks {
+    if {![get_property $bank is_hierarchical]} {
+      error "[get_full_name $bank] is not linked to its netlist"
+    }
+  }
+  puts "flat: linked [llength [get_cells -hierarchical *]] instances"
+
+  # Read the parasitics of the top and of each partition copy
+  # Each file must annotate some drivers, which a wrong path would not.
+  set unannotated [checks_unannotated]
+  read_spef $::env(CHECKS_TOP_SPEF)
+  set unannotated [checks_annotated $unannotated "the top"]
+  foreach bank $banks {
+    read_spef -path [get_full_name $bank] $::env(CHECKS_BANK_SPEF)
+    set unannotated [checks_annotated $unannotated [get_full_name $bank]]
+  }
+  puts "flat: parasitics read for the top ($::env(CHECKS_TOP_PARASITICS)) and [llength $banks] partitions\
+    ($::env(CHECKS_BANK_PARASITICS)), $unannotated drivers left without"
+  return $banks
+}
+
+# Count the drivers without parasitics
+proc checks_unannotated {} {
+  with_output_to_variable text {report_parasitic_annotation}
+  if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
+    error "no count of unannotated drivers"
+  }
+  return $count
+}
+
+# Fail when a parasitics file annotated nothing
+proc checks_annotated {before part} {
+  set after [checks_unannotated]
+  if {$after >= $before} {
+    error "the parasitics of $part annotate no driver"
+  }
+  return $after
+}
+
+# Return the largest number of register and macro clock pins on one net,
+# which is in the thousands before the clock tree and a few tens after it
+proc checks_clock_fanout {} {
+  set loads {}
+  foreach pin [all_registers -clock_pins] {
+    set net [$pin net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    dict incr loads [get_full_name $net]
+  }
+  set largest 0
+  dict for {net count} $loads {
+    set largest [expr {max($largest, $count)}]
+  }
+  return $largest
+}
