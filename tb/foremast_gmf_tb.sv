@@ -153,8 +153,10 @@ module foremast_gmf_tb;
     int reader;
     longint cycle;
     int writer;
+    int position;
   } guard_t;
   guard_t guards[$];
+  longint accept_cycles[$];
 
   // Descriptors since the last clk reset
   typedef struct {
@@ -211,8 +213,13 @@ module foremast_gmf_tb;
   longint pause_quiet_from;
 
   // Register port results
+  longint reg_request_cycle;
   longint reg_ack_cycle;
   bit reg_abort;
+
+  // Port cycles of the data beats while a counter is cleared
+  bit log_data_beats;
+  longint data_beat_cycles[$];
 
   // Report one failure
   function automatic void fail(string text);
@@ -421,7 +428,7 @@ module foremast_gmf_tb;
         fail($sformatf("header of panel %0d accepted before the writes of N = 0 panel %0d", panels[index].id, older.id));
     end
     else if (!older.finished)
-      guards.push_back('{reader: index - 2, cycle: cycle, writer: -1 - index});
+      guards.push_back('{reader: index - 2, cycle: cycle, writer: -1 - index, position: -1});
     else if (cycle < older.last_read_cycle - 6)
       fail($sformatf("header of panel %0d accepted before panel %0d freed its buffer", panels[index].id, older.id));
   endfunction
@@ -441,6 +448,7 @@ module foremast_gmf_tb;
     write.cycle = cycle;
     inject_pending = 0;
     panel.accepted.push_back(write);
+    accept_cycles.push_back(cycle);
     if (dsp_accepts == 0)
       dsp_first_accept = cycle;
     dsp_accepts++;
@@ -448,17 +456,14 @@ module foremast_gmf_tb;
     if (panel.header_cycle < 0 || panel.header_cycle >= cycle)
       fail($sformatf("dispatch beat of panel %0d accepted before its header", panel.id));
 
-    // Check the hold behind earlier panels that read this half
+    // Note the beats that must wait for an earlier panel reading this half
     slot_half = item.addr[11];
     for (int k = 0; k < item.panel; k++) begin
       gmf_panel older;
       older = panels[k];
-      if (older.total() == 0 || !older.reads_half(slot_half))
+      if (older.total() == 0 || !older.reads_half(slot_half) || older.finished)
         continue;
-      if (!older.finished)
-        guards.push_back('{reader: k, cycle: cycle, writer: item.panel});
-      else if (cycle < older.last_read_cycle - 6)
-        fail($sformatf("write of panel %0d accepted before the last read of panel %0d", panel.id, older.id));
+      guards.push_back('{reader: k, cycle: cycle, writer: item.panel, position: accept_cycles.size() - 1});
     end
   endfunction
 
@@ -599,6 +604,8 @@ module foremast_gmf_tb;
     else begin
       data_beats++;
       bench_data_beats++;
+      if (log_data_beats)
+        data_beat_cycles.push_back(cycle);
     end
     if (!expect_beat.mask)
       panel.last_read_cycle = cycle;
@@ -691,24 +698,41 @@ module foremast_gmf_tb;
   endfunction
 
   // Check the writes and headers that waited for this panel's last read.
-  // A read passes the SRAM six cycles before its beat reaches the port, so they may be accepted from then on.
+  // A read passes the SRAM six cycles before its beat reaches the port, which ends the hold.
+  // The model applied none of the held writes while this panel was compared, so an early write shows as wrong data.
   function automatic void guard_release(int reader);
     guard_t kept[$];
     gmf_panel panel;
+    longint hold_end;
+    int first_held;
+    int during_hold;
     panel = panels[reader];
+    hold_end = panel.last_read_cycle - 6;
+    first_held = -1;
     foreach (guards[i]) begin
       if (guards[i].reader != reader) begin
         kept.push_back(guards[i]);
         continue;
       end
-      if (guards[i].cycle < panel.last_read_cycle - 6) begin
-        if (guards[i].writer >= 0)
-          fail($sformatf("write of panel %0d accepted in cycle %0d, before the last read of panel %0d", panels[guards[i].writer].id, guards[i].cycle, panel.id));
-        else
+      if (guards[i].writer < 0) begin
+        if (guards[i].cycle < hold_end)
           fail($sformatf("header of panel %0d accepted in cycle %0d, before panel %0d freed its buffer", panels[-1 - guards[i].writer].id, guards[i].cycle, panel.id));
       end
+      else if (guards[i].cycle < hold_end && (first_held < 0 || guards[i].position < first_held))
+        first_held = guards[i].position;
     end
     guards = kept;
+
+    // Count the beats taken from the first held one until the hold ends
+    if (first_held < 0)
+      return;
+    during_hold = 0;
+    for (int i = first_held; i < accept_cycles.size(); i++)
+      if (accept_cycles[i] < hold_end)
+        during_hold++;
+    note($sformatf("%0d dispatch beats accepted while held behind panel %0d, from cycle %0d to %0d", during_hold, panel.id, accept_cycles[first_held], hold_end));
+    if (during_hold > 5)
+      fail($sformatf("%0d dispatch beats accepted while held behind panel %0d, 5 at most", during_hold, panel.id));
   endfunction
 
   // Register a panel in metadata order
@@ -863,8 +887,11 @@ module foremast_gmf_tb;
     panel = new_panel(half, passes);
     half_slots(half, tokens, slots);
     weight_sum = 0;
+    // Draw the two factors in separate statements, so every simulator takes them in one order
     foreach (weight[e]) begin
-      weight[e] = 1 + rng.below(4) * rng.below(6);
+      int scale;
+      scale = rng.below(4);
+      weight[e] = 1 + scale * rng.below(6);
       weight_sum += weight[e];
     end
     for (int t = 0; t < tokens; t++) begin
@@ -922,6 +949,7 @@ module foremast_gmf_tb;
     reg_addr = addr;
     reg_wdata = wdata;
     reg_req = 1;
+    reg_request_cycle = cycle;
     waited = 0;
     forever begin
       @(negedge reg_clk);
@@ -1077,6 +1105,7 @@ module foremast_gmf_tb;
           model.forget(panels[k].accepted[i].addr);
     panels.delete();
     guards.delete();
+    accept_cycles.delete();
     sb_next = 0;
     model.active = 0;
     descs.delete();
@@ -1711,8 +1740,7 @@ module foremast_gmf_tb;
   task automatic send_one(int index, int beat, bit [1:0] mode);
     if (mode != 0) begin
       reg_write32(REG_ECC_INJECT, mode);
-      if (mode != 3)
-        reg_expect(REG_ECC_INJECT, mode, 32'h3, "ECC_INJECT before its beat");
+      reg_expect(REG_ECC_INJECT, (mode == 3) ? 2'd0 : mode, 32'h3, "ECC_INJECT before its beat");
       inject_pending = mode;
     end
     push_beats(index, beat, 1);
@@ -1904,7 +1932,7 @@ module foremast_gmf_tb;
     reg_write32(REG_CONTROL, 0);
     wait_idle();
 
-    note("edges: header half 0 read as both halves");
+    note("edges: header half 0 read as both halves, in each buffer");
     foreach (counts[e])
       counts[e] = 0;
     counts[0] = 5;
@@ -1914,7 +1942,7 @@ module foremast_gmf_tb;
     foreach (slots[t])
       write_token(panel, slots[t]);
     void'(queue_panel(panel));
-    void'(queue_panel(rewrite_panel(panel, 3, 1)));
+    void'(queue_panel(rewrite_panel(panel, 0, 1)));
     wait_idle();
   endtask
 
@@ -1974,6 +2002,9 @@ module foremast_gmf_tb;
     reg_expect(REG_ECC_INJECT, 1, 32'h3, "ECC_INJECT written 1");
     reg_write32(REG_ECC_INJECT, 0);
     reg_expect(REG_ECC_INJECT, 0, 32'h3, "ECC_INJECT written 0");
+    reg_write32(REG_ECC_INJECT, 2);
+    reg_write32(REG_ECC_INJECT, 3);
+    reg_expect(REG_ECC_INJECT, 0, 32'h3, "ECC_INJECT written 3 over 2");
 
     note("regs: data, padded and panel counters");
     void'(queue_panel(random64_panel(1, 1, 48)));
@@ -1988,13 +2019,24 @@ module foremast_gmf_tb;
     reg_write32(REG_PERF_CREDIT_STALLS, 0);
     reg_write32(REG_PERF_DESC_STALLS, 0);
 
+    note("regs: PERF_DATA_BEATS cleared while a data beat issues in every cycle");
+    void'(queue_panel(balanced_panel(1, 1, 8, 32)));
+    wait_beats(beats_seen + 200);
+    data_beat_cycles.delete();
+    log_data_beats = 1;
+    reg_write32(REG_PERF_DATA_BEATS, 0);
+    wait_idle();
+    log_data_beats = 0;
+    check_data_clear(reg_request_cycle, reg_ack_cycle);
+    clear_perf();
+
     note("regs: STATUS while paused in a panel");
     panel = balanced_panel(1, 1, 8, 32);
     void'(queue_panel(panel));
     wait_beats(beats_seen + 100);
     reg_write32(REG_CONTROL, 1);
     step(60);
-    reg_expect(REG_STATUS, 32'h2807, 32'hFF0F, "STATUS while paused with buffer 0 in use");
+    reg_expect(REG_STATUS, 32'h2803 | (32'h4 << panel.buffer), 32'hFF0F, $sformatf("STATUS while paused with buffer %0d in use", panel.buffer));
     reg_write32(REG_CONTROL, 0);
     wait_idle();
     reg_expect(REG_STATUS, 32'h2801, 32'hFF0F, "STATUS idle again");
@@ -2009,15 +2051,18 @@ module foremast_gmf_tb;
     held_from = last_beat_cycle;
     step(80);
     pulse_watch = 1;
+    latency_arm = 1;
     credit_hold = 0;
     credits_to_send += held_returns;
     held_returns = 0;
     wait_idle();
-    expect_count = pulse_cycle - held_from + 11;
+
+    // Count every cycle missing from an otherwise unbroken beat stream as a stall
+    expect_count = (pulse_cycle + 12) - held_from - 1;
     reg_read32(REG_PERF_CREDIT_STALLS, data);
-    note($sformatf("regs: PERF_CREDIT_STALLS %0d, bench expects about %0d", data, expect_count));
-    if (longint'(data) < expect_count - 3 || longint'(data) > expect_count + 3)
-      fail($sformatf("PERF_CREDIT_STALLS %0d, expected %0d within 3", data, expect_count));
+    note($sformatf("regs: PERF_CREDIT_STALLS %0d, the beat stream paused for %0d cycles", data, expect_count));
+    if (longint'(data) != expect_count)
+      fail($sformatf("PERF_CREDIT_STALLS %0d, expected %0d", data, expect_count));
 
     note("regs: descriptor stalls");
     reg_write32(REG_PERF_DESC_STALLS, 0);
@@ -2040,12 +2085,40 @@ module foremast_gmf_tb;
     step(60);
     loader_hold = 0;
     wait_idle();
-    expect_count = descs[descs.size() - 1].accept_cycle - last_of_first + 9;
+    expect_count = descs[descs.size() - 1].first_cycle - last_of_first - 1;
     reg_read32(REG_PERF_DESC_STALLS, data);
-    note($sformatf("regs: PERF_DESC_STALLS %0d, bench expects about %0d", data, expect_count));
-    if (longint'(data) < expect_count - 3 || longint'(data) > expect_count + 3)
-      fail($sformatf("PERF_DESC_STALLS %0d, expected %0d within 3", data, expect_count));
+    note($sformatf("regs: PERF_DESC_STALLS %0d, the beat stream paused for %0d cycles", data, expect_count));
+    if (longint'(data) != expect_count)
+      fail($sformatf("PERF_DESC_STALLS %0d, expected %0d", data, expect_count));
     check_perf("at the end");
+  endtask
+
+  // The clear lands between the request and the acknowledge. Each cycle of that
+  // window must carry an event, and the count must hold only events after the clear.
+  task automatic check_data_clear(longint request_cycle, longint ack_cycle);
+    bit [31:0] data;
+    int low;
+    int high;
+    int window;
+    low = 0;
+    high = 0;
+    window = 0;
+    foreach (data_beat_cycles[i]) begin
+      longint issue;
+      issue = data_beat_cycles[i] - 9;
+      if (issue > ack_cycle)
+        low++;
+      if (issue > request_cycle)
+        high++;
+      if (issue >= request_cycle && issue <= ack_cycle)
+        window++;
+    end
+    if (window != ack_cycle - request_cycle + 1)
+      fail($sformatf("only %0d of the %0d cycles of the clear window issued a data beat", window, ack_cycle - request_cycle + 1));
+    reg_read32(REG_PERF_DATA_BEATS, data);
+    note($sformatf("regs: PERF_DATA_BEATS reads %0d after a clear in cycles %0d to %0d, %0d to %0d allowed", data, request_cycle, ack_cycle, low, high));
+    if (longint'(data) < low || longint'(data) > high)
+      fail($sformatf("PERF_DATA_BEATS reads %0d after its clear, expected %0d to %0d", data, low, high));
   endtask
 
   task automatic run_test();
@@ -2144,6 +2217,7 @@ module foremast_gmf_tb;
     beats_seen = 0;
     pause_quiet = 0;
     reg_abort = 0;
+    log_data_beats = 0;
     scan_en = 0;
     test_mode = 0;
     scan_in = 0;

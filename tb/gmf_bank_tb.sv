@@ -65,6 +65,7 @@ module gmf_bank_tb;
     bit [511:0] data;
     bit [1:0] mode;
     longint cycle;
+    int set_reads;
     bit blocked;
     bit pulsed;
     bit late_reported;
@@ -173,9 +174,12 @@ module gmf_bank_tb;
     req_wr_inject = next_wr ? next_wr_mode : 2'd0;
 
     // A write stays certainly waiting while every cycle has a read on its set
-    foreach (pending[i])
-      if (!(read_now && set_of(next_rd_row) == set_of(pending[i].row)))
+    foreach (pending[i]) begin
+      if (read_now && set_of(next_rd_row) == set_of(pending[i].row))
+        pending[i].set_reads++;
+      else
         pending[i].blocked = 0;
+    end
 
     if (read_now)
       expect_read(next_rd_row);
@@ -186,6 +190,7 @@ module gmf_bank_tb;
       write.mode = next_wr_mode;
       write.cycle = cycle;
       write.blocked = read_now && set_of(next_rd_row) == set_of(next_wr_row);
+      write.set_reads = write.blocked ? 1 : 0;
       write.pulsed = 0;
       write.late_reported = 0;
       pending.push_back(write);
@@ -316,10 +321,18 @@ module gmf_bank_tb;
     pending.delete(index);
   endfunction
 
-  // Give a wait pulse to the oldest write not yet pulsed and answer it with one bubble
+  // Give a wait pulse to the oldest write not yet pulsed and answer it with one bubble.
+  // A write waits only for reads on its own set, so some write must have met 16 of them.
   function automatic void write_waited();
+    bit possible;
     waits_seen++;
     bubble = 1;
+    possible = 0;
+    foreach (pending[i])
+      if (!pending[i].pulsed && pending[i].set_reads >= WAIT_MIN)
+        possible = 1;
+    if (!possible)
+      fail("rsp_wr_wait, but no write has met 16 reads on its set");
     foreach (pending[i]) begin
       int waited;
       if (pending[i].pulsed)
@@ -421,9 +434,12 @@ module gmf_bank_tb;
     note("basic: writes to one set while the other is read");
     for (int i = 0; i < 200; i++) begin
       int row;
+      int other;
       row = rng.below(256);
-      if (pending.size() < 2)
-        issue(1, row, 1, 256 + rng.below(256), rng.below(3));
+      if (pending.size() < 2) begin
+        other = 256 + rng.below(256);
+        issue(1, row, 1, other, rng.below(3));
+      end
       else
         issue(1, row, 0, 0);
     end
@@ -447,9 +463,11 @@ module gmf_bank_tb;
     note("collide: a write held by reads on its set, the wait pulse and one bubble");
     for (int i = 0; i < 6; i++) begin
       int base;
+      int read_row;
       base = (i % 2) * 256;
       row = base + rng.below(256);
-      issue(1, base + rng.below(256), 1, row, rng.below(3));
+      read_row = base + rng.below(256);
+      issue(1, read_row, 1, row, rng.below(3));
       for (int k = 0; k < 40; k++)
         issue(1, (k % 3 == 0) ? row : base + rng.below(256), 0, 0);
       drain();
@@ -460,9 +478,11 @@ module gmf_bank_tb;
     note("collide: two waiting writes, to one row and to two rows");
     for (int i = 0; i < 4; i++) begin
       int other;
+      int read_row;
       row = rng.below(256);
       other = (i < 2) ? row : rng.below(256);
-      issue(1, rng.below(256), 1, row, rng.below(3));
+      read_row = rng.below(256);
+      issue(1, read_row, 1, row, rng.below(3));
       issue(1, row, 1, other, rng.below(3));
       for (int k = 0; k < 60; k++)
         issue(1, (k % 2 == 0) ? row : other, 0, 0);
@@ -491,10 +511,14 @@ module gmf_bank_tb;
       bit rd;
       bit wr;
       int hot;
+      int read_row;
+      int write_row;
       hot = (i / 500) % 2;
       rd = rng.percent(85);
       wr = write_allowed() && rng.percent(30);
-      issue(rd, rng.percent(70) ? hot * 256 + rng.below(256) : rng.below(ROWS), wr, rng.percent(60) ? hot * 256 + rng.below(32) : rng.below(ROWS), rng.below(3));
+      read_row = rng.percent(70) ? hot * 256 + rng.below(256) : rng.below(ROWS);
+      write_row = rng.percent(60) ? hot * 256 + rng.below(32) : rng.below(ROWS);
+      issue(rd, read_row, wr, write_row, rng.below(3));
     end
     drain();
     read_rows(0, ROWS, 5);
@@ -505,14 +529,22 @@ module gmf_bank_tb;
     fill_rows(0, ROWS, 0);
     note("reset: rst with reads and writes in flight");
     for (int i = 0; i < 5; i++) begin
-      for (int k = 0; k < 30; k++)
-        issue(1, rng.below(ROWS), write_allowed() && rng.percent(50), rng.below(ROWS), rng.below(3));
+      for (int k = 0; k < 30; k++) begin
+        int read_row;
+        bit wr;
+        int write_row;
+        read_row = rng.below(ROWS);
+        wr = write_allowed() && rng.percent(50);
+        write_row = rng.below(ROWS);
+        issue(1, read_row, wr, write_row, rng.below(3));
+      end
       bank_reset();
       read_rows(0, ROWS, 10);
     end
   endtask
 
   task automatic bank_reset();
+    bit had_response;
     @(posedge clk);
     #(drive_delay * 0.5);
     rst = 1;
@@ -521,8 +553,17 @@ module gmf_bank_tb;
     pending.delete();
     reads.delete();
     dones_unplaced = 0;
+    had_response = have_response;
     have_response = 0;
     repeat (8) @(posedge clk);
+
+    // Keep the response left by the reset
+    // A read in flight may finish on the first edge of the reset but none later, so the
+    // registers must hold from here until the next read.
+    have_response = had_response;
+    last_data = rsp_data;
+    last_corrected = rsp_corrected;
+    last_uncorrectable = rsp_uncorrectable;
     #(drive_delay * 0.5);
     rst = 0;
     @(sampled);
