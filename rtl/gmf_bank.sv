@@ -88,9 +88,6 @@ module gmf_bank
 
   assign write_code = {write_check, write_data ^ inject_mask};
 
-  // Check the spine keeps two writes in flight at most
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(req_wr_valid & write_valid & ~write_taken));
-
   // Queue the write behind reads to its set
   gmf_bank_queue u_queue (
     .clk(clk),

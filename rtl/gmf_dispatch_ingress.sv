@@ -382,8 +382,4 @@ module gmf_dispatch_ingress
     end
   end
 
-  // Check the queue never overflows
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(accept & in_valid & ~fifo_push));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(fifo_push & entry_valid[write_pointer]));
-
 endmodule

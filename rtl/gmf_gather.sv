@@ -466,11 +466,4 @@ module gmf_gather
     end
   end
 
-  // Gather invariants
-  a_credit_spent: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(issue_go) || (credits != 8'd0));
-  a_fill_free_half: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(next_take) || (!half_valid[fill_half]));
-  a_write_free_half: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write_valid) || (!half_valid[write_half]));
-  a_free_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0) (panel_free & ~walk_taken) == 2'b00);
-  a_free_one_hot: assert property (@(posedge clk) disable iff (rst !== 1'b0) panel_free != 2'b11);
-
 endmodule

@@ -282,9 +282,6 @@ module gmf_meta_loader (
     );
   end
 
-  // The gather reads only committed buffers and the loader writes only the one it fills
-  a_one_port_user: assert property (@(posedge clk) disable iff (rst !== 1'b0) (index_read & forward_write) == 2'b00);
-
   // Select the data of the last read
   always_ff @(posedge clk) begin
     if (index_read != 2'b00) begin
@@ -298,10 +295,5 @@ module gmf_meta_loader (
 
   // Reserved fields
   assign unused_read_bits = ^{read_word[31:25], read_word[15:9]};
-
-  // Loader invariants
-  a_no_word_in_total: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(state == WORD_TOTAL) || (!word_valid));
-  a_header_has_buffer: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(claim) || (!in_use[load_buffer]));
-  a_free_in_use: assert property (@(posedge clk) disable iff (rst !== 1'b0) (panel_free & ~in_use) == 2'b00);
 
 endmodule

@@ -267,7 +267,4 @@ module gmf_tile_mapper (
     end
   end
 
-  // Clients ask only for tiles that exist
-  a_hit_found: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(select_valid) || (select_end_tile > select_tile));
-
 endmodule

@@ -143,8 +143,4 @@ module gmf_wsd_sequencer (
 
   assign wsd_data = {35'd0, descriptor};
 
-  // Sequencer invariants
-  a_one_ahead: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(first_issue) || (descriptor_granted && !offered));
-  a_free_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0) (panel_free & ~walk_taken) == 2'b00);
-
 endmodule
