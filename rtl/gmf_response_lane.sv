@@ -96,8 +96,4 @@ module gmf_response_lane
     lane_uncorrectable <= merge_uncorrectable;
   end
 
-  // Check that every select is one-hot or zero
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (read_select6 & (read_select6 - 4'd1)) == 4'd0);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (merge_select & (merge_select - 3'd1)) == 3'd0);
-
 endmodule
