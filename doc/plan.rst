@@ -10,7 +10,9 @@ sends the weight loader a descriptor of the next expert. The die carries
 16 such slices, each a feeder and its array.
 
 The block is built in the ASAP7 PDK for 1.4 GHz (714 ps) at the SS corner.
-It contains about 280,000 cells and 82 SRAM macros, in a top level that
+The statement of work planned about 280,000 cells. The first synthesis
+gave 8,890 cells per partition and 35,681 in the spine, about 107,000 in
+all, with ``NUM_BANKS`` at its largest value of 8. It has 82 SRAM macros, in a top level that
 holds the spine logic and eight placements of one hardened bank partition
 with ten SRAMs each. You will find the ports, formats, register map and
 resets in ``interface.rst``, and the modules, files and signals between
@@ -336,28 +338,34 @@ You size the partition at 62% utilisation, counted as cells and macros
 over the core area, from the scan netlist plus the SRAM hold buffers plus
 15% for the clock tree and repair. Each SRAM input needs about five
 buffers for its 50 ps hold, and a partition has 1,252 SRAM inputs (138 on
-each ``fakeram_256x128`` and 74 on each ``fakeram_256x64``). The cell
-figures below are estimates that the first synthesis replaces, and the
-partition is resized then.
+each ``fakeram_256x128`` and 74 on each ``fakeram_256x64``). The figures
+below come from the first synthesis (8,890 cells, 2,797 flops).
 
 =============================================================== ===========
 Item                                                            Area (um2)
 =============================================================== ===========
-Scan netlist, about 30,000 cells at about 0.115 um2             3,450
-SRAM hold buffers, about 6,300                                  400
-Clock tree and repair, 15%                                      580
-Ten SRAMs (8 of 16.72 by 84 um, 2 of 16.72 by 42 um)            12,640
-Total                                                           17,070
-Core at 62%                                                     27,530
+Synthesized cells                                               1,440
+Scan flops in place of plain flops, 2,797 at 0.073 um2          204
+SRAM hold buffers, 1,252 x 5 at 0.073 um2                       456
+Clock tree and repair, 15% of the above                         315
+Taps                                                            120
+Ten SRAMs (8 of 16.72 by 84 um, 2 of 16.72 by 42 um)            12,641
+Total                                                           15,176
+Core at 62%                                                     24,477
 =============================================================== ===========
 
-This gives about 160 by 172 um. The ten SRAMs stand in five columns two
-high, four columns of two ``fakeram_256x128`` and one of the two
-``fakeram_256x64``, each 168 um tall, which sets the height with 2 um at
-each end. Across the width, a logic strip of about 45 um runs along the
-spine edge, the SRAM columns take 84 um, and about 31 um is left for the
-channels that the SRAM pin edges face, in which the raw data registers
-sit.
+With the height set by two 84 um SRAMs and about 2 um at each end
+(172.8 um), the width is 142.128 um on the 0.432 um macro grid. The ten
+SRAMs stand in five columns two high, four columns of two
+``fakeram_256x128`` and one of the two ``fakeram_256x64``. From the spine
+edge, a logic strip of about 28.5 um comes first, then the check column,
+the first data column, a 12.96 um channel, two data columns, a second
+channel and the last data column. Each channel is faced by the pin edges
+of the columns on both sides, and the raw data registers sit in it. The
+set-0 SRAMs are turned upside down, so that both sets' read data meet at
+mid-column. Because the logic is far smaller than the plan estimated,
+the strip is narrower than the 45 um first planned. The block is then
+442.8 by 708.48 um (1.60:1) with a 146 um spine and 4.99 um channels.
 
 The pins lie only on the spine edge (the west edge of the master), on M4
 and M6, in the same order for all eight placements, with the clock pin at the
@@ -460,8 +468,8 @@ Budgets
 ======================== ===============================================================
 Budget                   Value
 ======================== ===============================================================
-Cells (estimates)        About 30,000 per partition and 38,000 in the spine, corrected at
-                         the first synthesis
+Cells                    8,890 per partition and 35,681 in the spine at the first
+                         synthesis (estimates were 30,000 and 38,000)
 SLVT share               At most 32% of the cells at each level
 IR drop                  0.5% in the partition, 2.5% from bump to partition pin
 Clock insertion          360 ps top, 250 ps partition, 40 ps view offset
