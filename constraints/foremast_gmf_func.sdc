@@ -7,8 +7,14 @@ set_clock_uncertainty -setup 20 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk reg_clk}]
 
 # Test controls
-# Hold scan shift off
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow runs with FLOW_MODE set to flow, and then leaves scan_en
+# free and times it at speed, so that its buffer tree is built and the shift
+# paths get their hold repaired in the same pass.
+set flow_mode [expr {[info exists ::env(FLOW_MODE)] && $::env(FLOW_MODE) eq "flow"}]
+if {!$flow_mode} {
+  # Hold scan shift off
+  set_case_analysis 0 [get_ports scan_en]
+}
 # Hold the reset and clock-gate bypasses off
 set_case_analysis 0 [get_ports test_mode]
 
@@ -65,17 +71,27 @@ set_input_delay {*}$register_outside -min 0 $register_inputs
 set_output_delay {*}$register_outside -max 1400 $register_outputs
 set_output_delay {*}$register_outside -min 0 $register_outputs
 
-# The scan ports carry nothing while scan_en is low, so they take no outside
-# time here and are timed only so that every port stays constrained. The
-# shift mode holds them to their budgets. Chain 40 belongs to reg_clk.
-set_input_delay {*}$outside -max 0 $scan_inputs
+# The scan ports carry nothing while scan_en is low, so they take a token
+# 1 ps of outside time here and are timed only so that every port stays
+# constrained. A zero -max reads as no budget at all. The shift mode holds
+# them to their budgets. Chain 40 belongs to reg_clk.
+set_input_delay {*}$outside -max 1 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 0 $scan_outputs
+set_output_delay {*}$outside -max 1 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
-set_input_delay {*}$register_outside -max 0 $register_scan_input
+set_input_delay {*}$register_outside -max 1 $register_scan_input
 set_input_delay {*}$register_outside -min 0 $register_scan_input
-set_output_delay {*}$register_outside -max 0 $register_scan_output
+set_output_delay {*}$register_outside -max 1 $register_scan_output
 set_output_delay {*}$register_outside -min 0 $register_scan_output
+
+# In the flow scan_en is timed for hold alone, because it settles over
+# several shift cycles and the shift mode bounds its setup.
+if {$flow_mode} {
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+  # Drop the setup check of scan_en in the flow
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # Register port crossing
 # The request and acknowledge levels each pass a two-flop synchroniser, and
