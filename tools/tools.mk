@@ -18,3 +18,7 @@ TOOL_FILES := tools/tools.mk tools/synth.tcl
 
 # Run a bench in four states: $(call sim_bench,TOP,FILE LIST)
 sim_bench = $(SIM) sim --threads $(FLOW_THREADS) --top $(1) -f $(2)
+
+# Settings that a level's stage scripts source by FLOW_HOOKS, which hold
+# the router's own commands
+PNR_HOOKS := tools/pnr_hooks.tcl

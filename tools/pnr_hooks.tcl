@@ -1,0 +1,10 @@
+# Router settings beyond OpenROAD's Tcl
+
+# Stop the crosstalk cures
+# The router's repairs buffer nets into and over hardened blocks for sharper
+# edges against switching neighbours, which no limit of the project asks
+# for. At the top's global route that took 14,551 buffers beside the
+# partitions' pins (RSZ-9972), and the detailed route then stopped with
+# 1,372 violations there. With the cures off the same repair added 21.
+# The setting is kept in the database, so later stages keep it too.
+set_signoff_parts -noise_cures 0
