@@ -78,3 +78,17 @@ set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
 set_max_delay 714 -ignore_clock_latency -from $read_hold -to [get_clocks reg_clk]
 # Drop the hold check of the held read data
 set_false_path -hold -from $read_hold -to [get_clocks reg_clk]
+
+# Reset inputs
+# Each reset is asserted asynchronously into its synchroniser in this mode
+# too, and the tester holds it still through the shift, so each is bounded
+# to one shift period and has no hold or removal check.
+#
+# Bound rst_n into its synchroniser
+set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n]
+# Drop the hold check of the asynchronous rst_n
+set_false_path -hold -from [get_ports rst_n]
+# Bound reg_rst_n into its synchroniser and through its clear to reg_ack
+set_max_delay 5000 -ignore_clock_latency -from [get_ports reg_rst_n]
+# Drop the hold check of the asynchronous reg_rst_n
+set_false_path -hold -from [get_ports reg_rst_n]

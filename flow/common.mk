@@ -44,7 +44,8 @@ flow_stream = set -o pipefail; mkdir -p $(BUILD)/$(1)/logs && \
     -rd top=$($(1)_TOP) -rd empty='fakeram*' \
     -rd lefs='$(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
       $(foreach macro,$($(1)_MACROS),$(FLOW_PLATFORM)/lef/$(macro).lef) $($(1)_BLOCK_LEFS)' \
-    -rd cells='$(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $($(1)_BLOCK_GDS)' \
+    -rd cells='$(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)' \
+    -rd blocks='$($(1)_BLOCK_GDS)' \
     2>&1 | tee $(BUILD)/$(1)/logs/$(2)_gds.log
 
 # Scripts that every stage reads

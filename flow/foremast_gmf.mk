@@ -4,7 +4,7 @@ foremast_gmf_TOP := foremast_gmf
 foremast_gmf_SDC := constraints/foremast_gmf_func.sdc
 foremast_gmf_MACROS := fakeram7_256x32
 foremast_gmf_SIGNAL_LAYERS := M2-M7
-foremast_gmf_CLOCK_LAYERS := M4-M7
+foremast_gmf_CLOCK_LAYERS := M6-M7
 FOREMAST_GMF := $(BUILD)/foremast_gmf
 FOREMAST_GMF_STAMPS := $(FOREMAST_GMF)/stamps
 
@@ -12,6 +12,8 @@ FOREMAST_GMF_STAMPS := $(FOREMAST_GMF)/stamps
 foremast_gmf_BLOCK_LEFS := $(BUILD)/gmf_bank/views/gmf_bank.lef
 foremast_gmf_BLOCK_LIBS := $(BUILD)/gmf_bank/views/gmf_bank_CORNER.lib
 FOREMAST_GMF_BANK_VIEWS := $(BUILD)/gmf_bank/views/gmf_bank.lef $(BUILD)/gmf_bank/views/gmf_bank_SS.lib
+FOREMAST_GMF_BANK_CORNERS := $(foreach corner,$(FLOW_REPAIR_CORNERS),$(BUILD)/gmf_bank/views/gmf_bank_$(corner).lib)
+foremast_gmf_BLOCK_GDS := $(BUILD)/gmf_bank/6_final.gds
 
 # The spine's RTL, package first; gmf_bank is taken from its view
 FOREMAST_GMF_RTL := rtl/gmf_pkg.sv rtl/gmf_clock_gate.sv rtl/gmf_sync.sv rtl/gmf_reset_sync.sv \
@@ -22,11 +24,19 @@ FOREMAST_GMF_RTL := rtl/gmf_pkg.sv rtl/gmf_clock_gate.sv rtl/gmf_sync.sv rtl/gmf
 
 FOREMAST_GMF_PNR_SETTINGS = $(PNR_RUN) $(foremast_gmf_SIGNAL_LAYERS) $(foremast_gmf_CLOCK_LAYERS)
 
-.PHONY: synth-foremast_gmf floorplan-foremast_gmf pdn-foremast_gmf place-foremast_gmf
+.PHONY: synth-foremast_gmf floorplan-foremast_gmf pdn-foremast_gmf place-foremast_gmf cts-foremast_gmf \
+  grt-foremast_gmf route-foremast_gmf eco-foremast_gmf finish-foremast_gmf gds-foremast_gmf bumps-foremast_gmf
 synth-foremast_gmf: $(FOREMAST_GMF)/1_synth.v
 floorplan-foremast_gmf: $(FOREMAST_GMF)/2_floorplan.odb
 pdn-foremast_gmf: $(FOREMAST_GMF)/3_pdn.odb
 place-foremast_gmf: $(FOREMAST_GMF)/4_place.odb
+cts-foremast_gmf: $(FOREMAST_GMF)/5_1_cts.odb
+grt-foremast_gmf: $(FOREMAST_GMF)/5_2_grt.odb
+route-foremast_gmf: $(FOREMAST_GMF)/5_3_route.odb
+eco-foremast_gmf: $(FOREMAST_GMF)/5_4_eco.odb
+finish-foremast_gmf: $(FOREMAST_GMF)/6_final.odb
+gds-foremast_gmf: $(FOREMAST_GMF)/6_final.gds
+bumps-foremast_gmf: signoff/foremast_gmf_bumps.toml
 
 # Synthesis
 $(FOREMAST_GMF_STAMPS)/synth: FORCE $(FOREMAST_GMF_RTL) $(foremast_gmf_SDC) $(BUILD)/gmf_bank/views/gmf_bank_SS.lib \
@@ -57,6 +67,10 @@ $(FOREMAST_GMF_STAMPS)/pdn: FORCE $(FOREMAST_GMF)/2_floorplan.odb $(foremast_gmf
 $(FOREMAST_GMF)/3_pdn.odb $(FOREMAST_GMF)/bumps.csv &: $(FOREMAST_GMF_STAMPS)/pdn
 	$(call flow_pnr,foremast_gmf,flow/foremast_gmf/pdn.tcl,3_pdn)
 
+# Bump feed points for sign-off's drop analysis, kept with the configuration
+signoff/foremast_gmf_bumps.toml: $(FOREMAST_GMF)/3_pdn.odb
+	cp $(FOREMAST_GMF)/bumps.toml $@
+
 # Placement and the spine's scan chains
 $(FOREMAST_GMF_STAMPS)/place: FORCE $(FOREMAST_GMF)/3_pdn.odb $(foremast_gmf_SDC) $(FOREMAST_GMF_BANK_VIEWS) \
     $(FLOW_COMMON_TCL) flow/common/scan_stitch.tcl flow/foremast_gmf/place.tcl flow/foremast_gmf/scan_chains.tcl \
@@ -65,3 +79,57 @@ $(FOREMAST_GMF_STAMPS)/place: FORCE $(FOREMAST_GMF)/3_pdn.odb $(foremast_gmf_SDC
 
 $(FOREMAST_GMF)/4_place.odb $(FOREMAST_GMF)/4_place.def &: $(FOREMAST_GMF_STAMPS)/place
 	$(call flow_pnr,foremast_gmf,flow/foremast_gmf/place.tcl,4_place)
+
+# From the clock tree on, stages repair at both corners, time scan_en for
+# hold (the SDC's flow mode) and read the router's own settings
+FOREMAST_GMF_REPAIR_SETTINGS = $(FOREMAST_GMF_PNR_SETTINGS) $(FLOW_REPAIR_CORNERS) flow
+foremast_gmf_repair_env = export FLOW_CORNERS='$(FLOW_REPAIR_CORNERS)' FLOW_MODE=flow FLOW_HOOKS='$(PNR_HOOKS)'
+FOREMAST_GMF_REPAIR_INPUTS := $(foremast_gmf_SDC) $(FOREMAST_GMF_BANK_VIEWS) $(FOREMAST_GMF_BANK_CORNERS) \
+  $(FLOW_COMMON_TCL) scripts/clock_insertion.tcl flow/foremast_gmf/insertion.tcl $(PNR_HOOKS) $(TOOL_FILES)
+
+# Clock trees and repair
+$(FOREMAST_GMF_STAMPS)/cts: FORCE $(FOREMAST_GMF)/4_place.odb $(FOREMAST_GMF_REPAIR_INPUTS) flow/foremast_gmf/cts.tcl
+	@$(call flow_stamp,$@,$(FOREMAST_GMF_REPAIR_SETTINGS),$(filter-out FORCE,$^))
+
+$(FOREMAST_GMF)/5_1_cts.odb: $(FOREMAST_GMF_STAMPS)/cts
+	$(foremast_gmf_repair_env); $(call flow_pnr,foremast_gmf,flow/foremast_gmf/cts.tcl,5_1_cts)
+
+# Global route and repair on the routes
+$(FOREMAST_GMF_STAMPS)/grt: FORCE $(FOREMAST_GMF)/5_1_cts.odb $(FOREMAST_GMF_REPAIR_INPUTS) flow/foremast_gmf/grt.tcl
+	@$(call flow_stamp,$@,$(FOREMAST_GMF_REPAIR_SETTINGS),$(filter-out FORCE,$^))
+
+$(FOREMAST_GMF)/5_2_grt.odb: $(FOREMAST_GMF_STAMPS)/grt
+	$(foremast_gmf_repair_env); $(call flow_pnr,foremast_gmf,flow/foremast_gmf/grt.tcl,5_2_grt)
+
+# Fill and detailed route
+$(FOREMAST_GMF_STAMPS)/route: FORCE $(FOREMAST_GMF)/5_2_grt.odb $(FOREMAST_GMF_REPAIR_INPUTS) flow/common/route.tcl \
+    flow/foremast_gmf/route.tcl
+	@$(call flow_stamp,$@,$(FOREMAST_GMF_REPAIR_SETTINGS),$(filter-out FORCE,$^))
+
+$(FOREMAST_GMF)/5_3_route.odb: $(FOREMAST_GMF_STAMPS)/route
+	$(foremast_gmf_repair_env); $(call flow_pnr,foremast_gmf,flow/foremast_gmf/route.tcl,5_3_route)
+
+# Repair on the extracted routes
+$(FOREMAST_GMF_STAMPS)/eco: FORCE $(FOREMAST_GMF)/5_3_route.odb $(FOREMAST_GMF_REPAIR_INPUTS) flow/common/route.tcl \
+    flow/foremast_gmf/eco.tcl
+	@$(call flow_stamp,$@,$(FOREMAST_GMF_REPAIR_SETTINGS),$(filter-out FORCE,$^))
+
+$(FOREMAST_GMF)/5_4_eco.odb: $(FOREMAST_GMF_STAMPS)/eco
+	$(foremast_gmf_repair_env); $(call flow_pnr,foremast_gmf,flow/foremast_gmf/eco.tcl,5_4_eco)
+
+# Final layout, netlist and parasitics
+$(FOREMAST_GMF_STAMPS)/finish: FORCE $(FOREMAST_GMF)/5_4_eco.odb $(FOREMAST_GMF_REPAIR_INPUTS) flow/common/route.tcl \
+    flow/foremast_gmf/finish.tcl
+	@$(call flow_stamp,$@,$(FOREMAST_GMF_REPAIR_SETTINGS),$(filter-out FORCE,$^))
+
+$(FOREMAST_GMF)/6_final.odb $(FOREMAST_GMF)/6_final.def $(FOREMAST_GMF)/6_final.v $(FOREMAST_GMF)/6_final.spef &: \
+    $(FOREMAST_GMF_STAMPS)/finish
+	$(foremast_gmf_repair_env); $(call flow_pnr,foremast_gmf,flow/foremast_gmf/finish.tcl,6_final)
+
+# GDS with the kit's cells and the partition's layout
+$(FOREMAST_GMF_STAMPS)/gds: FORCE $(FOREMAST_GMF)/6_final.def $(foremast_gmf_BLOCK_GDS) $(foremast_gmf_BLOCK_LEFS) \
+    flow/common/stream.py
+	@$(call flow_stamp,$@,$(foremast_gmf_MACROS),$(filter-out FORCE,$^))
+
+$(FOREMAST_GMF)/6_final.gds: $(FOREMAST_GMF_STAMPS)/gds
+	$(call flow_stream,foremast_gmf,6_final)

@@ -13,7 +13,8 @@ technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 # Read the DEF with the cells as bare instances
 # KLayout passes source, target, top, lefs, cells and empty with -rd.
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lefs.split()
+# Make the LEF paths whole, since the reader takes them from the DEF's folder
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.macro_resolution_mode = 2
 layout = db.Layout()
@@ -22,6 +23,15 @@ print(f"stream: read {source}")
 design = layout.cell(top)
 if design is None:
     sys.exit(f"stream: no cell {top} in the DEF")
+
+# Merge hardened blocks first
+# A block's GDS holds its whole tree, kit cells included. Reading it into the
+# layout fills the block's empty cell and every kit cell that the block
+# shares with this level, so that each cell keeps one layout under its own
+# name. KLayout passes blocks with -rd, where a level has any.
+for path in globals().get("blocks", "").split():
+    layout.read(path)
+    print(f"stream: merged block {os.path.basename(path)}")
 
 # Merge the kit's cells
 used = {layout.cell(index).name for index in design.called_cells()}

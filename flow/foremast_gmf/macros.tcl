@@ -21,6 +21,12 @@ if {[dict size $banks] != 8 || [llength $index_srams] != 2} {
   error "macros: found [dict size $banks] partitions and [llength $index_srams] index SRAMs"
 }
 
+# The west banks' pin edge sits on a multiple of 0.048 um, so that an M5
+# track lies 0.036 um inside each pin, as it does on the east side. At the
+# core's edge the M5 track met the pins flush with the partition's edge, and
+# the detailed route left about 680 spacing faults and shorts on M4 and M6
+# along the west pin edges.
+set west_x [expr {[snap_up [expr {$margin + $bank_width}] 0.048] - $bank_width}]
 dict for {bank inst} $banks {
   set half [expr {$bank / 4}]
   set pair [expr {$bank % 4}]
@@ -29,7 +35,7 @@ dict for {bank inst} $banks {
     set x [expr {$die_width - $margin - $bank_width}]
     set orient R0
   } else {
-    set x $margin
+    set x $west_x
     set orient MY
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact

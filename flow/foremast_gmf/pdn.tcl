@@ -58,7 +58,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partition grid
 # The M7 straps drop onto the M6 supply pins of every partition they cross.
-define_pdn_grid -name bank -voltage_domains CORE -macro -cells gmf_bank
+# The spine's M5 and M6 straps stop 4 um short of each partition's pin edge,
+# so that the top's wires reach the M4 and M6 pins there. Straps that ended
+# 0.1 um from the west partitions' pins left about 400 shorts and spacing
+# faults with the pin wires.
+define_pdn_grid -name bank -voltage_domains CORE -macro -cells gmf_bank -halo {4.0 0 4.0 0}
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
 
 # Index SRAM grid

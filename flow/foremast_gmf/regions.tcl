@@ -49,14 +49,22 @@ proc port_box {prefix} {
   list [expr {max($spine_west, $west - $grow)}] [expr {min($spine_east, $east + $grow)}]
 }
 
+# The metadata pins lie just west of the dispatch pins, and the two boxes
+# must not overlap: a cell of one region that stands in the other fails the
+# placement check. So the metadata box ends where the dispatch box begins,
+# and keeps its width by growing west.
+lassign [port_box dsp_] dispatch_west dispatch_east
+flow_region dispatch_port $dispatch_west $margin $dispatch_east [expr {$margin + 40.0}] \
+  [lmap stem {dsp_ready accept_ in_ fifo_count write_pointer header_taken accepted_all} {string cat u_ingress. $stem *}]
+
 lassign [port_box meta_] west east
+if {$east > $dispatch_west} {
+  set west [expr {max($spine_west, $west - ($east - $dispatch_west))}]
+  set east $dispatch_west
+}
 set loader u_scheduler.u_meta_loader
 flow_region meta_port $west $margin $east [expr {$margin + 40.0}] \
   [lmap stem {state word_count index_left load_buffer in_use ready word_} {string cat $loader . $stem *}]
-
-lassign [port_box dsp_] west east
-flow_region dispatch_port $west $margin $east [expr {$margin + 40.0}] \
-  [lmap stem {dsp_ready accept_ in_ fifo_count write_pointer header_taken accepted_all} {string cat u_ingress. $stem *}]
 
 # Write station
 # The write station's registers drive the write bus, one flop for each bit
