@@ -51,7 +51,11 @@ it is now allowed. The spine came to 35,681 cells. Placed timing met at
 +29.3 ps on the partition's placed-stage views (run top-place-1) and
 missed by 27.8 ps on its final views (run top-place-2); after the clock
 tree and repair at global route the routed top reads -2.8 ps (run
-top-route-1). The worst placed paths ran from the one-flop spine reset
+top-route-1), and +0.4 ps at SS with +10.4 ps hold at FF after the
+routed hold ECO (run top-final-1). The router's crosstalk repairs had
+added 14,551 buffers beside the partitions' pins at global route, after
+which detailed routing stopped with 1,372 violations; with them off the
+repair added 21. The worst placed paths ran from the one-flop spine reset
 ``u_reset.rst`` to the gates of ``meta_ready`` and ``wsd_valid``, about
 350 um away at opposite edges.
 

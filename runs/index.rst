@@ -15,6 +15,7 @@ bank-signoff-1            gmf_bank    sign-off  +32.5  0      +12.0  0        0 
 top-place-1               top         place     +29.3  0      -7.7   \-       \-    8,963 um2
 top-place-2               top         place     -27.8  -27.8  -7.4   \-       \-    8,875 um2
 top-route-1               top         route     -2.8   -5.0   +10.0  0        \-    10,551 um2
+top-final-1               top         final     +0.4   0      +10.4  0        \-    10,635 um2
 ========================= =========== ========= ====== ====== ====== ======== ===== ===========
 
 Records
