@@ -21,6 +21,4 @@ top-final-1               top         final     +0.4   0      +10.4  0        \-
 Records
 -------
 
-.. toctree::
-
-   first_pass
+- ``first_pass.rst``: the first pass at full size of both levels
