@@ -62,3 +62,25 @@ repair added 21. The worst placed paths ran from the one-flop spine reset
 Not run yet: a whole sign-off of the top, flat timing on routed
 parasitics of both levels, and the insertion check across both levels on
 the routed top.
+
+Top-level sign-off of timing and layout
+---------------------------------------
+
+Sign-off's timing and layout groups on the routed top (run
+top-signoff-1, commit 23e1bd5) passed 11 checks, among them clocks,
+routing, grid, power and ir (0.83% static drop from the bumps), and
+failed three::
+
+  fail legal: check_placement: region placement (637): hold38682, ...
+  fail setup/func/SS: -0.003693 ns, g_bank[7].u_bank/rsp_data[29] to g_lane[1].u_lane.far_data[29]
+  fail removal/shift/SS: -0.055465 ns, reg_rst_n to u_reset.u_reg_clk_sync.first_stage/RESETN
+  fail slew/func/SS: 2 pins over; worst load_slew22374/A 0.3324 ns (at most 0.32)
+  fail port_buffers: 15 ports meet logic with no buffer
+
+The hold buffers that the ECO added to cells in a placement region lie
+outside it, so the region's legality check fails; the ECO must add them
+to the region's group. The removal miss is the asynchronous clear of the
+``reg_clk`` synchroniser in shift mode, which the shift constraints bound
+with a maximum delay but which sign-off still times for removal. Spine
+clock latency was 520 ps and port skew 15 ps. These items are not yet in
+``signoff/pending`` because no whole top sign-off has run.

@@ -16,6 +16,7 @@ top-place-1               top         place     +29.3  0      -7.7   \-       \-
 top-place-2               top         place     -27.8  -27.8  -7.4   \-       \-    8,875 um2
 top-route-1               top         route     -2.8   -5.0   +10.0  0        \-    10,551 um2
 top-final-1               top         final     +0.4   0      +10.4  0        \-    10,635 um2
+top-signoff-1             top         sign-off  -3.7   -9.7   -55.5  0        \-    10,635 um2
 ========================= =========== ========= ====== ====== ====== ======== ===== ===========
 
 Records

@@ -13,7 +13,7 @@ SRAMs) placed eight times.
 
 **Status: not signed off.** The partition is routed and passed 25 of 27
 sign-off checks; the top is routed to an assembled GDS but has had no
-whole sign-off run. The
+whole sign-off run. Its timing and layout groups fail on 3.7 ps of setup at SS, a shift-mode removal check of reg_rst_n, two slew pins, 15 unbuffered ports and ECO buffers outside a placement region (runs/first_pass.rst). The
 open items are listed in `signoff/pending` and below.
 
 ## Targets and results
@@ -28,7 +28,7 @@ open items are listed in `signoff/pending` and below.
 | Block aspect | about 1.6:1, taller than wide | 442.8 x 708.5 um, 1.60 | top-place-1 |
 | Layers | partition M1-M6, spine to M7 | partition 0 nets above M6 (sign-off); top not checked routed | bank-signoff-1 |
 | SLVT share | at most 32% per level | partition 5.2%, top 14.6% | bank-final-1, top-final-1 |
-| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.24% VDD, 0.23% VSS; top not run | bank-signoff-1 |
+| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.24% VDD, 0.23% VSS; top 0.83% from the bumps | bank-signoff-1, top-signoff-1 |
 | Every bank's read at the array port | 9 cycles after issue | 9 cycles, all eight banks, flat placed netlist | own latency check |
 | Mutants, partition | 26 of 30 | 24 of 30 (open) | bank-signoff-1 |
 
