@@ -74,6 +74,7 @@ signoff/foremast_gmf_bumps.toml: $(FOREMAST_GMF)/3_pdn.odb
 # Placement and the spine's scan chains
 $(FOREMAST_GMF_STAMPS)/place: FORCE $(FOREMAST_GMF)/3_pdn.odb $(foremast_gmf_SDC) $(FOREMAST_GMF_BANK_VIEWS) \
     $(FLOW_COMMON_TCL) flow/common/scan_stitch.tcl flow/foremast_gmf/place.tcl flow/foremast_gmf/scan_chains.tcl \
+    flow/foremast_gmf/port_buffers.tcl \
     $(TOOL_FILES)
 	@$(call flow_stamp,$@,$(FOREMAST_GMF_PNR_SETTINGS),$(filter-out FORCE,$^))
 
@@ -103,14 +104,15 @@ $(FOREMAST_GMF)/5_2_grt.odb: $(FOREMAST_GMF_STAMPS)/grt
 
 # Fill and detailed route
 $(FOREMAST_GMF_STAMPS)/route: FORCE $(FOREMAST_GMF)/5_2_grt.odb $(FOREMAST_GMF_REPAIR_INPUTS) flow/common/route.tcl \
-    flow/foremast_gmf/route.tcl
+    flow/foremast_gmf/knots.tcl flow/foremast_gmf/route.tcl
 	@$(call flow_stamp,$@,$(FOREMAST_GMF_REPAIR_SETTINGS),$(filter-out FORCE,$^))
 
-$(FOREMAST_GMF)/5_3_route.odb: $(FOREMAST_GMF_STAMPS)/route
+$(FOREMAST_GMF)/5_3_route.odb $(FOREMAST_GMF)/5_3_route.spef &: $(FOREMAST_GMF_STAMPS)/route
 	$(foremast_gmf_repair_env); $(call flow_pnr,foremast_gmf,flow/foremast_gmf/route.tcl,5_3_route)
 
 # Repair on the extracted routes
-$(FOREMAST_GMF_STAMPS)/eco: FORCE $(FOREMAST_GMF)/5_3_route.odb $(FOREMAST_GMF_REPAIR_INPUTS) flow/common/route.tcl \
+$(FOREMAST_GMF_STAMPS)/eco: FORCE $(FOREMAST_GMF)/5_3_route.odb $(FOREMAST_GMF)/5_3_route.spef \
+    $(FOREMAST_GMF_REPAIR_INPUTS) flow/common/route.tcl flow/foremast_gmf/knots.tcl flow/foremast_gmf/port_buffers.tcl \
     flow/foremast_gmf/eco.tcl
 	@$(call flow_stamp,$@,$(FOREMAST_GMF_REPAIR_SETTINGS),$(filter-out FORCE,$^))
 

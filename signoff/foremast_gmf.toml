@@ -1,5 +1,5 @@
 # foremast_gmf: implementation settings for sign-off
-include = "signoff/foremast_gmf.limits.toml"
+include = ["signoff/foremast_gmf.limits.toml", "signoff/foremast_gmf_bumps.toml"]
 design = "designs/foremast_gmf.json"
 patience = 3
 

@@ -3,6 +3,8 @@
 source flow/common/setup.tcl
 source flow/common/report.tcl
 source flow/common/route.tcl
+source flow/foremast_gmf/knots.tcl
+source flow/foremast_gmf/port_buffers.tcl
 set ::clock_tree_built 1
 flow_read_stage 5_3_route
 set_propagated_clock [all_clocks]
@@ -13,16 +15,16 @@ foreach hook $::env(FLOW_HOOKS) {
 }
 
 # Time the routed layout with its extracted wires
-# The port budgets are read again against the extracted clock arrivals.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/5_4_eco_before.spef
-read_spef $flow_dir/5_4_eco_before.spef
+# The wires were extracted at the end of the detailed route, since an
+# extraction here would drop the router's patches from this database. The
+# port budgets are read again against the extracted clock arrivals.
+read_spef $flow_dir/5_3_route.spef
 read_sdc $::env(FLOW_SDC)
 flow_report 5_4_eco_before
 
 # Free the rows and repair slew, setup and hold at both corners
 # Setup keeps 5 ps in hand, as sign-off's own extraction read the worst path
-# 4 ps later than this one. Hold keeps 7 ps, since rerouting takes about 1 ps
+# 4 ps later than this one. Hold keeps 8 ps, since rerouting takes a little
 # back and flat timing across the partitions needs 6. Cells that stand keep
 # their places, so that only the new buffers move.
 remove_fillers
@@ -33,7 +35,14 @@ set standing [lmap inst [[ord::get_db_block] getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin 5
-repair_timing -hold -hold_margin 7
+repair_timing -hold -hold_margin 8
+
+# Buffer the ports again
+# The repairs after placement rebuilt the logic at a few ports, the kept
+# port nets notwithstanding, and took out their buffers.
+puts "eco: [top_buffer_ports] port buffers put back"
+
+# Legalise the new cells around those that stand
 foreach inst $standing {
   $inst setPlacementStatus LOCKED
 }
@@ -46,14 +55,24 @@ check_placement -verbose
 # Fill the rows again
 flow_fill_rows
 
-# Route the new and changed nets
+# Route the data nets again from their guides
+# An incremental detailed route around the resized cells and new buffers
+# left 1,600 to 7,000 spacing faults, and a whole route takes half a minute.
+# The clock nets keep their wires, so that the tree's skew stays as it was
+# timed, which rerouting moved by up to 11 ps of hold.
 global_route -end_incremental
+foreach net [[ord::get_db_block] getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 detailed_route -output_drc $flow_reports/5_4_eco_drc.rpt \
   -bottom_routing_layer M1 -top_routing_layer M7 \
   -droute_end_iter 64 -or_seed 1 -verbose 1
 
-# Count what the router left
-set violations [flow_route_violations $flow_reports/5_4_eco_drc.rpt]
+# Count what the router left, and route its knots again where it left any
+set violations [top_route_knots $flow_reports/5_4_eco_drc.rpt]
 set antennas [check_antennas -report_file $flow_reports/5_4_eco_antenna.rpt]
 puts "eco: $violations router violations, $antennas antenna violations"
 

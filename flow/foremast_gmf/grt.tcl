@@ -21,14 +21,14 @@ global_route -congestion_report_file $flow_reports/5_2_grt_congestion.rpt -verbo
 
 # Repair on the routes at both corners
 # Slew keeps 10% in hand, as the extracted wires read a few pins up to 4%
-# over the estimates. Hold is repaired to 10 ps, because the estimates read
-# hold a few ps better than the extracted wires, and the hold repair after
-# routing takes the rest.
+# over the estimates. Hold is repaired to 12 ps, because the extracted wires
+# read hold up to 10 ps worse than these estimates, and the repair on the
+# extracted routes takes the rest.
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin 10
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 12
 detailed_placement
 check_placement -verbose
 

@@ -4,44 +4,13 @@ source flow/common/setup.tcl
 source flow/common/report.tcl
 source flow/common/scan_stitch.tcl
 source flow/foremast_gmf/scan_chains.tcl
+source flow/foremast_gmf/port_buffers.tcl
 flow_read_stage 3_pdn
 
-# Buffer the ports
-# Every port that meets logic or a partition pin gets a buffer of its own,
-# so that no port drives or loads the logic behind it directly. The port's
-# own net is kept as it is, so that later repairs can't take the buffer out.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set port_buffers 0
-foreach term [$block getBTerms] {
-  set net [$term getNet]
-  set name [$term getName]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in {clk reg_clk}} {
-    continue
-  }
-  set logic 0
-  foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set logic 1
-    }
-  }
-  if {!$logic} {
-    continue
-  }
-  set box [$term getBBox]
-  set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
-  regsub -all {[^A-Za-z0-9]} $name _ stem
-  if {[$term getIoType] eq "INPUT"} {
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets -of_objects [get_ports $name]] \
-      -location $location -buffer_name port_$stem -net_name port_$stem
-  } else {
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_ports $name] \
-      -location $location -buffer_name port_$stem -net_name port_$stem
-  }
-  [$term getNet] setDoNotTouch 1
-  incr port_buffers
-}
-puts "place: $port_buffers port buffers"
+# Keep a site free beside every cell
+# In the densest clusters the router could not reach some pins once the
+# hold buffers came in, and left a lone M1 fault through every seed.
+set_placement_padding -global -left 1 -right 1
 
 # Global placement
 # The spine's cells fill a tenth of its rows, so repairs may spend area
@@ -59,6 +28,10 @@ puts "place: global placement done"
 
 # Stitch the spine chains by place
 flow_stitch_spine
+
+# Buffer the ports
+# The chain ends stitched above are among the ports that need a buffer.
+puts "place: [top_buffer_ports] port buffers"
 
 # Repair slew, load and fan-out, then legalise
 estimate_parasitics -placement
