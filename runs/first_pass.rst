@@ -82,5 +82,26 @@ outside it, so the region's legality check fails; the ECO must add them
 to the region's group. The removal miss is the asynchronous clear of the
 ``reg_clk`` synchroniser in shift mode, which the shift constraints bound
 with a maximum delay but which sign-off still times for removal. Spine
-clock latency was 520 ps and port skew 15 ps. These items are not yet in
-``signoff/pending`` because no whole top sign-off has run.
+clock latency was 520 ps and port skew 15 ps. 
+The next runs fixed these in the flow: the placement regions no longer
+overlap, every port gets a buffer beside its pin that the ECO restores,
+slew is repaired with a 10% margin at global route and again in the ECO,
+the ECO reroutes every data net and keeps the clock wires, and the shift
+constraints bound both resets as asynchronous inputs. Run top-signoff-2
+(commit 355ec61) passed all 14 checks of the timing and layout groups.
+
+=========================== ============ ============
+Figure                      Before       After
+=========================== ============ ============
+Setup, func SS              \-3.7 ps     +6.5 ps
+Hold, worst mode and corner \-55.5 ps    +7.8 ps
+Insertion to partition pins \-           331 to 348 ps (limit 360)
+Latest clock arrival        \-           614 ps at a spine flop (limit 650)
+Port-register skew          15 ps        29.7 ps (limit 35.7)
+Static IR drop, bumps       0.83%        0.91%
+=========================== ============ ============
+
+Not run yet: drc and lvs of the top, a whole top sign-off, and flat
+timing across both levels on routed parasitics. The insertion margin to
+the partition pins is about 12 ps and moved from 306 to 395 ps between
+builds as placement changed.

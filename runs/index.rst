@@ -17,6 +17,7 @@ top-place-2               top         place     -27.8  -27.8  -7.4   \-       \-
 top-route-1               top         route     -2.8   -5.0   +10.0  0        \-    10,551 um2
 top-final-1               top         final     +0.4   0      +10.4  0        \-    10,635 um2
 top-signoff-1             top         sign-off  -3.7   -9.7   -55.5  0        \-    10,635 um2
+top-signoff-2             top         sign-off  +6.5   0      +7.8   0        0     11,180 um2
 ========================= =========== ========= ====== ====== ====== ======== ===== ===========
 
 Records

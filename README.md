@@ -13,7 +13,7 @@ SRAMs) placed eight times.
 
 **Status: not signed off.** The partition is routed and passed 25 of 27
 sign-off checks; the top is routed to an assembled GDS but has had no
-whole sign-off run. Its timing and layout groups fail on 3.7 ps of setup at SS, a shift-mode removal check of reg_rst_n, two slew pins, 15 unbuffered ports and ECO buffers outside a placement region (runs/first_pass.rst). The
+whole sign-off run; its timing and layout groups pass (run top-signoff-2), and its DRC and LVS have not run. The
 open items are listed in `signoff/pending` and below.
 
 ## Targets and results
@@ -21,14 +21,14 @@ open items are listed in `signoff/pending` and below.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sustained throughput, data beats per cycle | at least 0.9 | 1.00 (workload run, full tiles, 6 panels) | bank-signoff-1, 0095e2e |
-| Main clock, SS 0.63 V 100 C, 5% OCV | 714 ps | partition +32.5 ps setup, +12.0 ps hold (sign-off); top +0.4 ps setup at SS, +10.4 ps hold at FF after the routed ECO (flow's timer, not sign-off) | bank-signoff-1; top-final-1, 23e1bd5 |
-| Insertion delay, both levels | at most 650 ps | partition 200 to 241 ps (share 250); top and flat not measured yet | bank-final-1 |
+| Main clock, SS 0.63 V 100 C, 5% OCV | 714 ps | partition +32.5 ps setup, +12.0 ps hold (sign-off); top +6.5 ps setup at SS, +7.8 ps hold at FF (sign-off, timing and layout only) | bank-signoff-1; top-signoff-2, 355ec61 |
+| Insertion delay, both levels | at most 650 ps | partition 200 to 241 ps (share 250); top 331 to 348 ps to partition pins (share 360); latest arrival about 614 ps at a spine flop | bank-final-1, top-signoff-2 |
 | Partition utilisation | 62% | 59.4% placed (own check, die less rail margins); sign-off reports 70.6% over the rows' bounding box, which leaves out the east SRAM column | bank-place-1, bank-signoff-1 |
 | Channels between partitions | at most 10 um | 4.99 um | top-place-1 |
 | Block aspect | about 1.6:1, taller than wide | 442.8 x 708.5 um, 1.60 | top-place-1 |
 | Layers | partition M1-M6, spine to M7 | partition 0 nets above M6 (sign-off); top not checked routed | bank-signoff-1 |
 | SLVT share | at most 32% per level | partition 5.2%, top 14.6% | bank-final-1, top-final-1 |
-| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.24% VDD, 0.23% VSS; top 0.83% from the bumps | bank-signoff-1, top-signoff-1 |
+| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.24% VDD, 0.23% VSS; top 0.91% from the bumps | bank-signoff-1, top-signoff-2 |
 | Every bank's read at the array port | 9 cycles after issue | 9 cycles, all eight banks, flat placed netlist | own latency check |
 | Mutants, partition | 26 of 30 | 24 of 30 (open) | bank-signoff-1 |
 
