@@ -26,7 +26,8 @@ FORCE:
 # LEVEL_BLOCK_LIBS (CORNER stands for SS, TT or FF).
 flow_env = FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(1) FLOW_TOP=$($(1)_TOP) FLOW_SDC=$($(1)_SDC) \
   FLOW_SIGNAL_LAYERS=$($(1)_SIGNAL_LAYERS) FLOW_CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) \
-  FLOW_MACROS='$($(1)_MACROS)' FLOW_BLOCK_LEFS='$($(1)_BLOCK_LEFS)' FLOW_BLOCK_LIBS='$($(1)_BLOCK_LIBS)'
+  FLOW_MACROS='$($(1)_MACROS)' FLOW_BLOCK_LEFS='$($(1)_BLOCK_LEFS)' FLOW_BLOCK_LIBS='$($(1)_BLOCK_LIBS)' \
+  FLOW_HOOKS='$(PNR_HOOKS)'
 
 # Run one stage script of a level in the router, with its log
 # $(call flow_pnr,LEVEL,SCRIPT,LOG NAME)
@@ -49,4 +50,4 @@ flow_stream = set -o pipefail; mkdir -p $(BUILD)/$(1)/logs && \
     2>&1 | tee $(BUILD)/$(1)/logs/$(2)_gds.log
 
 # Scripts that every stage reads
-FLOW_COMMON_TCL := flow/common/setup.tcl flow/common/report.tcl
+FLOW_COMMON_TCL := flow/common/setup.tcl flow/common/report.tcl $(PNR_HOOKS)

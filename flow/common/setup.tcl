@@ -18,6 +18,13 @@ puts "setup: $flow_level, corners $flow_corners"
 
 set_thread_count $::env(FLOW_THREADS)
 
+# Read the router's own settings, which define procedures only
+if {[info exists ::env(FLOW_HOOKS)]} {
+  foreach hook $::env(FLOW_HOOKS) {
+    source $hook
+  }
+}
+
 # Read the technology, the cells and the macros
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {

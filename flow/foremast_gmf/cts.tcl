@@ -6,10 +6,8 @@ source scripts/clock_insertion.tcl
 source flow/foremast_gmf/insertion.tcl
 flow_read_stage 4_place
 
-# Read the router's own settings
-foreach hook $::env(FLOW_HOOKS) {
-  source $hook
-}
+# Leave out the router's crosstalk cures
+flow_hook_noise_cures_off
 
 # Build the trees
 # The partitions' views carry their own insertion, so the builder clocks
@@ -24,10 +22,9 @@ foreach hook $::env(FLOW_HOOKS) {
 set cts_args {
   -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
   -distance_between_buffers 150
-  -max_skew 30
-  -max_slew 60
   -apply_ndr full
 }
+lappend cts_args {*}[flow_hook_tree_bounds]
 clock_tree_synthesis {*}$cts_args
 detailed_placement
 puts "cts: trees built"

@@ -9,10 +9,8 @@ set ::clock_tree_built 1
 flow_read_stage 5_3_route
 set_propagated_clock [all_clocks]
 
-# Read the router's own settings
-foreach hook $::env(FLOW_HOOKS) {
-  source $hook
-}
+# Leave out the router's crosstalk cures
+flow_hook_noise_cures_off
 
 # Time the routed layout with its extracted wires
 # The wires were extracted at the end of the detailed route, since an

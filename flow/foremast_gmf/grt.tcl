@@ -8,10 +8,8 @@ set ::clock_tree_built 1
 flow_read_stage 5_1_cts
 set_propagated_clock [all_clocks]
 
-# Read the router's own settings
-foreach hook $::env(FLOW_HOOKS) {
-  source $hook
-}
+# Leave out the router's crosstalk cures
+flow_hook_noise_cures_off
 
 # Route on the gcell grid
 # Signals use M2 to M7 and the trunk M6 and M7. Nothing goes above M7,

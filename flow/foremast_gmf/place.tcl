@@ -17,7 +17,7 @@ set_placement_padding -global -left 1 -right 1
 # freely for time: the broadcast write bus and the port gates behind the
 # spine reset need wide buffers over long wires. Repairs also go on past the
 # worst end to the others that are within reach.
-set_opt_config -area_per_period 20 -close_reachable 1
+flow_hook_spend_area
 
 # A high target density keeps each unit's cells in a tight cluster, so the
 # only long wires are those between units. Over three seeds, 0.7 left the

@@ -8,10 +8,8 @@ set ::clock_tree_built 1
 flow_read_stage 5_2_grt
 set_propagated_clock [all_clocks]
 
-# Read the router's own settings
-foreach hook $::env(FLOW_HOOKS) {
-  source $hook
-}
+# Leave out the router's crosstalk cures
+flow_hook_noise_cures_off
 
 # Fill the rows
 flow_fill_rows

@@ -20,10 +20,9 @@ set sram_clock_pins [flow_detach_macro_clocks clk]
 # buffers took 13 and 5 ps off the extracted insertion delay.
 set cts_args {
   -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-  -max_skew 30
-  -max_slew 60
   -apply_ndr full
 }
+lappend cts_args {*}[flow_hook_tree_bounds]
 clock_tree_synthesis {*}$cts_args
 
 # Hang the SRAMs on it
