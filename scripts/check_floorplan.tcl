@@ -50,12 +50,16 @@ set core_area [expr {[um [$die dx]] * ([um [$die dy]] - 0.54)}]
 puts "floorplan: $flow_level, die [format %.3f [um [$die dx]]] x [format %.3f [um [$die dy]]] um"
 
 # Sort the instances
+# Filler and decap cells only fill the rows after placement, so they count
+# towards no figure here.
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend macros $inst
+  } elseif {[$master isFiller] || [string match DECAP* [$master getName]]} {
+    continue
   } elseif {[$master isCore]} {
     lappend cells $inst
   }
