@@ -36,13 +36,13 @@ for level in gmf_bank foremast_gmf; do
   step "mutants_$level" signoff run "signoff/$level.toml" --only coverage,mutants -j "$jobs" --out "build/ci/signoff_mutants_$level"
 done
 
-# Build both levels at full size through placement
-step flow_gmf_bank make place-gmf_bank views-gmf_bank
-step flow_foremast_gmf make place-foremast_gmf
+# Build both levels at full size through detailed routing to GDS
+step flow_gmf_bank make gds-gmf_bank views-gmf_bank
+step flow_foremast_gmf make gds-foremast_gmf
 
-# Hold the placed layouts to the floorplan targets
-step floorplan_gmf_bank make check-floorplan-gmf_bank
-step floorplan_foremast_gmf make check-floorplan-foremast_gmf CHECK_CHAINS=0
+# Hold the routed layouts to the floorplan targets
+step floorplan_gmf_bank make check-floorplan-gmf_bank CHECK_STAGE=6_final
+step floorplan_foremast_gmf make check-floorplan-foremast_gmf CHECK_STAGE=6_final
 step floorplan_selftest make check-floorplan-selftest
 
 # Judge constraints and taps before routing
