@@ -1,7 +1,7 @@
 # Synthesis of one level
 
 # Take the words of the call
-array set option {-threads 4 -macros {} -extra_libs {} -report {}}
+array set option {-threads 4 -macros {} -extra_libs {} -report {} -stages {}}
 foreach {key value} $argv {
   set option($key) $value
 }
@@ -14,6 +14,10 @@ set top $option(-top)
 set report_dir $option(-report)
 if {$report_dir eq ""} {
   set report_dir [file dirname $option(-out)]
+}
+set stages_dir $option(-stages)
+if {$stages_dir eq ""} {
+  set stages_dir [file rootname $option(-out)]_stages
 }
 file mkdir $report_dir
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -62,8 +66,9 @@ read_rtl -top $top {*}$option(-rtl)
 link_design $top
 read_sdc -read_dir /opt/signoff $option(-sdc)
 
-# Build
-synthesize -removed $report_dir/synth_removed.txt
+# Build, with the inner stages that guide the equivalence check
+file delete -force $stages_dir
+synthesize -removed $report_dir/synth_removed.txt -stages $stages_dir
 report_results
 report_results > $report_dir/synth_results.txt
 report_cell_usage > $report_dir/synth_cells.txt

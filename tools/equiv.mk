@@ -1,0 +1,56 @@
+# Equivalence of each level's final netlist to its RTL
+
+# The check never builds a layout. It reads the netlist that the flow left,
+# and a missing one fails.
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_STAGE ?= 6_final
+EQUIV_WALL ?= 1800
+EQUIV_RUN := tools/equiv/check.sh
+
+# Libraries of the cells at SS, as synthesis reads them
+EQUIV_CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
+  $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+equiv_libs = $(EQUIV_CELL_LIBS) $(foreach macro,$($(1)_MACROS),$(FLOW_PLATFORM)/lib/NLDM/$(macro).lib) \
+  $($(1)_EQUIV_BLOCK_LIBS)
+
+# Settings of each level
+# Scan is held off and its outputs are left out, because the chains are
+# stitched after synthesis. At the top the partition enters by its SS view,
+# as in synthesis, so it is compared at its pins like an SRAM.
+gmf_bank_EQUIV_RTL = $(GMF_BANK_RTL)
+gmf_bank_EQUIV_CLOCKS := clk
+gmf_bank_EQUIV_CONSTANTS := scan_en
+foremast_gmf_EQUIV_RTL = $(FOREMAST_GMF_RTL)
+foremast_gmf_EQUIV_BLOCK_LIBS = $(BUILD)/gmf_bank/views/gmf_bank_SS.lib
+foremast_gmf_EQUIV_CLOCKS := clk reg_clk
+foremast_gmf_EQUIV_CONSTANTS := scan_en test_mode
+EQUIV_REMOVED := scan_out
+
+# $(call equiv_env,LEVEL,NAME,NETLIST)
+equiv_env = EQUIV_NAME=$(2) EQUIV_TOP=$($(1)_TOP) EQUIV_NETLIST=$(3) \
+  EQUIV_STAGES=$(BUILD)/$(1)/1_synth_stages EQUIV_RTL='$($(1)_EQUIV_RTL)' EQUIV_LIBS='$(call equiv_libs,$(1))' \
+  EQUIV_CLOCKS='$($(1)_EQUIV_CLOCKS)' \
+  EQUIV_CONSTANTS='$($(1)_EQUIV_CONSTANTS)' EQUIV_REMOVED='$(EQUIV_REMOVED)' \
+  EQUIV_WORK=$(EQUIV_DIR)/$(2) EQUIV_WALL=$(EQUIV_WALL) EQUIV_THREADS=$(FLOW_THREADS) \
+  EQUIV_SYNTH=$(SYNTH) EQUIV_CHECKER=$(EQUIV)
+
+.PHONY: equiv equiv-gmf_bank equiv-foremast_gmf equiv-selftest
+
+equiv: equiv-gmf_bank equiv-foremast_gmf
+
+equiv-gmf_bank equiv-foremast_gmf: equiv-%:
+	@$(call equiv_env,$*,$*,$(BUILD)/$*/$(EQUIV_STAGE).v) $(EQUIV_RUN)
+
+# Show that the check fails on a damaged partition
+# The first XNOR2 of the netlist becomes an XOR2 of the same drive, and the
+# target passes only when the checker finds the two unequal (exit 1).
+EQUIV_DAMAGED := $(EQUIV_DIR)/selftest/gmf_bank_damaged.v
+equiv-selftest:
+	@test -s $(BUILD)/gmf_bank/$(EQUIV_STAGE).v || \
+	  { echo "equiv: FAIL selftest no netlist $(BUILD)/gmf_bank/$(EQUIV_STAGE).v"; exit 1; }
+	@mkdir -p $(dir $(EQUIV_DAMAGED))
+	@sed -E '0,/ XNOR2x([12])_ASAP7_75t_/s// XOR2x\1_ASAP7_75t_/' $(BUILD)/gmf_bank/$(EQUIV_STAGE).v > $(EQUIV_DAMAGED)
+	@changed=$$(diff $(BUILD)/gmf_bank/$(EQUIV_STAGE).v $(EQUIV_DAMAGED) | grep -c '^>'); \
+	  diff $(BUILD)/gmf_bank/$(EQUIV_STAGE).v $(EQUIV_DAMAGED) | grep '^[<>]' | sed 's/^/equiv: selftest /'; \
+	  test "$$changed" -eq 1 || { echo "equiv: FAIL selftest $$changed lines changed, not one"; exit 1; }
+	@$(call equiv_env,gmf_bank,selftest,$(EQUIV_DAMAGED)) EQUIV_EXPECT=unequal $(EQUIV_RUN)
