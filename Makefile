@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/common.mk
 include flow/gmf_bank.mk
 include flow/foremast_gmf.mk
+include tools/equiv.mk
 include scripts/checks.mk
 include scripts/floorplan_selftest.mk
 

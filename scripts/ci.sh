@@ -21,7 +21,7 @@ step() {
     echo "ci: FAIL  $name ($((SECONDS - start)) s)"
     tail -n 30 "build/ci/$name.log" | sed 's/^/    /'
   fi
-  grep -E '^(SIGNOFF|floorplan: [0-9]+ checks|FAIL|PASS  |BENCH)' "build/ci/$name.log" | tail -n 12 | sed 's/^/    /'
+  grep -E '^(SIGNOFF|floorplan: [0-9]+ checks|equiv: |FAIL|PASS  |BENCH)' "build/ci/$name.log" | tail -n 12 | sed 's/^/    /'
 }
 
 mkdir -p build/ci
@@ -39,6 +39,10 @@ done
 # Build both levels at full size through detailed routing to GDS
 step flow_gmf_bank make gds-gmf_bank views-gmf_bank
 step flow_foremast_gmf make gds-foremast_gmf
+
+# Prove the final netlists equal to the RTL
+step equiv make equiv
+step equiv_selftest make equiv-selftest
 
 # Hold the routed layouts to the floorplan targets
 step floorplan_gmf_bank make check-floorplan-gmf_bank CHECK_STAGE=6_final
