@@ -82,7 +82,7 @@ $(FOREMAST_GMF)/4_place.odb $(FOREMAST_GMF)/4_place.def &: $(FOREMAST_GMF_STAMPS
 	$(call flow_pnr,foremast_gmf,flow/foremast_gmf/place.tcl,4_place)
 
 # From the clock tree on, stages repair at both corners, time scan_en for
-# hold (the SDC's flow mode) and read the router's own settings
+# hold (the SDC's flow mode)
 FOREMAST_GMF_REPAIR_SETTINGS = $(FOREMAST_GMF_PNR_SETTINGS) $(FLOW_REPAIR_CORNERS) flow
 foremast_gmf_repair_env = export FLOW_CORNERS='$(FLOW_REPAIR_CORNERS)' FLOW_MODE=flow
 FOREMAST_GMF_REPAIR_INPUTS := $(foremast_gmf_SDC) $(FOREMAST_GMF_BANK_VIEWS) $(FOREMAST_GMF_BANK_CORNERS) \

@@ -23,7 +23,7 @@ flow_report 5_4_eco_before
 # Free the rows and repair slew, setup and hold at both corners
 # Setup keeps 5 ps in hand, as sign-off's own extraction read the worst path
 # 4 ps later than this one. Hold keeps 8 ps, since rerouting takes a little
-# back and flat timing across the partitions needs 6. Cells that stand keep
+# back. Cells that stand keep
 # their places, so that only the new buffers move.
 remove_fillers
 set standing [lmap inst [[ord::get_db_block] getInsts] {
@@ -33,7 +33,18 @@ set standing [lmap inst [[ord::get_db_block] getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin 5
+
+# Repair the inputs' hold against the flat clock reference
+# Flat timing takes the ports' reference at the mean clock arrival of every
+# flop in the block, partitions included, which comes earlier than the
+# spine's own. On the routed layout it read the dispatch and metadata
+# inputs' hold 5.7 ps short at FF where this view read them 7.8 ps over
+# (run top-flat-1). Their minimum delay is taken 8 ps early for the repair
+# alone.
+set clock_inputs [concat $::array_inputs $::descriptor_inputs $::dispatch_inputs]
+set_input_delay {*}$::outside -min -8 $clock_inputs
 repair_timing -hold -hold_margin 8
+set_input_delay {*}$::outside -min 0 $clock_inputs
 
 # Buffer the ports again
 # The repairs after placement rebuilt the logic at a few ports, the kept
