@@ -502,6 +502,28 @@ of rows 512 to 1023, so a third of each bank's rows go unused (120 SRAMs
 where about 90 would do). A derivative at six banks should change the map
 first.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 37f75a3, the last change to ``rtl/``. A later
+change to the RTL must give its reason from a sign-off or check report, a
+review item or a failing test, and its commit message names that reason.
+The testbench, constraints and layout scripts are not frozen.
+
+The outlines below are set by 62% partition utilisation, as derived under
+Floorplan, and are the ones that the routed layouts use.
+
+================== =================== ================ ====================================
+Level              Outline (um)        Die area (um2)   Figures at the routed layout
+================== =================== ================ ====================================
+``gmf_bank``       142.128 x 172.8     24,560           Utilisation 61.5% (cells, taps and
+                                                        SRAMs over the core)
+``foremast_gmf``   442.8 x 708.48      313,715          Aspect 1.60:1, channels 4.99 um
+================== =================== ================ ====================================
+
+The partition figure is from the floorplan check on the routed layout of
+run bank-final-2, which counts no filler or decap cells.
+
 Targets
 -------
 
