@@ -68,6 +68,11 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8
 
+# Outline at RTL freeze, from the partitions' outline at 62% utilisation and 1.6:1 (442.8 x 708.48 um)
+[[goal]]
+figure = "die_area_um2"
+max = 313715
+
 # Sustained gather on random token order
 [[goal]]
 figure = "bench_slices_per_cycle"

@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.020]
+
+# Outline at RTL freeze, from 62% partition utilisation (142.128 x 172.8 um)
+[[goal]]
+figure = "die_area_um2"
+max = 24560
