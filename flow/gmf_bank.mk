@@ -90,7 +90,7 @@ $(GMF_BANK)/5_3_route.odb: $(GMF_BANK_STAMPS)/route
 
 # Hold repair on the extracted routes
 $(GMF_BANK_STAMPS)/eco: FORCE $(GMF_BANK)/5_3_route.odb $(gmf_bank_SDC) $(FLOW_COMMON_TCL) \
-    flow/common/route.tcl flow/gmf_bank/eco.tcl $(TOOL_FILES)
+    flow/common/route.tcl flow/common/eco.tcl flow/gmf_bank/eco.tcl $(TOOL_FILES)
 	@$(call flow_stamp,$@,$(GMF_BANK_PNR_SETTINGS) $(FLOW_REPAIR_CORNERS),$(filter-out FORCE,$^))
 
 $(GMF_BANK)/5_4_eco.odb: $(GMF_BANK_STAMPS)/eco
@@ -98,7 +98,7 @@ $(GMF_BANK)/5_4_eco.odb: $(GMF_BANK_STAMPS)/eco
 
 # Final layout, netlist and parasitics
 $(GMF_BANK_STAMPS)/finish: FORCE $(GMF_BANK)/5_4_eco.odb $(gmf_bank_SDC) $(FLOW_COMMON_TCL) \
-    flow/common/route.tcl scripts/clock_insertion.tcl flow/gmf_bank/finish.tcl $(TOOL_FILES)
+    flow/common/route.tcl flow/common/finish.tcl scripts/clock_insertion.tcl flow/gmf_bank/finish.tcl $(TOOL_FILES)
 	@$(call flow_stamp,$@,$(GMF_BANK_PNR_SETTINGS) $(FLOW_REPAIR_CORNERS),$(filter-out FORCE,$^))
 
 $(GMF_BANK)/6_final.odb $(GMF_BANK)/6_final.def $(GMF_BANK)/6_final.v $(GMF_BANK)/6_final.spef &: $(GMF_BANK_STAMPS)/finish

@@ -3,6 +3,7 @@
 source flow/common/setup.tcl
 source flow/common/report.tcl
 source flow/common/route.tcl
+source flow/common/eco.tcl
 source flow/foremast_gmf/knots.tcl
 source flow/foremast_gmf/port_buffers.tcl
 set ::clock_tree_built 1
@@ -23,14 +24,9 @@ flow_report 5_4_eco_before
 # Free the rows and repair slew, setup and hold at both corners
 # Setup keeps 5 ps in hand, as sign-off's own extraction read the worst path
 # 4 ps later than this one. Hold keeps 8 ps, since rerouting takes a little
-# back. Cells that stand keep
-# their places, so that only the new buffers move.
-remove_fillers
-set standing [lmap inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  set inst
-}]
-global_route -start_incremental
+# back. Cells that stand keep their places, so that only the new buffers
+# move.
+set standing [flow_eco_open_rows]
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin 5
 
@@ -51,43 +47,21 @@ set_input_delay {*}$::outside -min 0 $clock_inputs
 # port nets notwithstanding, and took out their buffers.
 puts "eco: [top_buffer_ports] port buffers put back"
 
-# Legalise the new cells around those that stand
-foreach inst $standing {
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst $standing {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Fill the rows again
-flow_fill_rows
+# Legalise the new cells around those that stand and fill the rows again
+flow_eco_close_rows $standing
 
 # Route the data nets again from their guides
 # An incremental detailed route around the resized cells and new buffers
 # left 1,600 to 7,000 spacing faults, and a whole route takes half a minute.
 # The clock nets keep their wires, so that the tree's skew stays as it was
 # timed, which rerouting moved by up to 11 ps of hold.
-global_route -end_incremental
 foreach net [[ord::get_db_block] getNets] {
   set wire [$net getWire]
   if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && $wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-detailed_route -output_drc $flow_reports/5_4_eco_drc.rpt \
-  -bottom_routing_layer M1 -top_routing_layer M7 \
-  -droute_end_iter 64 -or_seed 1 -verbose 1
+flow_eco_route M7
 
 # Count what the router left, and route its knots again where it left any
-set violations [top_route_knots $flow_reports/5_4_eco_drc.rpt]
-set antennas [check_antennas -report_file $flow_reports/5_4_eco_antenna.rpt]
-puts "eco: $violations router violations, $antennas antenna violations"
-
-flow_report 5_4_eco
-write_db $flow_dir/5_4_eco.odb
-write_def $flow_dir/5_4_eco.def
-if {$violations || $antennas} {
-  error "eco: the layout is written, but $violations router and $antennas antenna violations are left"
-}
+flow_eco_write [top_route_knots $flow_reports/5_4_eco_drc.rpt]

@@ -3,6 +3,7 @@
 source flow/common/setup.tcl
 source flow/common/report.tcl
 source flow/common/route.tcl
+source flow/common/eco.tcl
 set ::clock_tree_built 1
 flow_read_stage 5_3_route
 set_propagated_clock [all_clocks]
@@ -19,39 +20,12 @@ read_sdc $::env(FLOW_SDC)
 # The margin is 7 ps, since rerouting takes about 1 ps back and the top's
 # flat timing needs 6 ps in hand. Cells that stand keep their places, so
 # that only the new buffers move.
-remove_fillers
-set standing [lmap inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  set inst
-}]
-global_route -start_incremental
+set standing [flow_eco_open_rows]
 repair_timing -hold -hold_margin 7
-foreach inst $standing {
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst $standing {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Fill the rows again
-flow_fill_rows
+flow_eco_close_rows $standing
 
 # Route the new and changed nets
-global_route -end_incremental
-detailed_route -output_drc $flow_reports/5_4_eco_drc.rpt \
-  -bottom_routing_layer M1 -top_routing_layer M6 \
-  -droute_end_iter 64 -or_seed 1 -verbose 1
+flow_eco_route M6
 
 # Count what the router left
-set violations [flow_route_violations $flow_reports/5_4_eco_drc.rpt]
-set antennas [check_antennas -report_file $flow_reports/5_4_eco_antenna.rpt]
-puts "eco: $violations router violations, $antennas antenna violations"
-
-flow_report 5_4_eco
-write_db $flow_dir/5_4_eco.odb
-write_def $flow_dir/5_4_eco.def
-if {$violations || $antennas} {
-  error "eco: the layout is written, but $violations router and $antennas antenna violations are left"
-}
+flow_eco_write [flow_route_violations $flow_reports/5_4_eco_drc.rpt]
