@@ -171,6 +171,50 @@ if {$flow_level eq "gmf_bank"} {
   verdict pin_side [expr {$off_edge == 0}] "$off_edge pins off the west edge"
   verdict pin_layers [expr {$off_layer == 0}] "$off_layer pins off M4 and M6"
 
+  # Check the pins against the release's pin order
+  # Every pin must lie on the west edge, in the sequence and on the layers
+  # of the release's copy. CHECK_PIN_ORDER names another file of that form.
+  set order_file doc/pins/gmf_bank_pins.txt
+  if {[info exists ::env(CHECK_PIN_ORDER)]} {
+    set order_file $::env(CHECK_PIN_ORDER)
+  }
+  set committed {}
+  if {[file readable $order_file]} {
+    set channel [open $order_file]
+    foreach line [split [read $channel] \n] {
+      if {[string match #* $line] || [string trim $line] eq ""} {
+        continue
+      }
+      lassign $line name direction edge layer
+      lappend committed [list $name $edge $layer]
+    }
+    close $channel
+  }
+
+  # List the layout's pins from north to south, as the file lists them
+  set placed {}
+  foreach bterm [signal_bterms] {
+    lappend placed [list [$bterm getName] [join [pin_edge $bterm] ,] [join [pin_layers $bterm] ,] \
+      [lindex [pin_center $bterm] 1]]
+  }
+  set placed [lsort -integer -decreasing -index 3 [lsort -dictionary -index 0 $placed]]
+  set out_of_order 0
+  set first_out ""
+  foreach wanted $committed found [lmap pin $placed {lrange $pin 0 2}] {
+    if {$wanted ne $found || [lindex $wanted 1] ne "west"} {
+      incr out_of_order
+      if {$first_out eq ""} {
+        set first_out ", first [lindex [expr {$wanted ne "" ? $wanted : $found}] 0]"
+      }
+    }
+  }
+  if {![llength $committed]} {
+    verdict pin_order 0 "no pins listed in $order_file"
+  } else {
+    verdict pin_order [expr {$out_of_order == 0}] \
+      "$out_of_order of [llength $committed] pins out of the order of $order_file$first_out"
+  }
+
   # Check the clock pin at the middle of the edge
   set clock_y [um [lindex [pin_center [$block findBTerm clk]] 1]]
   set middle [expr {[um [expr {$die_y0 + $die_y1}]] / 2}]

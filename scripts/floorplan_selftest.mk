@@ -43,6 +43,7 @@ check-floorplan-selftest: $(FLOORPLAN_SELFTEST_DEF_gmf_bank) $(FLOORPLAN_SELFTES
 	@$(call floorplan_case,gmf_bank,utilisation,die y 0.8)
 	@$(call floorplan_case,gmf_bank,pin_side,pin_edge rsp_wr_done east)
 	@$(call floorplan_case,gmf_bank,pin_layers,pin_layer req_rd_valid M5)
+	@$(call floorplan_case,gmf_bank,pin_order,pin_swap 'req_rd_row[7]' 'req_rd_row[5]')
 	@$(call floorplan_case,gmf_bank,clock_pin,pin_shift clk 0 -10)
 	@$(call floorplan_case,gmf_bank,sram_count,inst_remove u_sram_set1_check.u_macro)
 	@$(call floorplan_case,gmf_bank,sram_pin_channels,inst_orient u_sram_set0_data0.u_macro N)

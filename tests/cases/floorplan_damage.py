@@ -229,6 +229,33 @@ def damage_pin_mirror(layout, name):
     return f"pin {name} mirrored about the middle from x {microns(layout, x)} to {microns(layout, new_x)} um"
 
 
+def damage_pin_swap(layout, first, second):
+    _, (x0, y0, x1, y1) = layout.die()
+    places = []
+    for name in (first, second):
+        _, _, _, (bx0, by0, bx1, by1), x, y = layout.pin(name)
+        if x + bx0 <= x0 or x + bx1 >= x1:
+            places.append(("y", x, y))
+        elif y + by0 <= y0 or y + by1 >= y1:
+            places.append(("x", x, y))
+        else:
+            raise DamageError(f"pin {name} is on no edge")
+    (axis, first_x, first_y), (other_axis, second_x, second_y) = places
+    if axis != other_axis:
+        raise DamageError(f"pins {first} and {second} run along different axes")
+
+    # Keep each pin's own depth into the die, since the layers' boxes differ
+    if axis == "y":
+        layout.move_pin(first, first_x, second_y)
+        layout.move_pin(second, second_x, first_y)
+        along = (microns(layout, first_y), microns(layout, second_y))
+    else:
+        layout.move_pin(first, second_x, first_y)
+        layout.move_pin(second, first_x, second_y)
+        along = (microns(layout, first_x), microns(layout, second_x))
+    return f"pins {first} and {second} swapped along their edge ({along[0]} and {along[1]} um)"
+
+
 def damage_inst_orient(layout, name, orient):
     index, match = layout.component(name)
     old = match.group(8)
@@ -313,6 +340,7 @@ DAMAGES = {
     "pin_layer": damage_pin_layer,
     "pin_shift": damage_pin_shift,
     "pin_mirror": damage_pin_mirror,
+    "pin_swap": damage_pin_swap,
     "inst_orient": damage_inst_orient,
     "inst_shift": damage_inst_shift,
     "inst_remove": damage_inst_remove,
