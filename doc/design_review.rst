@@ -4,20 +4,27 @@ Design review
 Before design work the plan was checked against the statement of work by
 working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across the boundaries and corners, the clock and
-power plans, and the hazards of the design. Each row below is a fault shown
-by a failing case, and ``plan.rst`` carries its fix. Rows R13 to R15 came
-from a second reading of the plan. No testbench run or flow check exists
-yet, so each row that names one is marked not run yet.
+power plans, and the hazards of the design. Rows R1 to R12 are faults that
+a failing case showed in that first pass, and R13 to R15 came from a second
+reading of the plan. ``plan.rst`` carries the fix of each. Rows R16 to R20
+are faults that the flow and sign-off runs found later.
+
+The last two columns name the test or run that covers each row and its
+result as recorded in ``runs/``. The testbench runs (workload, hazards,
+reset_clk and so on) are the tests of ``tb/foremast_gmf_tb.sv``, and
+sign-off's bench check runs every one of them. A row is open until a
+recorded run shows its fix.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 8 34 15
+   :widths: 4 30 7 27 17 15
 
    * - Row
      - Failing case
      - Severity
      - Fix, or reason for none
      - Covered by
+     - Result
    * - R1
      - Panels of 256 tokens over 8 experts of 32 rows gather in 1,024
        beats, but each refill takes 2,048 dispatch beats. The run settles
@@ -29,7 +36,9 @@ yet, so each row that names one is marked not run yet.
        the gaps. The sustained workload uses 256-token panels in
        alternating slot halves with two passes, and its expert mix is set
        by R15.
-     - workload and nopad runs (not run yet)
+     - workload and nopad runs, in the bench check of run top-signoff-4
+     - Passed. The workload run reads 1.00 data slices per cycle over six
+       panels (target 0.9), and sign-off's goal check passes.
    * - R2
      - The metadata of panel n+1 commits about 165 cycles into panel n,
        while its 2,048 dispatch beats run until about cycle 2,048. Started
@@ -40,9 +49,10 @@ yet, so each row that names one is marked not run yet.
        reached the SRAMs. A write into the half of the panel being gathered
        is held until that panel's last read, and the index buffer is freed
        at the same point.
-     - hazards run, metadata before data, late data and writes into the
-       half being gathered, each beat checked against the model (not run
-       yet)
+     - hazards run (metadata before data, late data, writes into the half
+       being gathered, each beat checked against the model), in the bench
+       check of run top-signoff-4
+     - Passed
    * - R3
      - A write credit came back only when a write entry freed. Writes to
        the other slot half do not wait, so no credit returned and
@@ -51,7 +61,8 @@ yet, so each row that names one is marked not run yet.
      - Each write returns one credit when it reaches its SRAM, whether it
        waited or not.
      - full512 run, a dispatch-only 512-token panel at full rate followed
-       by its gather (not run yet)
+       by its gather, in the bench check of run top-signoff-4
+     - Passed. The 4,096 dispatch beats go in at 1.00 beat per cycle.
    * - R4
      - The lane merge ORed registers that were assumed to be zero when
        idle. Clock gates and a gated synchronous reset leave old data
@@ -61,13 +72,14 @@ yet, so each row that names one is marked not run yet.
      - High
      - Each lane takes each row's data through an AND-OR select driven by
        the pair number in the sideband delay line. Idle registers may hold
-       stale data.
-     - alternate run (back-to-back beats to alternating pairs), and
-       sign-off's gate-level runs of the workload from three random start
-       states. The RTL assertion that each select is one-hot or zero was
-       removed, because its select registers are undefined until the
+       stale data. The RTL assertion that each select is one-hot or zero
+       was removed, because its select registers are undefined until the
        pipelined reset arrives and the random-start runs failed on it at
        the first edge.
+     - alternate run (back-to-back beats to alternating pairs), and
+       sign-off's gate-level runs from random start states, in run
+       top-signoff-4
+     - Passed. The gate-level runs pass 24 of 24.
    * - R5
      - The credit counter resets to zero, and the array returns credits
        only for beats that it receives. After ``rst_n`` alone with the
@@ -77,9 +89,10 @@ yet, so each row that names one is marked not run yet.
      - ``arr_link_up`` is high while the egress is out of reset, and the
        array sends its buffer depth after each rise. A reset of the feeder
        alone drops the beats in flight.
-     - reset_clk run, ``rst_n`` alone while idle and in mid-traffic with
+     - reset_clk run (``rst_n`` alone while idle and in mid-traffic, with
        the array model following the link protocol, and the first beat
-       after the reset (not run yet)
+       after the reset), in the bench check of run top-signoff-4
+     - Passed
    * - R6
      - ``reg_rst_n`` alone, between the ``clk`` side capturing a request
        and using its held address and data, cleared them and wrote 0 to
@@ -90,8 +103,11 @@ yet, so each row that names one is marked not run yet.
        only the request, acknowledge and state flops are reset. An
        interrupted access completes with its original content or is not
        made.
-     - reset_reg and reset_clk runs, each reset asserted in each cycle of a
-       register write and read (not run yet)
+     - reset_reg and reset_clk runs (each reset asserted in each cycle of a
+       register write and read), in the bench check of run top-signoff-4,
+       and sign-off's crossings check with the handshake listed, in run
+       top-cdc-1
+     - Passed
    * - R7
      - The kit's SRAM models OR a write into the old row and drive X on
        idle cycles. The third panel into one half read back the OR of old
@@ -101,8 +117,11 @@ yet, so each row that names one is marked not run yet.
      - The project writes a model for each macro name, in which a write
        replaces the row and the output holds while idle, and names it for
        sign-off and netlist simulation.
-     - workload run over at least three panels into each half, and the
-       netlist latency simulation (not run yet)
+     - workload run over at least three panels into each half, in the
+       bench check of run top-signoff-4, and the latency simulation of the
+       flat routed netlist in run top-checks-1
+     - Passed. Every bank's read reaches the array port 9 cycles after
+       issue in the netlist.
    * - R8
      - At a panel boundary the first descriptor left only at panel start,
        2 cycles before its first beat, so the array waited for almost the
@@ -111,7 +130,9 @@ yet, so each row that names one is marked not run yet.
      - The sequencer stays one expert ahead across passes and panels, in
        gather order.
      - workload run, with the loader model checking descriptor order and
-       how early each descriptor arrives, across panels too (not run yet)
+       how early each descriptor arrives, across panels too, in the bench
+       check of run top-signoff-4
+     - Passed
    * - R9
      - 380 ps at the top plus 250 ps in the partition is 630 ps, or 662 ps
        with the 5% late derate, against the 650 ps cap. A trunk of about
@@ -122,8 +143,11 @@ yet, so each row that names one is marked not run yet.
        offset. The trunk runs on M7 with LVT buffers, the partition clock
        pin is at the middle of its spine edge, and the views are written
        without ``set_driving_cell`` on ``clk``.
-     - insertion-delay script at both levels and flat, at SS with the
-       derates (not run yet)
+     - insertion-delay check across both levels at SS with the derates,
+       in run top-checks-1
+     - Passed. 518 to 578 ps at partition flops and SRAMs and 547 to
+       614 ps at spine flops (650), 186 to 230 ps inside the partitions
+       (250) and 331 to 349 ps to the partition pins (360).
    * - R10
      - With bumps at a 40 um pitch, each VDD bump fed 8 to 9 mW of
        partition power. The drop from bump to partition pin came to 2.6 to
@@ -133,25 +157,29 @@ yet, so each row that names one is marked not run yet.
      - Bumps at a 30 um pitch, VDD and VSS alternating, given to sign-off
        as pad areas on the M9 straps. The limit is split as 0.5% in the
        partition and 2.5% at the top.
-     - sign-off ir at both levels with the bump sources (not run yet)
+     - sign-off's ir check at both levels with the bump sources, in runs
+       bank-signoff-2 and top-signoff-4
+     - Passed. The partition drops 0.24% (VDD) and 0.23% (VSS), and the
+       top 2.01% with every bank busy.
    * - R11
      - Sizing at 62% from the synthesized netlist left out about 6,300
        SRAM hold buffers, the swap to scan flops and the 8 to 24% growth
-       up to routing, so a partition of 150 by 172 um would end at 66 to 68%.
+       up to routing, so a partition of 150 by 172 um would end at 66 to
+       68%.
      - Medium
      - The partition is sized from the scan netlist plus the hold buffers
-       plus 15%, about 160 by 172 um, and the spine (about 110 um) and the
-       1.6:1 shape are derived from it. Each lane is one bus that passes
-       all rows.
-     - floorplan check script on the placed and routed partition,
-       utilisation against 62% (not run yet)
+       plus 15%, and the spine and the 1.6:1 shape are derived from it.
+       Each lane is one bus that passes all rows.
+     - floorplan check on the routed partition, in run bank-final-2
+     - Passed. The utilisation is 61.5% (62%).
    * - R12
      - With six banks a third of each bank's rows go unused, 120 SRAMs
        where about 90 would do.
      - Low
      - None for this release, which builds eight banks. The plan notes it
        for a derivative.
-     - none, as the case does not arise at eight banks
+     - None, as the case does not arise at eight banks
+     - Not applicable
    * - R13
      - A later panel could overwrite a complete panel not yet gathered.
        Dispatch sends panel A to slots 0 to 255, panel B to 256 to 511 and
@@ -162,7 +190,9 @@ yet, so each row that names one is marked not run yet.
        accepts no beat before its panel's header has loaded, and holds a
        beat whose slot half an earlier panel still reads until that
        panel's last read has passed the SRAM.
-     - hazards run (not run yet)
+     - hazards run (panels A, B and the first beat of C offered before
+       the metadata of A), in the bench check of run top-signoff-4
+     - Passed
    * - R14
      - After a reset of the feeder alone, the weight loader could keep a
        stale descriptor, since the sequencer runs one expert ahead. Each
@@ -173,7 +203,9 @@ yet, so each row that names one is marked not run yet.
        has not yet had its first beat when ``arr_link_up`` falls. This is
        an integration rule at the loader, given in ``interface.rst``, and
        the testbench's loader model follows it through the reset.
-     - reset_clk run (not run yet)
+     - reset_clk run, in the bench check of run top-signoff-4
+     - Passed in the testbench. The rule itself must be kept by the
+       loader, which this project does not build.
    * - R15
      - The throughput figure counted mostly padding. Routing 256 tokens to
        two of 64 experts gives about 8 rows per expert, so about 24 of
@@ -184,12 +216,83 @@ yet, so each row that names one is marked not run yet.
        tiles, with 256 tokens in random order, each routed to two of 16
        experts (32 rows for each expert), and two passes. The 64-expert
        random run prints both rates.
-     - workload and random64 runs (not run yet)
+     - workload and random64 runs, in the bench check of run
+       top-signoff-4
+     - Passed. The workload run reads 1.00 data slices per cycle with no
+       padded beat. The random64 run reads 0.27 data slices and 1.00 beats
+       per cycle (``runs/signoff.csv``).
+   * - R16
+     - A signal wire that ends at a data SRAM's pin edge stops 36 nm from
+       the M4 pad of the via under the partition's M5 strap there, where
+       the deck asks 40 nm end to end (M4.S.2). The top's DRC found 92
+       such markers in its sampled windows, all inside the partitions at
+       63.76 um from their west edge. The router does not flag it, and the
+       partition's own sign-off sampled none of these places.
+     - High
+     - Move that M5 strap of the partition's grid off the pin edge. M4
+       obstructions round the supply via pads did not move the wire,
+       because it is the pin's own access. The change of the partition's
+       grid is in progress.
+     - sign-off's DRC of the top, in runs top-signoff-3 and top-signoff-4
+     - Open. 92 markers in both runs, listed in ``signoff/pending``.
+   * - R17
+     - Flat timing of both levels misses hold at FF on inputs. The port
+       budgets are taken against the mean clock arrival, which in the flat
+       design takes in the 22,456 partition flops and lies earlier than
+       the arrival that the top's own view finds, so every input's minimum
+       delay starts earlier against its capturing flop.
+     - High
+     - The ECO of the routed top repairs hold with the minimum delay of
+       the ``arr_``, ``wsd_``, ``dsp_`` and ``meta_`` inputs taken 8 ps
+       early. A larger offset cost setup on the same inputs (+1.0 ps at
+       SS with 12 ps), because their capturing flops are clocked early and
+       the derates narrow the window between the setup and hold bounds.
+       The repair closes most of the gap but not all of it.
+     - the project's flat timing, in runs top-flat-1, top-flat-2 and
+       top-flat-3
+     - Open. Flat hold at FF reads -1.7 ps at nine inputs on sign-off's
+       parasitics (top-flat-3), seven of them ``dsp_data`` bits and two
+       ``meta_data`` bits. It read -5.7 ps before the repair (top-flat-1).
+   * - R18
+     - Every minimum input delay of the partition is 0 against the mean
+       clock arrival, so the partition repairs its own hold against any
+       arrival after that edge. About 4,660 hold buffers went into each
+       partition, mostly on input ports.
+     - Medium
+     - The port budgets of the partition are being derived again with
+       minimum delays from the station placement.
+     - the partition's routed layout, in runs bank-final-1 and
+       bank-final-2
+     - Open. The current budgets still have zero minimum delays.
+   * - R19
+     - One V0 in the spine is narrower than the M1 wire across it
+       (V0.M1.AUX.3, at 185.84, 343.04 um).
+     - High
+     - Not yet traced to a cell or to a router patch.
+     - sign-off's DRC of the top, in runs top-signoff-3 and top-signoff-4
+     - Open. 1 marker in both runs, listed in ``signoff/pending``.
+   * - R20
+     - No test reaches the correction of data bits other than 0 and 1,
+       because ``ECC_INJECT`` can store only the syndromes of bit 0 and of
+       bits 0 and 1. Six mutants of ``gmf_ecc_decode`` that change that
+       correction survive. A trial that flipped bits in the SRAM models
+       through bound modules caught all 30, but sign-off's testbench rules
+       do not allow a bench to reach inside the design, so it was not kept.
+     - Medium
+     - SRAM models that upset stored bits themselves, so that a
+       port-level test reaches every data bit. This is in progress.
+     - sign-off's mutant check of the partition, in runs bank-signoff-1
+       and bank-signoff-2
+     - Open. 24 of 30 mutants caught (80%, bar 85%), listed in
+       ``signoff/pending``.
 
-These points held when they were worked through on paper. The bank map is free of
-conflicts at eight, six and four banks and keeps the two slot halves in
-separate SRAM sets. No hop of the read pipeline is longer than about
-400 um, which fits a cycle at SS with OCV. The partition's spine-edge pins
-(about 1,060 on M4 and M6) and the north-edge ports (about 1,100 on M5 and
-M7) fit their edges. The port delays and the hold at the boundaries close
-with ordinary buffering.
+The first pass also held these points on paper, and the runs have since
+checked them. The bank map is free of conflicts at eight, six and four
+banks and keeps the two slot halves in separate SRAM sets, and every
+bank's read reaches the array port in 9 cycles in the flat routed netlist
+(run top-checks-1). The partition's spine-edge pins (about 1,060 on M4 and
+M6) and the north-edge ports (about 1,100 on M5 and M7) fit their edges,
+and sign-off's routing check passes at both levels. The port delays close
+with ordinary buffering at each level (runs bank-signoff-2 and
+top-signoff-4), but the hold at the boundaries did not, as rows R17 and
+R18 record.

@@ -1,65 +1,417 @@
 Integration notes
 =================
 
-This page is for the team that places foremast-gmf in the die and for
-the owner of the partition abstract.
+foremast-gmf is delivered as one hard block, ``foremast_gmf``, of 442.8 by
+708.48 um (313,715 um2) in the ASAP7 PDK. The block contains the spine,
+which runs north to south through its centre, and eight copies of the
+hardened partition ``gmf_bank``, four rows on each side of the spine. The
+partition is built once and has views of its own. Both levels are routed
+to GDS but not yet signed off, and every open item is listed in
+``signoff/pending``.
 
-Hand-off views
---------------
+Outline and layers
+------------------
 
-============================ =================================================
-View                         Made by
-============================ =================================================
-Partition GDS, LEF           ``make finish-gmf_bank`` (``build/gmf_bank/``)
-Partition Liberty            One view per corner (SS, TT, FF), each written in a
-                             session with one corner loaded and without a
-                             driving cell on ``clk``
-Netlists, SPEF               ``6_final.v`` and ``6_final.spef`` of each level
-Constraints                  ``constraints/`` by level and mode
-Top GDS                      The top's final stage, merged with the partition
-============================ =================================================
+================== ====================== ===================================================
+Level              Outline (um)           Layers
+================== ====================== ===================================================
+``foremast_gmf``   442.8 x 708.48         Signals up to M7, supply on M1, M2 and M5 to M9
+``gmf_bank``       142.128 x 172.8        Signals up to M6, supply on M1, M2, M5 and M6
+================== ====================== ===================================================
+
+The block uses every layer up to M9, so no wire of yours can pass over
+it. Its supply pins are the M9 straps, and the spine's power grid stops
+4 um short of each partition's pin edge so that the top's wires can reach
+the pins there.
+
+Partition placement
+-------------------
+
+The partitions stand in four rows of 172.8 um with 4.99 um channels
+between them. The east partitions are placed R0 against the east edge of
+the core, and the west partitions MY against its west edge, so the pin
+edge of every copy faces the spine. Bank ``k`` serves pair ``k mod 4`` of
+half ``k div 4``, and pair 0 is the north row. The origin is the lower
+left corner of the placed copy, and the clock pin is given where its M6
+shape meets the partition's edge.
+
+============== ====== ==== ==== ===================== ============= ========================
+Instance       Bank   Pair Half Origin (um)           Orientation   Clock pin (um)
+============== ====== ==== ==== ===================== ============= ========================
+g_bank[0]      0      0    0    299.592, 534.528      R0            299.592, 620.944
+g_bank[1]      1      1    0    299.592, 356.736      R0            299.592, 443.152
+g_bank[2]      2      2    0    299.592, 178.944      R0            299.592, 265.360
+g_bank[3]      3      3    0    299.592, 1.152        R0            299.592, 87.568
+g_bank[4]      4      0    1    1.104, 534.528        MY            143.232, 620.944
+g_bank[5]      5      1    1    1.104, 356.736        MY            143.232, 443.152
+g_bank[6]      6      2    1    1.104, 178.944        MY            143.232, 265.360
+g_bank[7]      7      3    1    1.104, 1.152          MY            143.232, 87.568
+============== ====== ==== ==== ===================== ============= ========================
+
+Each row sits on a multiple of 0.192 um, so that the partition's M4
+(0.048 um) and M6 (0.064 um) pins stay on the top's tracks. The west
+copies' pin edge (143.232 um) is on a multiple of 0.048 um, which puts an
+M5 track 0.036 um inside each pin as on the east side. MY is written FN
+in the DEF. The two index SRAMs (``fakeram7_256x32``) stand in the north
+cluster of the spine, the one of buffer 0 at 200.880, 546.480 um (MY) and
+the one of buffer 1 at 233.712, 546.480 um (R0).
+
+All partition pins lie on the master's west edge, on M4 and M6 in turn,
+in one order from north to south: the request and response pins, ``clk``
+at 86.4 um, then the write pins, the reset and the scan ports. The
+block's own ports lie on M5 and M7. The ``arr_`` and ``wsd_`` ports and
+``clk`` (1,097 pins) are on the north edge over the spine, with half 1 of
+``arr_data`` in the west half and half 0 in the east half. The
+``dsp_``, ``meta_``, ``reg_``, ``scan_``, reset and ``test_mode`` ports
+(726 pins) are on the south edge.
+
+Clocks
+------
+
+``clk`` (714 ps) enters on M7 at 221.392 um on the north edge, and
+``reg_clk`` (2857 ps, asynchronous to ``clk``) on M7 at 155.472 um on the
+south edge. The top's tree runs from the ``clk`` pin to the centre of the
+block and then in balanced branches to the eight partition clock pins and
+to the spine, whose flops are balanced to the partitions' mean arrival.
+The trunk runs on M7 with LVT buffers. The insertion delay is read at SS
+with the 5% late derate and is shared as follows.
+
+=================================================== ========= ======================
+Share                                               Budget    Measured
+=================================================== ========= ======================
+Top, ``clk`` pin to the partition clock pins        360 ps    331 to 349 ps
+Partition, clock pin to its flops and SRAM pins     250 ps    186 to 230 ps
+Clock-port offset of the partition's timing view    40 ps     \-
+Total, ``clk`` pin to partition flops and SRAMs     650 ps    518 to 578 ps
+Total, ``clk`` pin to spine flops                   650 ps    547 to 614 ps
+=================================================== ========= ======================
+
+The measured figures are from the project's insertion check across both
+levels in run top-checks-1. The partition's own report, which starts at
+its clock pin, reads 200 to 241 ps at its flops (run bank-final-1). The arrival at each
+partition clock pin below is from the flow's insertion report of the final
+top layout in run top-final-3, which is the layout that run top-signoff-4
+signed off.
+
+============== ================= =================
+Clock pin      SS, late (ps)     FF, late (ps)
+============== ================= =================
+g_bank[0]/clk  331.0             233.2
+g_bank[1]/clk  330.6             233.6
+g_bank[2]/clk  345.3             242.3
+g_bank[3]/clk  347.0             246.0
+g_bank[4]/clk  330.8             233.0
+g_bank[5]/clk  333.2             235.9
+g_bank[6]/clk  342.1             242.3
+g_bank[7]/clk  348.0             246.0
+============== ================= =================
+
+Note that the margin to the 360 ps share is about 12 ps, and that the
+arrival at the partition pins moved between 306 and 395 ps across earlier
+builds as placement changed. If your tree delivers ``clk`` to the block's
+pin with a different slew, check the arrival at the partition pins again.
+
+Resets
+------
+
+=============== ======================= =========================================================
+Reset           Minimum length          Note
+=============== ======================= =========================================================
+``rst_n``       16 ``clk`` cycles       Asserted asynchronously, released through a two-flop
+                                        synchroniser and pipelined to the partitions
+``reg_rst_n``   8 ``reg_clk`` cycles    Asserted asynchronously, released through a two-flop
+                                        synchroniser
+=============== ======================= =========================================================
+
+Both clocks must run while their reset is asserted. The two resets have no
+required order. You can assert and release them together or apart, and a
+reset of one domain leaves the other running. At power-up, hold both
+resets for at least their minimum lengths after both clocks run. Each
+partition takes a synchronous reset (``rst``) from the spine, three flops
+from the synchroniser, which is released on the same edge as the spine's
+own reset, so you never drive it. ``rst_n`` is bounded to one ``clk``
+period into its synchroniser and ``reg_rst_n`` to one ``reg_clk`` period,
+and neither has a hold check. Hold ``test_mode`` and ``scan_en`` at 0 in
+functional mode, because ``test_mode`` passes the resets straight through
+the synchronisers. The latency of each reset at the ports is given under
+Resets in ``interface.rst``.
+
+Power grid and bumps
+--------------------
+
+The partition's grid:
+
+====== =========== ============= =========== ==================================================
+Layer  Width (um)  Spacing (um)  Pitch (um)  Role
+====== =========== ============= =========== ==================================================
+M1, M2 0.018       \-            0.54        Rails along the rows
+M5     0.12        0.072         2.592       Straps over the rails and onto the SRAMs' M4
+                                             supply bars
+M6     0.288       0.096         5.4         Straps that are the partition's supply pins
+====== =========== ============= =========== ==================================================
+
+The top's grid:
+
+====== =========== ============= =========== ==================================================
+Layer  Width (um)  Spacing (um)  Pitch (um)  Role
+====== =========== ============= =========== ==================================================
+M1, M2 0.018       \-            0.54        Rails along the spine's rows
+M5     0.12        0.072         5.4         Spine straps, ending 4 um short of the partition
+                                             pin edges
+M6     0.288       0.096         5.4         Spine straps, as M5
+M7     0.544       0.448         10.8        Straps over the whole block, dropping onto every
+                                             partition's M6 pins
+M8     1.6         3.4           10.0        Straps joining M7 to M9
+M9     1.6         \-            60.0        Three straps 6 um apart under each bump column of
+                                             their supply, the block's supply pins
+====== =========== ============= =========== ==================================================
+
+Straps run in VDD and VSS pairs, with the spacing between the two of a
+pair. The grid is built by ``flow/gmf_bank/pdn.tcl`` and
+``flow/foremast_gmf/pdn.tcl`` with the widths of their ``straps.tcl``.
+
+The block is fed from a bump array on M9 with a 30 um pitch, centred on
+the die: 15 columns by 24 rows, 360 bumps, starting at 11.4, 9.24 um.
+Column ``c`` carries VDD when ``c`` is even and VSS when it is odd, so
+there are 192 VDD and 168 VSS bumps, and each lands on the three M9
+straps of its own supply within its 16 um pad. ``flow/foremast_gmf/bumps.tcl``
+derives the array from the die in the power grid stage and writes the
+feed points that sign-off's drop analysis takes as pad areas on the
+straps (``signoff/foremast_gmf_bumps.toml``, 1,728 VDD and 1,512 VSS
+points, up to nine for each bump). ``make bumps-foremast_gmf`` writes that
+file again. Your bump map must give the block the same pattern or a finer
+one, or the drop figures below no longer hold. At a 40 um pitch the drop
+from bump to partition pin was estimated at 2.6 to 3.0%, which leaves too
+little for the partition.
+
+The static drop must stay within 3% of the supply on each rail, with
+every bank busy and the SRAM powers of the plan (6 mW for each
+``fakeram_256x128``, 3 mW for each ``fakeram_256x64`` and 1.5 mW for each
+``fakeram7_256x32``).
+
+============================================ ========= =============================== ==============
+Share                                        Budget    Measured                        Run
+============================================ ========= =============================== ==============
+Partition, M6 pins to its cells              0.5%      0.24% (VDD), 0.23% (VSS)        bank-signoff-2
+Top, bumps to the partition pins             2.5%      2.01%                           top-signoff-4
+Sum of the two                               3%        2.25%                           \-
+============================================ ========= =============================== ==============
+
+Block port budgets
+------------------
+
+The block's budgets are the delays outside it, counted from the mean
+arrival of the port's clock at the spine's registers. Every input is
+driven by ``BUFx4_ASAP7_75t_R`` and every output carries 8 fF. In shift
+mode both clocks run at 5 ns and every port has 2 ns outside, with
+``reg_rst_n``, the register port and chain 40 on ``reg_clk`` and the rest
+on ``clk``.
+
+=================================== ======== ========= ========= ==============
+Ports                               Clock    Min (ps)  Max (ps)  Left inside
+=================================== ======== ========= ========= ==============
+``arr_``, in and out                clk      0         250       444 ps
+``wsd_``, in and out                clk      0         320       374 ps
+``dsp_`` and ``meta_``, in and out  clk      0         360       334 ps
+``reg_``, in and out                reg_clk  0         1400      1437 ps
+``scan_in`` and ``scan_out``        clk      0         1         \-
+=================================== ======== ========= ========= ==============
+
+The time left inside is the period less the outside delay and the 20 ps
+setup uncertainty. The scan chains carry nothing in functional mode,
+where ``scan_en`` and ``test_mode`` are held at 0 by case analysis, so the
+1 ps budget of ``scan_in`` and ``scan_out`` only keeps them constrained.
+Chain 40 takes it against ``reg_clk``, and sign-off's port table writes it
+as 0. ``rst_n`` and ``reg_rst_n`` are bounded as given under Resets.
 
 Partition port budgets
 ----------------------
 
-The budgets count from the mean clock arrival at the partition's
-registers. The outside part of each is the far register's clock-to-output
-or setup time plus buffered wire at about 0.45 ps/um at SS, with the 5%
-late derate.
+These are the current budgets of ``gmf_bank``, taken from
+``constraints/gmf_bank.sdc`` and from the port table of
+``signoff/gmf_bank.toml``, which agree except where noted. They are being
+derived again from the station placement, and the tables below will be
+replaced with the new values.
 
-============================== ========= ==================================== ==========
-Ports                          Direction Far end                              Budget
-============================== ========= ==================================== ==========
-``req_rd_*``                   in        Request station, halfway north        400 ps
-``req_wr_*``, ``rst``          in        Write station beside the row          360 ps
-``scan_in``                    in        Previous chain segment                360 ps
-``rsp_data``, flags            out       Response station at mid height        380 ps
-``rsp_wr_*``, ``scan_out``     out       Write station beside the row          350 ps
-============================== ========= ==================================== ==========
+Each budget is the delay outside the partition, counted from the mean
+clock arrival at the partition's registers. The outside need of a
+functional path is the far register's clock-to-output (60 ps) or setup
+(30 ps) time plus about 0.45 ps/um of buffered M4 to M7 wire at SS, with
+the 5% late derate. The inside needs about 100 ps, and the rest of the
+694 ps is split evenly. In shift mode every port but the clock has 2 ns
+outside the partition at 5 ns. Every input is driven by
+``BUFx4_ASAP7_75t_R`` and every output carries 8 fF, except in the timing
+views, which are written without drivers. Every minimum delay is 0 today,
+so the partition repairs its own hold against any arrival after the mean
+clock edge, which cost about 4,660 hold buffers in each partition.
 
-Every minimum delay is 0, so the partition repairs its own hold against
-any arrival after the mean clock edge.
+Request
+~~~~~~~
 
-Pins and placement
-------------------
+``req_rd_valid`` and ``req_rd_row``, from the request station halfway
+north, 305 um from row 3 (207 ps outside).
 
-All partition pins lie on the west edge of the master, on M4 and M6,
-alternating, in one fixed order from north to south: request and response
-pins in the north half, ``clk`` at 86.4 um, write pins, reset and scan
-ports in the south half. East partitions are placed R0 and west partitions
-MY, so every copy faces the spine. Partition rows must lie on a multiple
-of 0.192 um so that the pins stay on the top's tracks.
+========= ====== ========= =========
+Direction Mode   Min (ps)  Max (ps)
+========= ====== ========= =========
+Input     func   0         400
+Input     shift  0         2000
+========= ====== ========= =========
 
-The partition's supply pins are its M6 straps. The top joins them from
-M7. The top's supply is fed from bumps on M9 at a 30 um pitch, VDD and
-VSS alternating; ``flow/foremast_gmf/bumps.tcl`` writes their positions.
+Write
+~~~~~
 
-Rules at the ports
-------------------
+``req_wr_valid``, ``req_wr_row``, ``req_wr_data`` and ``req_wr_inject``,
+from the write station beside the row, 150 um away (134 ps outside).
 
-- The weight loader must discard every accepted descriptor whose expert
-  has not yet seen ``arr_first`` when ``arr_link_up`` falls.
-- The array sends its buffer depth as ``arr_credit`` pulses after every
-  rise of ``arr_link_up``.
-- Both clocks must run during their resets, for at least the minimum
-  lengths in ``interface.rst``.
+========= ====== ========= =========
+Direction Mode   Min (ps)  Max (ps)
+========= ====== ========= =========
+Input     func   0         360
+Input     shift  0         2000
+========= ====== ========= =========
+
+Write return
+~~~~~~~~~~~~
+
+``rsp_wr_done`` and ``rsp_wr_wait``, to the write station beside the row,
+150 um away (103 ps outside).
+
+========= ====== ========= =========
+Direction Mode   Min (ps)  Max (ps)
+========= ====== ========= =========
+Output    func   0         350
+Output    shift  0         2000
+========= ====== ========= =========
+
+Response
+~~~~~~~~
+
+``rsp_data``, ``rsp_corrected`` and ``rsp_uncorrectable``, to the
+response station at mid height, 285 um from row 3 (166 ps outside).
+
+========= ====== ========= =========
+Direction Mode   Min (ps)  Max (ps)
+========= ====== ========= =========
+Output    func   0         380
+Output    shift  0         2000
+========= ====== ========= =========
+
+Reset
+~~~~~
+
+``rst``, from the last reset stage beside the row, 150 um away (134 ps
+outside).
+
+========= ====== ========= =========
+Direction Mode   Min (ps)  Max (ps)
+========= ====== ========= =========
+Input     func   0         360
+Input     shift  0         2000
+========= ====== ========= =========
+
+Scan
+~~~~
+
+In functional mode ``scan_in`` takes the write budget and ``scan_out`` the
+write return budget.
+
+============ ========= ====== ========= =========
+Port         Direction Mode   Min (ps)  Max (ps)
+============ ========= ====== ========= =========
+``scan_in``  Input     func   0         360
+``scan_in``  Input     shift  0         2000
+``scan_out`` Output    func   0         350
+``scan_out`` Output    shift  0         2000
+``scan_en``  Input     func   \-        \-
+``scan_en``  Input     shift  0         2000
+============ ========= ====== ========= =========
+
+The constraints hold ``scan_en`` at 0 in func and at 1 in shift by case
+analysis and give it no delay in either mode, while sign-off's port table
+gives it the 2 ns shift budget. The layout flow times ``scan_en`` at speed
+with 260 ps outside, so that its buffer tree is built and repaired.
+
+The weight loader at a link drop
+--------------------------------
+
+When ``arr_link_up`` falls, the weight loader must discard every
+descriptor that it has accepted whose expert has not yet had a beat with
+``arr_first`` at the array port. The reset of the ``clk`` domain abandons
+those experts with the rest of the panel, and a descriptor kept across it
+would load each later expert with the weights of the one before it, with
+no error shown. The descriptor of an expert that has had its first beat
+is spent and needs no action, although the rest of that expert's beats
+will not come.
+
+The feeder holds one descriptor ahead of the array, and the first beat of
+an expert can be in flight when the reset takes effect, so you will
+discard at most two descriptors. ``wsd_valid`` falls on the third
+``clk`` edge after ``rst_n`` falls, one edge before ``arr_link_up``, so no
+descriptor is accepted after the fall until the link is up again. After
+``arr_link_up`` rises, the first descriptor comes when the first new panel
+with rows commits, and it is the first expert of that panel.
+
+The array must also send its buffer depth as ``arr_credit`` cycles after
+every rise of ``arr_link_up``. Credits sent while the link is down are
+dropped, and beats in flight at the reset never arrive, so the array can
+be left with part of a tile. The testbench's array and loader models
+follow these rules through every reset of the reset_clk and reset_reg
+runs.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both levels from their routed
+layouts into ``build/handoff/LEVEL/``, rebuilds a view only when its
+inputs change, and lists every view with its size at the end.
+
+======================== =================================================================
+View                     Content
+======================== =================================================================
+GDS                      The routed layout with the kit's cells. The top's GDS holds the
+                         partition's layout once, placed eight times.
+LEF                      The abstract. The partition's closes M1 to M6 over its whole area
+                         and has its pins on the west edge only.
+Liberty (SS, TT, FF)     The timing view of each corner, each written in a session with
+                         that corner alone and from constraints without drivers.
+Netlist                  The final netlist, scan chains stitched, without taps, fillers
+                         and decaps.
+SPEF (SS, TT, FF)        The parasitics of each corner. The target prints whether they
+                         come from its own extraction or from sign-off's.
+SDC (func, shift)        The constraints of each mode.
+======================== =================================================================
+
+To place the block, read the top's LEF, and merge its GDS at the end.
+To time the chip with the block as a macro, read the top's Liberty of the
+corner with your own drivers on its inputs, because the views carry none.
+A view written with a driving cell would count that cell into every arc
+and show a boundary hold that flat timing does not. To time flat across
+the levels, read the top's netlist with the partition's netlist under each
+of the eight instances, the top's SPEF with the partition's SPEF under
+each copy, and the SDC of the mode. The project's flat timing reads the
+levels this way.
+
+What the views leave out
+------------------------
+
+- The SRAMs ship no layout, so the three ``fakeram`` cells are empty
+  in both GDS files, and neither DRC nor LVS covers what lies inside them.
+  You must merge the macros' own layout.
+- The SRAMs have only a typical timing view. Every figure that rests on
+  it is an estimate: the timing through the SRAMs (timed with a 10%
+  derate in place of 5%), the hold of the SRAM inputs, and the SRAM powers
+  behind the power and drop figures.
+- The Liberty views model the boundary only and leave out every path
+  inside the level. The partition's inside is timed at its own level
+  (+32.5 ps setup at SS and +12.0 ps hold at FF in run bank-signoff-2), and
+  the top's in run top-signoff-4 (+1.6 ps setup at SS and +5.5 ps hold at
+  FF).
+- Neither level's views show the flat hold miss. Only flat timing across
+  both levels finds it, and it reads -1.7 ps at FF on nine inputs of the
+  spine (run top-flat-3).
+- DRC has run in sampled windows. The GDS still holds the open markers:
+  92 of rule M4.S.2 inside the partitions at a data SRAM's pin edge, and
+  one of rule V0.M1.AUX.3 in the spine.
+- The netlists leave out taps, fillers and decaps, which only the GDS and
+  the DEF contain.

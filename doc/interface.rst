@@ -93,7 +93,6 @@ whose slot lies in a slot half that an earlier panel still reads is held
 in the port's FIFO, and is not written, until that panel's last read has
 passed the SRAM. Beats behind it wait too, and ``dsp_ready`` falls once the
 input register and the four FIFO entries are full.
-Writes to one bank row are kept in the order of the port.
 
 Metadata port
 -------------
@@ -221,9 +220,7 @@ requester then lowers ``reg_req``, and the feeder lowers ``reg_ack``. A
 new request may start once ``reg_ack`` is low. ``reg_ack`` is low while
 ``reg_rst_n`` is low.
 
-An access completes only while the ``clk`` domain is out of reset. An
-access made while ``rst_n`` is low waits, and completes after the reset
-ends.
+An access completes only while the ``clk`` domain is out of reset.
 
 Register map
 ~~~~~~~~~~~~
@@ -255,28 +252,144 @@ bits 0 and 1 of each word. ``MODE`` 3 is taken as 0. A read of such a row
 reports a corrected word (``MODE`` 1, data returned corrected) or an
 uncorrectable word (``MODE`` 2, data returned as stored, ``arr_error``
 high) in each of its eight words. ``ECC_LAST_ERROR`` takes the most recent
-bank read with an error; when both halves of one beat have one, the half
-with an uncorrectable word wins, and otherwise half 0. A PAUSE write takes
-effect at a beat boundary and a panel in progress resumes from the next
-beat when it is cleared.
+bank read with an error. The outcome of a register write that meets a beat
+or an event is given under Meeting requests.
 
 Meeting requests
 ----------------
 
-=========================================== =========================================================
-Case                                        Outcome
-=========================================== =========================================================
-Read and write of one bank row in a cycle   The read returns the old data, the write then lands
-Write into a slot half an earlier panel     Held at the dispatch port until that panel's last read
-reads                                       has passed the SRAM
-Metadata while both buffers are in use      ``meta_ready`` low until a buffer is freed
-Dispatch beat before its panel's header     ``dsp_ready`` low until the header has loaded
-Register write during a gather              Takes effect between two beats; the order against a
-                                            beat in flight is free
-Register read of a counter while it counts  Returns the value before or after that cycle's event
-Counter clear and event in one cycle        The clear wins
-Register access while ``rst_n`` is low      Waits, and completes after the reset ends
-=========================================== =========================================================
+The table gives the outcome wherever two requests meet on one row, buffer,
+counter or port, or a reset meets a transfer. Where the order is free, the
+row says so. A case marked not allowed has no defined outcome, and the
+feeder does not check for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Dispatch write and gather read of one bank row
+     - They do not meet. A write into a slot half that an earlier panel
+       reads is held at the dispatch port until that panel's last read has
+       passed the SRAM, and a panel starts only after all its own writes
+       have reached the SRAMs. A panel therefore reads the data of its own
+       writes, never that of a later panel.
+   * - Dispatch beat into a slot half that an earlier panel still reads
+     - Held as given under Dispatch port. The beats behind it wait too,
+       even those into the other half.
+   * - Dispatch beat before its panel's header
+     - ``dsp_ready`` stays low until the header has loaded.
+   * - Dispatch beats beyond the header's beat count
+     - They belong to the next panel and wait for its header.
+   * - Two writes to one bank row
+     - They reach the SRAM in port order, so the later one is kept. This
+       holds across panels, because a bank takes a write of a new panel
+       only once the writes of the previous panel there have completed.
+   * - A listed slot in a half that the header's ``half`` field leaves out
+     - Not allowed. The writes of the next panel into that half are not
+       held, so the read of that row can return either panel's data.
+   * - Read and write of one bank row at the partition ports
+     - A read returns the new row only when the write has reached its
+       SRAM first. A read presented in the cycle of the write or in the
+       next cycle returns the old row, and one presented two or more cycles
+       later returns the new row unless the write is still waiting.
+   * - Write that meets reads of its SRAM set at the partition
+     - The write waits at the head of the partition's queue, and a second
+       write can wait behind it in the input register. After 16 cycles at
+       the head the partition pulses ``rsp_wr_wait`` once, and the gather
+       leaves one cycle without a read, in which the write reaches its
+       SRAM and ``rsp_wr_done`` pulses. Reads of the row meanwhile return
+       the old data. In the top this arises only when a ``half`` field
+       leaves out a listed half.
+   * - Third write to a bank while two have not pulsed ``rsp_wr_done``
+     - Not allowed. It replaces the write that waits in the partition's
+       input register.
+   * - Metadata while both index buffers are in use
+     - ``meta_ready`` stays low until the older panel frees its buffer.
+   * - New header while the last pass of the panel before is still reading
+     - With the other buffer free, the header and the rest of the metadata
+       load at once, and the new panel's beats are accepted (or held, if
+       they go into the half still being read). Its first descriptor leaves
+       once the first beat of the previous panel's last expert has issued
+       and the new panel has committed, and its first beat issues after the
+       previous panel's last beat. With both buffers in use the header
+       waits as above.
+   * - Counts that sum to more than 512
+     - Not allowed.
+   * - ``arr_credit`` and a beat in the same cycle
+     - The count is unchanged.
+   * - ``arr_credit`` while the count is 255
+     - The credit is dropped.
+   * - ``arr_credit`` while ``arr_link_up`` is low
+     - The credit is dropped.
+   * - First beat of an expert before its descriptor has been accepted
+     - The beat waits, and each cycle of the wait counts in
+       ``PERF_DESC_STALLS``.
+   * - ``PAUSE`` written while beats issue
+     - Beats that issued before the write took effect still reach the
+       array, the last of them no later than 12 ``clk`` cycles after
+       ``reg_ack`` rises. Which beat is the last is free. No panel starts
+       while ``PAUSE`` is 1, and a panel in progress resumes at its next
+       beat when ``PAUSE`` is cleared. The dispatch and metadata ports keep
+       working, the next descriptor can still leave, and the stall
+       counters do not count while paused.
+   * - Register read of a counter while it counts
+     - Returns the value before or after that cycle's event.
+   * - Register write that clears a counter in the cycle that it counts
+     - The clear wins and that event is not counted. A read after the
+       clear returns only events after it, and the clear falls between the
+       rise of ``reg_req`` and the rise of ``reg_ack``. ``ECC_LAST_ERROR``
+       behaves the same way against a new error.
+   * - Counter at all ones and a new event
+     - The counter stays at all ones.
+   * - Errors in both halves of one beat
+     - Each half counts once in its counter. ``ECC_LAST_ERROR`` takes the
+       half with an uncorrectable word, and otherwise half 0.
+   * - Corrected and uncorrectable words in one bank read
+     - The read counts in both ``ECC_CORRECTED`` and
+       ``ECC_UNCORRECTABLE``, and ``ECC_LAST_ERROR`` bit 12 is set.
+   * - ``ECC_INJECT`` write in the cycle of an accepted dispatch beat
+     - With no mode pending, that beat takes none and the new mode goes
+       with the next accepted beat. With a mode still pending, that beat
+       takes the old mode and the new one is lost, so ``ECC_INJECT`` reads
+       0 afterwards. A write one cycle after a beat took the old mode stays
+       pending for the next beat. To avoid the loss, write ``ECC_INJECT``
+       only while it reads 0. A mode travels with its beat, also while the
+       beat is held at the dispatch port.
+   * - ``ECC_INJECT`` write while a mode is pending and no beat arrives
+     - The new mode replaces the old one.
+   * - ``rst_n`` during dispatch, metadata and descriptor transfers
+     - The ports work on until the reset takes effect (see Resets), and
+       the transfers made until then are lost with the rest of the
+       ``clk`` domain. ``wsd_valid`` can fall without a transfer at that
+       edge. After the reset the ports take a new panel, starting with its
+       header.
+   * - ``rst_n`` in mid panel (link down)
+     - The panels, index buffers, credits and beats in flight are dropped,
+       and ``arr_valid`` and ``arr_link_up`` are low from the fourth edge.
+       Writes in flight may or may not reach the SRAMs, and rows written
+       earlier are kept. The weight loader must discard its unused
+       descriptors (see Weight-switch descriptor port), and the array sends
+       its buffer depth again after ``arr_link_up`` rises.
+   * - Register access while ``rst_n`` is low
+     - Waits, and completes after the reset ends.
+   * - ``rst_n`` during a register access
+     - The access completes after the reset ends with its original address
+       and data, unless it was made and acknowledged before the reset took
+       effect. An access can be made both before and after the reset, so a
+       write leaves its register at the written value or at its reset
+       value, and a read returns a value from before or after the reset.
+   * - ``reg_rst_n`` during a register access
+     - ``reg_ack`` falls at once, and the access is not acknowledged. It is
+       made once with its original content if its request has reached the
+       ``clk`` domain, and otherwise not at all, so an interrupted write
+       leaves its register at the old or the written value. After the
+       reset a new request is taken once the ``clk`` side has dropped its
+       acknowledge, and a ``reg_req`` held high through the reset counts as
+       a new request.
+   * - ``rst_n`` and ``reg_rst_n`` together
+     - Each domain resets as it does alone.
 
 Resets
 ------
@@ -287,19 +400,27 @@ Reset           Minimum length         Effect
 ``rst_n``       16 ``clk`` cycles      Clears the ``clk`` domain: panels, buffers, credits, beats in
                                        flight, counters and registers. ``arr_link_up``,
                                        ``dsp_ready``, ``meta_ready``, ``wsd_valid`` and
-                                       ``arr_valid`` are low. SRAM contents are kept. A register
-                                       access in progress completes after the reset ends with its
-                                       original address and data.
-``reg_rst_n``   8 ``reg_clk`` cycles   Clears the ``reg_clk`` front end. ``reg_ack`` is low. An
-                                       access whose request has reached the ``clk`` domain
-                                       completes there with its original content or is not made.
+                                       ``arr_valid`` are low once the reset has taken effect. SRAM
+                                       contents are kept.
+``reg_rst_n``   8 ``reg_clk`` cycles   Clears the ``reg_clk`` front end. ``reg_ack`` is low.
 =============== ====================== ============================================================
 
 ``rst_n`` is asserted asynchronously and released synchronously to
 ``clk``. ``reg_rst_n`` is asserted asynchronously and released
-synchronously to ``reg_clk``. Both clocks must run during their resets.
-The first transfer after a reset can be made in the cycle after the
-ready or acknowledge signal allows it.
+synchronously to ``reg_clk``. Both clocks must run during their resets,
+and the two resets may be asserted and released in any order.
+
+The ``clk`` domain's reset takes effect on the third rising edge of
+``clk`` after ``rst_n`` falls. ``meta_ready`` and ``wsd_valid`` fall at
+that edge and ``dsp_ready``, ``arr_valid`` and ``arr_link_up`` one edge
+later, so a port can still complete a transfer in the first cycles of
+``rst_n``. The reset ends on the fifth rising edge after ``rst_n`` rises,
+and ``arr_link_up`` and ``meta_ready`` rise on the sixth, or one edge later
+when the release meets the synchroniser's setup window. ``reg_ack`` falls
+as soon as ``reg_rst_n`` falls, and the front end leaves reset on the
+fourth ``reg_clk`` edge after ``reg_rst_n`` rises. The first transfer
+after a reset can be made in the cycle after the ready or acknowledge
+signal allows it.
 
 Partition ports (gmf_bank)
 --------------------------
