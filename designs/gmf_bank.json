@@ -24,33 +24,19 @@
     "sync": true
   },
   "bench": {
-    "top": "foremast_gmf_tb",
+    "top": "gmf_bank_tb",
     "files": [
-      "rtl/gmf_sync.sv",
-      "rtl/gmf_reset_sync.sv",
-      "rtl/gmf_sram_256x32.sv",
-      "rtl/gmf_reset.sv",
-      "rtl/gmf_dispatch_ingress.sv",
-      "rtl/gmf_write_station.sv",
-      "rtl/gmf_request_station.sv",
-      "rtl/gmf_response_lane.sv",
-      "rtl/gmf_array_egress.sv",
-      "rtl/gmf_reg_frontend.sv",
-      "rtl/gmf_reg_file.sv",
-      "rtl/gmf_meta_loader.sv",
-      "rtl/gmf_tile_mapper.sv",
-      "rtl/gmf_tile_buffer.sv",
-      "rtl/gmf_gather.sv",
-      "rtl/gmf_wsd_sequencer.sv",
-      "rtl/gmf_scheduler.sv",
-      "rtl/foremast_gmf.sv",
       "tb/gmf_ref_model.sv",
-      "tb/foremast_gmf_tb.sv"
+      "tb/gmf_bank_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.g_bank[0].u_bank",
     "seconds": 40,
     "plusargs": [
+      "+test=basic",
+      "+test=collide",
+      "+test=random",
+      "+test=reset",
+      "+test=upset",
       "+test=workload"
     ]
   },

@@ -322,6 +322,21 @@ straight through the reset synchronisers and holds the clock gates
 controllable. A scan shift simulation checks each chain in the ``shift``
 mode.
 
+Verification
+------------
+
+The partition is verified at its ports by its own testbench,
+``gmf_bank_tb``, which is also its design testbench at sign-off. At these
+ports you can drive set conflicts directly, such as a write that waits at
+the head of the queue while reads hold its set. You can also place memory
+upsets: the testbench arms an upset in ``sim/models/gmf_sram_upset.sv``,
+and the SRAM models then flip those bits of a stored row until the row is
+written again. Upsets reach every data and check bit, where ``ECC_INJECT``
+reaches only data bits 0 and 1. The workload run reads one SRAM set and
+writes the other in every cycle and swaps the sets every 512 cycles, so
+every SRAM of the partition is busy, and the partition's power is taken
+from that run.
+
 Floorplan
 ---------
 

@@ -41,8 +41,8 @@ CHECKS_FLAT_INPUTS = $(foreach level,$(CHECKS_LEVELS),$(call checks_written,$(le
 # on how many buffers stand in front of a flop's clock pin in a run without
 # delays. The clock gate takes the project's model.
 CHECKS_CELLS := $(CHECKS)/cells/asap7_cells.v
-CHECKS_NETLIST_MODELS = $(CHECKS_CELLS) sim/models/ICGx1_ASAP7_75t_R.v sim/models/fakeram_256x128.v \
-  sim/models/fakeram_256x64.v sim/models/fakeram7_256x32.v
+CHECKS_NETLIST_MODELS = sim/models/gmf_sram_upset.sv $(CHECKS_CELLS) sim/models/ICGx1_ASAP7_75t_R.v \
+  sim/models/fakeram_256x128.v sim/models/fakeram_256x64.v sim/models/fakeram7_256x32.v
 CHECKS_RTL = $(filter-out tb/%,$(shell cat tb/bench.f))
 
 # Refuse to run a bench without the simulator's command

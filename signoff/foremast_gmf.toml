@@ -24,15 +24,15 @@ lib = { slow = "build/gmf_bank/views/gmf_bank_SS.lib", typical = "build/gmf_bank
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["sim/models/fakeram7_256x32.v"]
+model = ["sim/models/gmf_sram_upset.sv", "sim/models/fakeram7_256x32.v"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["sim/models/fakeram_256x128.v"]
+model = ["sim/models/gmf_sram_upset.sv", "sim/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["sim/models/fakeram_256x64.v"]
+model = ["sim/models/gmf_sram_upset.sv", "sim/models/fakeram_256x64.v"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -51,11 +51,11 @@ load_ff = 8
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["sim/models/fakeram_256x128.v"]
+model = ["sim/models/gmf_sram_upset.sv", "sim/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["sim/models/fakeram_256x64.v"]
+model = ["sim/models/gmf_sram_upset.sv", "sim/models/fakeram_256x64.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -65,9 +65,4 @@ reason = "scan flops are swapped in and chained after synthesis"
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["sim/models/fakeram7_256x32.v"]
-
-[[extra_bench]]
-top = "gmf_bank_tb"
-files = ["tb/gmf_ref_model.sv", "tb/gmf_bank_tb.sv"]
-plusargs = ["+test=basic", "+test=collide", "+test=random", "+test=reset"]
+model = ["sim/models/gmf_sram_upset.sv", "sim/models/fakeram7_256x32.v"]

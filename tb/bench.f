@@ -24,6 +24,7 @@ rtl/gmf_tile_buffer.sv
 rtl/gmf_tile_mapper.sv
 rtl/gmf_write_station.sv
 rtl/gmf_wsd_sequencer.sv
+sim/models/gmf_sram_upset.sv
 sim/models/ICGx1_ASAP7_75t_R.v
 sim/models/fakeram7_256x32.v
 sim/models/fakeram_256x128.v

@@ -221,6 +221,12 @@ module foremast_gmf_tb;
   bit log_data_beats;
   longint data_beat_cycles[$];
 
+  // SRAM upset for the next edge
+  bit upset_next;
+  int upset_width;
+  int upset_row;
+  bit [127:0] upset_mask;
+
   // Report one failure
   function automatic void fail(string text);
     errors++;
@@ -276,8 +282,16 @@ module foremast_gmf_tb;
     repeat (count) @(sampled);
   endtask
 
-  // Metadata, dispatch, loader and credit drivers
+  // Upset, metadata, dispatch, loader and credit drivers
   function automatic void drive_step();
+    gmf_sram_upset::armed = upset_next;
+    if (upset_next) begin
+      gmf_sram_upset::width = upset_width;
+      gmf_sram_upset::row = upset_row[7:0];
+      gmf_sram_upset::mask = upset_mask;
+    end
+    upset_next = 0;
+
     if (!meta_presenting && meta_q.size() > 0 && !clk_in_reset_hold())
       if (!rng.percent(meta_stall))
         meta_presenting = 1;
@@ -1751,6 +1765,29 @@ module foremast_gmf_tb;
       reg_expect(REG_ECC_INJECT, 0, 32'h3, "ECC_INJECT after its beat");
   endtask
 
+  // Flip bits of one row in every SRAM of that width. With eight banks the
+  // SRAM row holds bank row r of set 0 and r + 256 of set 1 in every bank,
+  // which are all eight halves of slots r and r + 256.
+  task automatic sram_upset(int width, int row, bit [127:0] mask);
+    bit [575:0] errors;
+    errors = 0;
+    if (width == 128)
+      errors[511:0] = {4{mask}};
+    else
+      errors[575:512] = mask[63:0];
+    for (int set_index = 0; set_index < 2; set_index++)
+      for (int index = 0; index < CHUNKS * 2; index++)
+        model.upset((set_index * 256 + row) * CHUNKS * 2 + index, errors);
+    upset_next = 1;
+    upset_width = width;
+    upset_row = row;
+    upset_mask = mask;
+
+    // Wait for a drive step to arm it, since a register access can return between the drive and the sample
+    while (upset_next)
+      step();
+  endtask
+
   task automatic check_ecc(string phase);
     reg_expect(REG_ECC_CORRECTED, model.corrected, 32'hFFFFFFFF, {phase, " ECC_CORRECTED"});
     reg_expect(REG_ECC_UNCORRECTABLE, model.uncorrectable, 32'hFFFFFFFF, {phase, " ECC_UNCORRECTABLE"});
@@ -1763,6 +1800,10 @@ module foremast_gmf_tb;
     int slots[$];
     int index;
     bit [1:0] plan[int];
+    int injected_corrected;
+    int injected_uncorrectable;
+    int check_bit;
+    bit [127:0] mask;
     set_stalls(0, 0, 100);
     power_on();
     reg_expect(REG_ECC_INJECT, 0, 32'h3, "ECC_INJECT reset value");
@@ -1818,16 +1859,72 @@ module foremast_gmf_tb;
     void'(queue_panel(panel));
     wait_idle();
     check_ecc("after a second read");
+    injected_corrected = model.corrected;
+    injected_uncorrectable = model.uncorrectable;
 
-    note("ecc: rewritten rows read clean");
+    // Tokens 7, 9 and 14 carry no injected beat
+    note("ecc: SRAM upsets of a data bit above bit 1, of a check bit in each word, and a double upset");
     reg_write32(REG_ECC_CORRECTED, 0);
     reg_write32(REG_ECC_UNCORRECTABLE, 0);
     reg_write32(REG_ECC_LAST_ERROR, 0);
     model.clear_counts();
     model.last_error = 0;
-    void'(queue_panel(rewrite_panel(panel, 1, 1)));
+    sram_upset(128, slots[7], (128'(1) << rng.between(2, 63)) | (128'(1) << (64 + rng.between(2, 63))));
+    check_bit = rng.below(8);
+    mask = 0;
+    for (int word = 0; word < 8; word++)
+      mask[8 * word + (check_bit + word) % 8] = 1;
+    sram_upset(64, slots[9], mask);
+    sram_upset(128, slots[14], 128'(1) << rng.between(2, 63));
+    sram_upset(64, slots[14], 128'(1) << (16 + rng.below(8)));
+    panel = reread_panel(panel, 1, 1);
+    void'(queue_panel(panel));
+    wait_idle();
+
+    // Each upset slot is read as eight halves. Word 2 of slot 14 holds the
+    // double error and its words 0, 4 and 6 a single one, so those halves
+    // count in both counters.
+    note($sformatf("ecc: %0d corrected and %0d uncorrectable bank reads expected after the upsets", model.corrected, model.uncorrectable));
+    if (model.corrected != injected_corrected + 24 || model.uncorrectable != injected_uncorrectable + 8)
+      fail($sformatf("the upsets give %0d corrected and %0d uncorrectable bank reads, %0d and %0d intended", model.corrected,
+                     model.uncorrectable, injected_corrected + 24, injected_uncorrectable + 8));
+    check_ecc("after upsets");
+
+    note("ecc: rewritten rows read clean, which clears the upsets");
+    reg_write32(REG_ECC_CORRECTED, 0);
+    reg_write32(REG_ECC_UNCORRECTABLE, 0);
+    reg_write32(REG_ECC_LAST_ERROR, 0);
+    model.clear_counts();
+    model.last_error = 0;
+    panel = rewrite_panel(panel, 1, 1);
+    void'(queue_panel(panel));
     wait_idle();
     check_ecc("after clean reads");
+
+    // Round k gives token t data bit 16k + t in its even words and another in
+    // its odd words, and then flips them back.
+    note("ecc: SRAM upsets of every data bit of every word, 16 slots a round");
+    model.clear_counts();
+    model.last_error = 0;
+    for (int round = 0; round < 4; round++) begin
+      for (int flip = 0; flip < 2; flip++) begin
+        for (int token = 0; token < 16; token++) begin
+          int low_bit;
+          low_bit = 16 * round + token;
+          sram_upset(128, slots[token], (128'(1) << low_bit) | (128'(1) << (64 + (low_bit + 29) % 64)));
+        end
+        if (flip == 0) begin
+          panel = reread_panel(panel, 1, 1);
+          void'(queue_panel(panel));
+          wait_idle();
+        end
+      end
+    end
+    note($sformatf("ecc: %0d corrected and %0d uncorrectable bank reads expected over the rounds", model.corrected, model.uncorrectable));
+    if (model.corrected != 4 * 16 * 8 || model.uncorrectable != 0)
+      fail($sformatf("the rounds give %0d corrected and %0d uncorrectable bank reads, %0d and 0 intended", model.corrected,
+                     model.uncorrectable, 4 * 16 * 8));
+    check_ecc("after every data bit");
   endtask
 
   // Limits of the metadata and the gather
@@ -2218,6 +2315,7 @@ module foremast_gmf_tb;
     pause_quiet = 0;
     reg_abort = 0;
     log_data_beats = 0;
+    upset_next = 0;
     scan_en = 0;
     test_mode = 0;
     scan_in = 0;

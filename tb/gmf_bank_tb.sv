@@ -4,6 +4,8 @@ module gmf_bank_tb;
   timeprecision 1ps;
 
   import gmf_ref_model::gmf_random;
+  import gmf_ref_model::inject_errors;
+  import gmf_ref_model::ecc_read;
 
   localparam int ROWS = 512;
   localparam int WAIT_MIN = 16;
@@ -59,6 +61,9 @@ module gmf_bank_tb;
   bit [1:0] stored_mode[ROWS];
   bit known[ROWS];
 
+  // Code-row bits, {check, data}, flipped by upsets since each row's last write
+  bit [575:0] upset[ROWS];
+
   // Writes sent whose landing is not yet known
   typedef struct {
     int row;
@@ -78,7 +83,7 @@ module gmf_bank_tb;
     longint due;
     int row;
     bit [511:0] data[$];
-    bit [1:0] mode[$];
+    bit [575:0] errors[$];
   } read_t;
   read_t reads[$];
 
@@ -100,6 +105,16 @@ module gmf_bank_tb;
   int wait_low;
   int wait_high;
   int land_max;
+  longint corrected_reads;
+  longint uncorrectable_reads;
+  longint set_reads[2];
+  longint set_writes[2];
+
+  // Upset for the next edge
+  bit upset_next;
+  int upset_width;
+  int upset_row;
+  bit [127:0] upset_mask;
 
   // Request for the next cycle
   bit next_rd;
@@ -149,21 +164,19 @@ module gmf_bank_tb;
     return row / 256;
   endfunction
 
-  // Data and flags as the bank returns them
-  function automatic bit [511:0] returned(bit [511:0] data, bit [1:0] mode);
-    bit [511:0] value;
-    value = data;
-    if (mode == 2) begin
-      for (int word = 0; word < 8; word++) begin
-        value[word*64] = ~value[word*64];
-        value[word*64+1] = ~value[word*64+1];
-      end
-    end
-    return value;
-  endfunction
-
   function automatic void drive_step();
     bit read_now;
+
+    // Arm an upset for the coming edge alone
+    gmf_sram_upset::armed = upset_next;
+    if (upset_next) begin
+      gmf_sram_upset::width = upset_width;
+      gmf_sram_upset::row = upset_row[7:0];
+      gmf_sram_upset::mask = upset_mask;
+      record_upset();
+    end
+    upset_next = 0;
+
     read_now = next_rd && !bubble && !rst;
     bubble = 0;
     req_rd_valid = read_now;
@@ -181,10 +194,13 @@ module gmf_bank_tb;
         pending[i].blocked = 0;
     end
 
-    if (read_now)
+    if (read_now) begin
       expect_read(next_rd_row);
+      set_reads[set_of(next_rd_row)]++;
+    end
     if (next_wr) begin
       write_t write;
+      set_writes[set_of(next_wr_row)]++;
       write.row = next_wr_row;
       write.data = next_wr_data;
       write.mode = next_wr_mode;
@@ -202,24 +218,32 @@ module gmf_bank_tb;
     next_wr = 0;
   endfunction
 
+  // Record the flip in both sets, since every SRAM of that width takes it
+  function automatic void record_upset();
+    bit [575:0] errors;
+    errors = 0;
+    if (upset_width == 128)
+      errors[511:0] = {4{upset_mask}};
+    else if (upset_width == 64)
+      errors[575:512] = upset_mask[63:0];
+    for (int set_index = 0; set_index < 2; set_index++)
+      upset[set_index * 256 + upset_row] ^= errors;
+  endfunction
+
   // List every value the read may return, the stored row and then each write to it that may have landed
   function automatic void expect_read(int row);
     read_t entry;
-    bit [511:0] data;
-    bit [1:0] mode;
     entry.due = cycle + 5;
     entry.row = row;
     if (!known[row])
       fail($sformatf("bench reads row %0d, which it does not know", row));
-    data = stored[row];
-    mode = stored_mode[row];
-    entry.data.push_back(data);
-    entry.mode.push_back(mode);
+    entry.data.push_back(stored[row]);
+    entry.errors.push_back(inject_errors(stored_mode[row]) ^ upset[row]);
     foreach (pending[i]) begin
       if (pending[i].row != row || pending[i].blocked)
         continue;
       entry.data.push_back(pending[i].data);
-      entry.mode.push_back(pending[i].mode);
+      entry.errors.push_back(inject_errors(pending[i].mode));
     end
     reads.push_back(entry);
   endfunction
@@ -264,15 +288,20 @@ module gmf_bank_tb;
     reads_checked++;
     foreach (entry.data[i]) begin
       bit [511:0] value;
-      value = returned(entry.data[i], entry.mode[i]);
-      if (rsp_data === value && rsp_corrected === (entry.mode[i] == 1) && rsp_uncorrectable === (entry.mode[i] == 2)) begin
+      bit [1:0] status;
+      status = ecc_read(entry.data[i], entry.errors[i], value);
+      if (!matched && rsp_data === value && rsp_corrected === status[0] && rsp_uncorrectable === status[1]) begin
         matched = 1;
         last_data = value;
-        last_corrected = (entry.mode[i] == 1);
-        last_uncorrectable = (entry.mode[i] == 2);
+        last_corrected = status[0];
+        last_uncorrectable = status[1];
       end
     end
-    if (!matched) begin
+    if (matched) begin
+      corrected_reads += last_corrected;
+      uncorrectable_reads += last_uncorrectable;
+    end
+    else begin
       fail($sformatf("read of row %0d: data or flags wrong (%0d allowed values, corrected %b, uncorrectable %b)", entry.row, entry.data.size(), rsp_corrected, rsp_uncorrectable));
       last_data = rsp_data;
       last_corrected = rsp_corrected;
@@ -315,6 +344,7 @@ module gmf_bank_tb;
       fail($sformatf("write to row %0d landed while reads held its set", write.row));
     stored[write.row] = write.data;
     stored_mode[write.row] = write.mode;
+    upset[write.row] = 0;
     known[write.row] = 1;
     if (cycle - write.cycle > land_max)
       land_max = int'(cycle - write.cycle);
@@ -569,6 +599,196 @@ module gmf_bank_tb;
     @(sampled);
   endtask
 
+  // Arm one upset for the next edge, with no write in flight
+  task automatic strike(int width, int row, bit [127:0] mask);
+    drain();
+    upset_next = 1;
+    upset_width = width;
+    upset_row = row;
+    upset_mask = mask;
+    while (upset_next)
+      idle();
+  endtask
+
+  // Read the two rows of an SRAM row, twice, to show that a flip stays
+  task automatic read_both(int row);
+    for (int i = 0; i < 2; i++) begin
+      issue(1, row, 0, 0);
+      issue(1, row + 256, 0, 0);
+      idle(rng.between(1, 8));
+    end
+    idle(6);
+  endtask
+
+  task automatic rewrite_both(int row, bit [1:0] mode = 0);
+    drain();
+    issue(0, 0, 1, row, mode);
+    issue(0, 0, 1, row + 256, mode);
+    drain();
+  endtask
+
+  // Compare the flags a phase produced with the count its upsets must give
+  function automatic void expect_flags(string phase, longint corrected_from, longint corrected_count,
+                                       longint uncorrectable_from, longint uncorrectable_count);
+    longint corrected_seen;
+    longint uncorrectable_seen;
+    corrected_seen = corrected_reads - corrected_from;
+    uncorrectable_seen = uncorrectable_reads - uncorrectable_from;
+    note($sformatf("upset: %s gave %0d corrected and %0d uncorrectable reads", phase, corrected_seen, uncorrectable_seen));
+    if (corrected_count >= 0 && corrected_seen != corrected_count)
+      fail($sformatf("%s: %0d corrected reads, expected %0d", phase, corrected_seen, corrected_count));
+    if (uncorrectable_seen != uncorrectable_count)
+      fail($sformatf("%s: %0d uncorrectable reads, expected %0d", phase, uncorrectable_seen, uncorrectable_count));
+  endfunction
+
+  // One check bit in each word of a check SRAM row
+  function automatic bit [127:0] check_mask(int first);
+    bit [127:0] mask;
+    mask = 0;
+    for (int word = 0; word < 8; word++)
+      mask[8 * word + (first + word) % 8] = 1;
+    return mask;
+  endfunction
+
+  // Double errors, each of them in both rows of the SRAM row
+  task automatic double_upset(int kind, int row);
+    int first;
+    int second;
+    int word;
+    first = rng.below(64);
+    second = (first + rng.between(1, 63)) % 64;
+    word = rng.below(8);
+    case (kind)
+      0: strike(128, row, (128'(1) << first) | (128'(1) << second));
+      1: strike(128, row, (128'(1) << (64 + first)) | (128'(1) << (64 + second)));
+      2: strike(64, row, (128'(1) << (8 * word + first % 8)) | (128'(1) << (8 * word + (first + 1 + second % 7) % 8)));
+      3: begin
+        // Words 0, 2, 4 and 6 take the data bit, and one of them the check bit too
+        strike(128, row, 128'(1) << first);
+        strike(64, row, 128'(1) << (8 * 2 * (word % 4) + second % 8));
+      end
+      4: begin
+        strike(128, row, (128'(1) << first) | (128'(1) << (64 + second)));
+        strike(64, row, check_mask(first));
+      end
+      default: begin
+        rewrite_both(row, 2'd1);
+        strike(64, row, check_mask(second));
+      end
+    endcase
+  endtask
+
+  // Upsets at every bit of one SRAM row, in both sets
+  task automatic run_upset();
+    int row;
+    longint corrected_from;
+    longint uncorrectable_from;
+    fill_rows(0, ROWS, 0);
+    row = rng.below(256);
+
+    note($sformatf("upset: one data bit in each word of rows %0d and %0d, every bit in turn", row, row + 256));
+    corrected_from = corrected_reads;
+    uncorrectable_from = uncorrectable_reads;
+    for (int bit_index = 0; bit_index < 64; bit_index++) begin
+      strike(128, row, (128'(1) << bit_index) | (128'(1) << (64 + (bit_index + 29) % 64)));
+      read_both(row);
+      rewrite_both(row);
+    end
+    expect_flags("data bits", corrected_from, 64 * 4, uncorrectable_from, 0);
+
+    note("upset: one check bit in each word, every bit in turn");
+    corrected_from = corrected_reads;
+    uncorrectable_from = uncorrectable_reads;
+    for (int check_index = 0; check_index < 8; check_index++) begin
+      strike(64, row, check_mask(check_index));
+      read_both(row);
+      rewrite_both(row);
+    end
+    expect_flags("check bits", corrected_from, 8 * 4, uncorrectable_from, 0);
+
+    note("upset: double errors in data bits, check bits and both, and over ECC_INJECT mode 1");
+    corrected_from = corrected_reads;
+    uncorrectable_from = uncorrectable_reads;
+    for (int i = 0; i < 18; i++) begin
+      double_upset(i % 6, row);
+      read_both(row);
+      rewrite_both(row);
+    end
+    expect_flags("double errors", corrected_from, -1, uncorrectable_from, 18 * 4);
+
+    // A pair whose syndrome is one data bit's column with one check bit
+    // changed shows a decoder that ignores that check bit for that data bit.
+    note("upset: each data bit with each check bit of its word, in every word");
+    corrected_from = corrected_reads;
+    uncorrectable_from = uncorrectable_reads;
+    for (int pair = 0; pair < 64 * 8; pair++) begin
+      int bit_index;
+      bit_index = pair / 8;
+      strike(128, row, (128'(1) << bit_index) | (128'(1) << (64 + (bit_index + 29) % 64)));
+      strike(64, row, check_mask(pair % 8));
+      issue(1, row, 0, 0);
+      issue(1, row + 256, 0, 0);
+      rewrite_both(row);
+    end
+    expect_flags("data and check pairs", corrected_from, 0, uncorrectable_from, 64 * 8 * 2);
+
+    note("upset: data bit 0 flipped back in a row written with ECC_INJECT mode 1");
+    corrected_from = corrected_reads;
+    uncorrectable_from = uncorrectable_reads;
+    rewrite_both(row, 2'd1);
+    strike(128, row, (128'(1) << 0) | (128'(1) << 64));
+    read_both(row);
+    expect_flags("bit 0 over mode 1", corrected_from, 0, uncorrectable_from, 0);
+
+    note("upset: a write clears the upset of its own row and not of the other set");
+    corrected_from = corrected_reads;
+    uncorrectable_from = uncorrectable_reads;
+    strike(128, row, 128'(1) << rng.between(2, 127));
+    drain();
+    issue(0, 0, 1, row);
+    drain();
+    read_both(row);
+    expect_flags("single upset, one row written", corrected_from, 2, uncorrectable_from, 0);
+    corrected_from = corrected_reads;
+    uncorrectable_from = uncorrectable_reads;
+    double_upset(4, row);
+    issue(0, 0, 1, row + 256);
+    drain();
+    read_both(row);
+    expect_flags("double upset, other row written", corrected_from, 0, uncorrectable_from, 2);
+    rewrite_both(row);
+    read_both(row);
+
+    note("upset: every row read back clean");
+    read_rows(0, ROWS, 0);
+  endtask
+
+  // Reads in every cycle on one set and writes to the other as fast as the
+  // two write entries allow. The sets change every 512 cycles, as the panels
+  // alternate slot halves, so every SRAM reads and writes.
+  task automatic run_workload();
+    longint start;
+    fill_rows(0, ROWS, 0);
+    note("workload: reads on one set and writes on the other in every cycle, sets swapped every 512 cycles");
+    foreach (set_reads[set_index]) begin
+      set_reads[set_index] = 0;
+      set_writes[set_index] = 0;
+    end
+    start = cycle;
+    for (int i = 0; i < 8 * 512; i++) begin
+      int read_set;
+      read_set = (i / 512) % 2;
+      issue(1, read_set * 256 + rng.below(256), write_allowed(), (1 - read_set) * 256 + rng.below(256));
+    end
+    drain();
+    foreach (set_reads[set_index]) begin
+      note($sformatf("workload: set %0d read in %0.1f%% and written in %0.1f%% of %0d cycles", set_index,
+                     100.0 * set_reads[set_index] / (cycle - start), 100.0 * set_writes[set_index] / (cycle - start), cycle - start));
+      if (set_reads[set_index] == 0 || set_writes[set_index] == 0)
+        fail($sformatf("workload left set %0d without reads or writes", set_index));
+    end
+  endtask
+
   // Watchdog
   initial begin
     #1;
@@ -598,10 +818,19 @@ module gmf_bank_tb;
     wait_low = 1000;
     wait_high = 0;
     land_max = 0;
+    corrected_reads = 0;
+    uncorrectable_reads = 0;
+    upset_next = 0;
     next_rd = 0;
     next_wr = 0;
-    foreach (known[row])
+    foreach (known[row]) begin
       known[row] = 0;
+      upset[row] = 0;
+    end
+    foreach (set_reads[set_index]) begin
+      set_reads[set_index] = 0;
+      set_writes[set_index] = 0;
+    end
     scan_en = 0;
     scan_in = 0;
     rst = 1;
@@ -624,6 +853,8 @@ module gmf_bank_tb;
       "collide": run_collide();
       "random": run_random();
       "reset": run_reset();
+      "upset": run_upset();
+      "workload": run_workload();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
@@ -632,6 +863,7 @@ module gmf_bank_tb;
     if (reads_checked == 0)
       fail("no read was checked");
     note($sformatf("%0d reads checked, %0d writes, %0d done pulses, %0d wait pulses", reads_checked, writes_sent, dones_seen, waits_seen));
+    note($sformatf("%0d reads corrected and %0d uncorrectable", corrected_reads, uncorrectable_reads));
     if (waits_seen > 0)
       note($sformatf("wait pulses %0d to %0d cycles after their write, writes landed within %0d cycles", wait_low, wait_high, land_max));
     else

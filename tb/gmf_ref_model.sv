@@ -15,8 +15,8 @@ package gmf_ref_model;
     bit error;
     bit known;
     bit [1023:0] data;
-    bit [1:0] mode0;
-    bit [1:0] mode1;
+    bit [1:0] status0;
+    bit [1:0] status1;
     int pass;
     int expert;
     int tile;
@@ -32,6 +32,38 @@ package gmf_ref_model;
     bit [1:0] inject;
     longint cycle;
   } write_t;
+
+  // Code-row bits, {check, data}, that an ECC_INJECT mode flips in a row
+  function automatic bit [575:0] inject_errors(bit [1:0] mode);
+    bit [575:0] errors;
+    errors = 0;
+    for (int word = 0; word < 8; word++) begin
+      errors[word*64] = (mode == 1) || (mode == 2);
+      errors[word*64+1] = (mode == 2);
+    end
+    return errors;
+  endfunction
+
+  // Read of a stored row with the code-row bits of errors flipped.
+  // The result has bit 0 set for a corrected word and bit 1 for an uncorrectable
+  // one. A word with one bit in error returns its data, and a word with two
+  // returns the data as stored. No test puts three errors into one word.
+  function automatic bit [1:0] ecc_read(bit [511:0] data, bit [575:0] errors, output bit [511:0] value);
+    bit [1:0] status;
+    status = 0;
+    value = data;
+    for (int word = 0; word < 8; word++) begin
+      int weight;
+      weight = $countones(errors[word*64 +: 64]) + $countones(errors[512 + word*8 +: 8]);
+      if (weight == 1)
+        status[0] = 1;
+      else if (weight > 1) begin
+        status[1] = 1;
+        value[word*64 +: 64] = data[word*64 +: 64] ^ errors[word*64 +: 64];
+      end
+    end
+    return status;
+  endfunction
 
   // Seeded generator, the same in every simulator
   class gmf_random;
@@ -237,6 +269,7 @@ package gmf_ref_model;
   class gmf_model;
     bit [511:0] data[ENTRIES];
     bit [1:0] mode[ENTRIES];
+    bit [575:0] upsets[ENTRIES];
     bit known[ENTRIES];
 
     gmf_panel panel;
@@ -258,6 +291,7 @@ package gmf_ref_model;
       foreach (known[i]) begin
         known[i] = 0;
         mode[i] = 0;
+        upsets[i] = 0;
         data[i] = 0;
       end
       active = 0;
@@ -282,24 +316,22 @@ package gmf_ref_model;
       index = beat.addr;
       data[index] = beat.data;
       mode[index] = (beat.inject == 3) ? 2'd0 : beat.inject;
+      upsets[index] = 0;
       known[index] = 1;
+    endfunction
+
+    // Flip code-row bits of one stored half, as an SRAM upset does until the next write
+    function void upset(int index, bit [575:0] errors);
+      upsets[index] ^= errors;
     endfunction
 
     function void forget(bit [11:0] addr);
       known[addr] = 0;
     endfunction
 
-    // Data as the bank returns it
-    function bit [511:0] read_half(int index);
-      bit [511:0] value;
-      value = data[index];
-      if (mode[index] == 2) begin
-        for (int word = 0; word < 8; word++) begin
-          value[word*64] = ~value[word*64];
-          value[word*64+1] = ~value[word*64+1];
-        end
-      end
-      return value;
+    // Data and flags as the bank returns them
+    function bit [1:0] read_half(int index, output bit [511:0] value);
+      return ecc_read(data[index], inject_errors(mode[index]) ^ upsets[index], value);
     endfunction
 
     function void start(gmf_panel next_panel);
@@ -347,16 +379,18 @@ package gmf_ref_model;
         int slot;
         int low;
         int high;
+        bit [511:0] low_data;
+        bit [511:0] high_data;
         slot = panel.list[base + entry];
         low = slot * 8 + chunk * 2;
         high = low + 1;
         beat.slot = slot;
         beat.mask = 0;
         beat.known = known[low] && known[high];
-        beat.mode0 = mode[low];
-        beat.mode1 = mode[high];
-        beat.data = {read_half(high), read_half(low)};
-        beat.error = (mode[low] == 2) || (mode[high] == 2);
+        beat.status0 = read_half(low, low_data);
+        beat.status1 = read_half(high, high_data);
+        beat.data = {high_data, low_data};
+        beat.error = beat.status0[1] || beat.status1[1];
         account(beat);
         data_count++;
       end
@@ -399,30 +433,31 @@ package gmf_ref_model;
     endfunction
 
     // ECC counters and the last error register
+    // A bank read with a corrected and an uncorrectable word counts in both counters.
     function void account(beat_t beat);
       int chosen;
-      bit [1:0] chosen_mode;
-      if (beat.mode0 == 1)
+      bit [1:0] chosen_status;
+      if (beat.status0[0])
         corrected++;
-      if (beat.mode1 == 1)
+      if (beat.status1[0])
         corrected++;
-      if (beat.mode0 == 2)
+      if (beat.status0[1])
         uncorrectable++;
-      if (beat.mode1 == 2)
+      if (beat.status1[1])
         uncorrectable++;
-      if (beat.mode0 == 0 && beat.mode1 == 0)
+      if (beat.status0 == 0 && beat.status1 == 0)
         return;
-      if (beat.mode0 == 0)
+      if (beat.status0 == 0)
         chosen = 1;
-      else if (beat.mode1 == 2 && beat.mode0 != 2)
+      else if (beat.status1[1] && !beat.status0[1])
         chosen = 1;
       else
         chosen = 0;
-      chosen_mode = chosen ? beat.mode1 : beat.mode0;
+      chosen_status = chosen ? beat.status1 : beat.status0;
       last_error = 0;
       last_error[8:0] = beat.slot[8:0];
       last_error[11:9] = bank_of(beat.slot, beat.chunk, chosen);
-      last_error[12] = (chosen_mode == 2);
+      last_error[12] = chosen_status[1];
       last_error[31] = 1;
     endfunction
   endclass

@@ -18,8 +18,12 @@ module fakeram7_256x32 (
 
   reg [31:0] mem [0:255];
 
-  // Replace the row on a write
+  // Flip the upset bits, then replace the row on a write
+  // A write to that row in the same edge wins and leaves it clean.
   always @(posedge clk) begin
+    if (gmf_sram_upset::armed && gmf_sram_upset::width == 32) begin
+      mem[gmf_sram_upset::row] <= mem[gmf_sram_upset::row] ^ gmf_sram_upset::mask[31:0];
+    end
     if (ce_in && we_in) begin
       mem[addr_in] <= wd_in;
     end
