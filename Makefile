@@ -13,6 +13,8 @@ include flow/foremast_gmf.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include scripts/floorplan_selftest.mk
+include flow/handoff.mk
+include scripts/pin_order.mk
 
 .PHONY: help lint sim check-bench check-early check-floorplan ci signoff
 
@@ -20,7 +22,8 @@ help:
 	@echo "make ci            the checks that CI runs"
 	@echo "make sim           the testbench under the simulator, every run"
 	@echo "make place-LEVEL   synthesis to placement of gmf_bank or foremast_gmf"
-	@echo "make signoff       every level from a clean build to sign-off"
+	@echo "make signoff       every level from a clean build to sign-off, the checks and the hand-off"
+	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in BUILD/handoff"
 
 # Run the sign-off bench checks at both levels
 check-bench:
@@ -40,3 +43,10 @@ check-floorplan-%:
 # The checks that CI runs
 ci:
 	scripts/ci.sh
+
+# Build, sign off, check and hand off both levels
+# SIGNOFF_SKIP_RUNS=1 leaves out the two sign-off runs, which then fail.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_SKIP_RUNS ?= 0
+signoff:
+	BUILD='$(BUILD)' SIGNOFF_JOBS='$(SIGNOFF_JOBS)' SIGNOFF_SKIP_RUNS='$(SIGNOFF_SKIP_RUNS)' MAKE='$(MAKE)' scripts/signoff.sh

@@ -1,0 +1,173 @@
+#!/usr/bin/env bash
+# Sign-off of both levels
+
+set -u
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+build=${BUILD:-build}
+jobs=${SIGNOFF_JOBS:-8}
+skip_runs=${SIGNOFF_SKIP_RUNS:-0}
+make=${MAKE:-make}
+logs=$build/signoff_logs
+mkdir -p "$logs"
+names=()
+declare -A verdict
+
+now() {
+  date +%H:%M:%S
+}
+
+# Keep the verdict of one step
+record() {
+  names+=("$1")
+  verdict[$1]=$2
+}
+
+# Record a step whose inputs are missing
+missing() {
+  record "$1" FAIL
+  echo "signoff: FAIL  $1 not run: $2"
+}
+
+# Run one step with its log
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "signoff: start $name at $(now), log $logs/$name.log"
+  if "$@" > "$logs/$name.log" 2>&1; then
+    record "$name" PASS
+    echo "signoff: pass  $name ($((SECONDS - start)) s)"
+  else
+    record "$name" FAIL
+    echo "signoff: FAIL  $name ($((SECONDS - start)) s)"
+    { grep -E 'FAIL|Error|ERROR' "$logs/$name.log" || tail -n 10 "$logs/$name.log"; } | tail -n 10 | sed 's/^/    /'
+  fi
+}
+
+# Run sign-off on one level and write the word of its last line
+signoff_run() {
+  local level=$1
+  local start=$SECONDS
+  local log=$logs/signoff_$level.log
+  echo "signoff: start sign-off of $level at $(stamp), log $log"
+  signoff run "$config/$level.toml" --out "$build/signoff/$level" -j "$jobs" > "$log" 2>&1
+  local last
+  last=$(grep '^SIGNOFF ' "$log" | tail -n 1)
+  local word
+  word=$(awk '{print $2}' <<< "$last")
+  case $word in
+    PASS|OPEN|FAIL|PARTIAL|ERROR) ;;
+    *) word=FAIL; last="no verdict line, see $log" ;;
+  esac
+  echo "$word" > "$logs/verdict_$level"
+  echo "signoff: done  $level ($((SECONDS - start)) s): $last"
+}
+
+# Keep the verdict that a sign-off run wrote
+signoff_collect() {
+  local word=FAIL
+  [ -s "$logs/verdict_$1" ] && word=$(cat "$logs/verdict_$1")
+  record "$1" "$word"
+}
+
+# Sign-off configurations
+# The project's configurations name the files under build/. For another
+# build folder a copy with that folder's paths is written into it. Sign-off
+# keeps the digests of inputs inside the project alone, so the top's levels
+# check finds the partition's run only for a build folder inside it.
+if [ "$(realpath -m "$build")" = "$(realpath -m build)" ]; then
+  config=signoff
+else
+  config=$build/signoff_config
+  mkdir -p "$config"
+  for level in gmf_bank foremast_gmf; do
+    sed "s|\"build/|\"$build/|g" "signoff/$level.toml" > "$config/$level.toml"
+  done
+  case $build in
+    /*) [[ $build/ == "$(pwd -P)"/* ]] || echo "signoff: note: $build lies outside the project, where the top's levels check cannot match the partition's run" ;;
+  esac
+fi
+echo "signoff: build folder $build, sign-off with -j $jobs, configurations in $config"
+
+# Build the partition, then sign it off while the top is built
+rm -f "$logs"/verdict_*
+step flow-gmf_bank "$make" --no-print-directory BUILD="$build" gds-gmf_bank views-gmf_bank
+partition_run=""
+if [ "$skip_runs" = 1 ]; then
+  missing gmf_bank "SIGNOFF_SKIP_RUNS=1 left its sign-off run out"
+elif [ "${verdict[flow-gmf_bank]}" != PASS ]; then
+  missing gmf_bank "its layout was not built"
+else
+  signoff_run gmf_bank &
+  partition_run=$!
+fi
+step flow-foremast_gmf "$make" --no-print-directory BUILD="$build" gds-foremast_gmf
+if [ -n "$partition_run" ]; then
+  wait "$partition_run"
+  signoff_collect gmf_bank
+fi
+
+# Sign off the top, which reads the partition's run
+if [ "$skip_runs" = 1 ]; then
+  missing foremast_gmf "SIGNOFF_SKIP_RUNS=1 left its sign-off run out"
+elif [ "${verdict[flow-foremast_gmf]}" != PASS ]; then
+  missing foremast_gmf "its layout was not built"
+else
+  signoff_run foremast_gmf
+  signoff_collect foremast_gmf
+fi
+
+# Run the project's checks on the routed layouts
+checks=("$make" --no-print-directory BUILD="$build" CHECKS="$build/checks_signoff" CHECKS_STAGE=6_final
+  "CHECKS_SPEF_gmf_bank=$build/signoff/gmf_bank/parasitics/CORNER.spef"
+  "CHECKS_SPEF_foremast_gmf=$build/signoff/foremast_gmf/parasitics/CORNER.spef")
+both_built=$([ "${verdict[flow-gmf_bank]}" = PASS ] && [ "${verdict[flow-foremast_gmf]}" = PASS ] && echo 1)
+missing_parasitics=""
+for level in gmf_bank foremast_gmf; do
+  for corner in SS FF; do
+    [ -s "$build/signoff/$level/parasitics/$corner.spef" ] || missing_parasitics="$missing_parasitics $level/$corner"
+  done
+done
+if [ "$skip_runs" = 1 ] && [ -z "$missing_parasitics" ]; then
+  echo "signoff: note: the flat checks read the parasitics of earlier sign-off runs in $build/signoff"
+fi
+for check in check-slvt check-insertion check-timing check-budgets check-scan check-reset check-latency; do
+  if [ -z "$both_built" ]; then
+    missing "$check" "a level's layout was not built"
+  elif [[ $check =~ ^check-(insertion|timing|budgets)$ ]] && [ -n "$missing_parasitics" ]; then
+    missing "$check" "no sign-off parasitics for$missing_parasitics"
+  else
+    step "$check" "${checks[@]}" "$check"
+  fi
+done
+for level in gmf_bank foremast_gmf; do
+  if [ "${verdict[flow-$level]}" != PASS ]; then
+    missing "check-floorplan-$level" "its layout was not built"
+  else
+    step "check-floorplan-$level" "$make" --no-print-directory BUILD="$build" CHECK_STAGE=6_final "check-floorplan-$level"
+  fi
+done
+
+# Write the hand-off views
+if [ -z "$both_built" ]; then
+  missing handoff "a level's layout was not built"
+else
+  step handoff "$make" --no-print-directory BUILD="$build" handoff
+  grep -E '^[a-z_]+: SPEF' "$logs/handoff.log" | sed 's/^/    /'
+  echo "signoff: hand-off views listed in $build/handoff/README.md"
+fi
+
+# Give the verdicts
+failed=0
+for name in "${names[@]}"; do
+  echo "signoff: $name ${verdict[$name]}"
+  [ "${verdict[$name]}" = PASS ] || failed=$((failed + 1))
+done
+echo "signoff: logs in $logs"
+if [ "$failed" -eq 0 ]; then
+  echo "signoff: PASS  every level and check at $(now)"
+else
+  echo "signoff: FAIL  $failed of ${#names[@]} levels and steps did not pass, at $(now)"
+  exit 1
+fi

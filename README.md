@@ -75,6 +75,7 @@ The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make checks CHECKS_STAGE=6_final` | The project's own checks on the routed layouts: SLVT share, insertion delay across both levels, flat timing in both modes at SS and FF, scan shift through all 41 chains, four-state reset and the latency of every bank |
 | `make checks-selftest` | Each of those checks seen to fail on a damaged input |
 | `signoff run signoff/LEVEL.toml` | A whole sign-off of one level |
+| `make signoff`, `make handoff` | Both levels from RTL through their whole sign-off runs and the checks above to the hand-off views in `build/handoff/`, with a verdict for each. `make handoff` writes the views alone. |
 
 Stages rerun when the content of their inputs changes. Build output goes
 to `build/`.
