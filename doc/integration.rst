@@ -227,105 +227,68 @@ as 0. ``rst_n`` and ``reg_rst_n`` are bounded as given under Resets.
 Partition port budgets
 ----------------------
 
-These are the current budgets of ``gmf_bank``, taken from
-``constraints/gmf_bank.sdc`` and from the port table of
-``signoff/gmf_bank.toml``, which agree except where noted. They are being
-derived again from the station placement, and the tables below will be
-replaced with the new values.
+Each budget of ``gmf_bank`` is the delay outside the partition, counted
+from the mean clock arrival at the partition's registers, and the
+partition's own flow and sign-off close against it. The table lives in
+``constraints/gmf_bank_budgets.tcl``, which ``constraints/gmf_bank.sdc``
+sources, and ``signoff/gmf_bank.toml`` repeats it.
 
-Each budget is the delay outside the partition, counted from the mean
-clock arrival at the partition's registers. The outside need of a
-functional path is the far register's clock-to-output (60 ps) or setup
-(30 ps) time plus about 0.45 ps/um of buffered M4 to M7 wire at SS, with
-the 5% late derate. The inside needs about 100 ps, and the rest of the
-694 ps is split evenly. In shift mode every port but the clock has 2 ns
-outside the partition at 5 ns. Every input is driven by
-``BUFx4_ASAP7_75t_R`` and every output carries 8 fF, except in the timing
-views, which are written without drivers. Every minimum delay is 0 today,
-so the partition repairs its own hold against any arrival after the mean
-clock edge, which cost about 4,660 hold buffers in each partition.
+The budgets are derived from what the spine's stations deliver. For an
+input, the delivery is the station flop's clock arrival plus its
+clock-to-output and the buffered wire to the partition pin, less the
+copy's mean register clock arrival: the early mean at FF for the minimum
+and the late mean at SS for the maximum, since a budget counts from its
+reference pin's early or late arrival on either side of a check. For an
+output, it is the outside delay that the capturing station asks for, read
+from the path's required time. ``make check-budgets`` measures every
+group of every copy on the flat layout, in both modes at SS and FF.
 
-Request
-~~~~~~~
+The minimum budgets are the shortest delivery at FF less 25 ps, which a
+move of the partition clock pins between builds can take (run records
+show moves of up to 40 ps at SS). The response lanes need the data held up
+to 16 ps after the partition's late mean, which the -10 ps minimum and the
+8 ps hold uncertainty of the partition's own check cover, so the budget
+check gives outputs that uncertainty (8 ps for hold, 20 ps for setup).
 
-``req_rd_valid`` and ``req_rd_row``, from the request station halfway
-north, 305 um from row 3 (207 ps outside).
+The maximum budgets are still those of the first floorplan, and the top
+does not deliver two of them: the broadcast write bus reaches the far
+copies up to 100 ps after the 360 ps write budget, and the response
+stations ask up to 76 ps more than the 380 ps response budget. Flat setup
+closes on both, because the partition's own write and response paths are
+shorter than their budgets allow. Raising the two maxima to what the top
+delivers was tried and did not close inside the partition: at 440 ps the
+write clock gate's enable, which is clocked about 180 ps ahead of the
+registers, missed by 19 ps, and at 410 to 420 ps the response ports, which
+carry hold buffers for the response minimum, missed by 8 to 28 ps.
 
-========= ====== ========= =========
-Direction Mode   Min (ps)  Max (ps)
-========= ====== ========= =========
-Input     func   0         400
-Input     shift  0         2000
-========= ====== ========= =========
+============== ========= ========================================== =========== =========== ================ ================
+Group          Direction Ports                                      func min    func max    Delivered min    Delivered max
+                                                                    (ps)        (ps)        at FF (ps)       at SS (ps)
+============== ========= ========================================== =========== =========== ================ ================
+Request        Input     ``req_rd_valid``, ``req_rd_row``            45          400         72.6             370.4
+Write          Input     ``req_wr_valid``, ``req_wr_row``,           60          360         85.8             419.5
+                         ``req_wr_data``, ``req_wr_inject``
+Reset          Input     ``rst``                                     45          360         70.9             213.1
+Scan input     Input     ``scan_in``                                 0           360         18.9             382.1
+Response       Output    ``rsp_data``, ``rsp_corrected``,            -10         380         -13.1            407.5
+                         ``rsp_uncorrectable``
+Write return   Output    ``rsp_wr_done``, ``rsp_wr_wait``            0           350         25.4             296.2
+Scan output    Output    ``scan_out``                                0           350         64.6             305.6
+============== ========= ========================================== =========== =========== ================ ================
 
-Write
-~~~~~
+The delivered figures are the worst of the eight copies in run
+top-budgets-1: flat timing of the layouts of run top-signoff-4, rebuilt
+at commit 3c9176e, with the flow's extraction. An input is read at its
+loads inside the copy, so its figure takes in the few microns of the
+partition's own port wire. In shift mode every port but the clock has
+0 to 2000 ps outside at 5 ns. Every input is driven by
+``BUFx4_ASAP7_75t_R`` and every output carries 8 fF, except in the
+timing views, which are written without drivers.
 
-``req_wr_valid``, ``req_wr_row``, ``req_wr_data`` and ``req_wr_inject``,
-from the write station beside the row, 150 um away (134 ps outside).
-
-========= ====== ========= =========
-Direction Mode   Min (ps)  Max (ps)
-========= ====== ========= =========
-Input     func   0         360
-Input     shift  0         2000
-========= ====== ========= =========
-
-Write return
-~~~~~~~~~~~~
-
-``rsp_wr_done`` and ``rsp_wr_wait``, to the write station beside the row,
-150 um away (103 ps outside).
-
-========= ====== ========= =========
-Direction Mode   Min (ps)  Max (ps)
-========= ====== ========= =========
-Output    func   0         350
-Output    shift  0         2000
-========= ====== ========= =========
-
-Response
-~~~~~~~~
-
-``rsp_data``, ``rsp_corrected`` and ``rsp_uncorrectable``, to the
-response station at mid height, 285 um from row 3 (166 ps outside).
-
-========= ====== ========= =========
-Direction Mode   Min (ps)  Max (ps)
-========= ====== ========= =========
-Output    func   0         380
-Output    shift  0         2000
-========= ====== ========= =========
-
-Reset
-~~~~~
-
-``rst``, from the last reset stage beside the row, 150 um away (134 ps
-outside).
-
-========= ====== ========= =========
-Direction Mode   Min (ps)  Max (ps)
-========= ====== ========= =========
-Input     func   0         360
-Input     shift  0         2000
-========= ====== ========= =========
-
-Scan
-~~~~
-
-In functional mode ``scan_in`` takes the write budget and ``scan_out`` the
-write return budget.
-
-============ ========= ====== ========= =========
-Port         Direction Mode   Min (ps)  Max (ps)
-============ ========= ====== ========= =========
-``scan_in``  Input     func   0         360
-``scan_in``  Input     shift  0         2000
-``scan_out`` Output    func   0         350
-``scan_out`` Output    shift  0         2000
-``scan_en``  Input     func   \-        \-
-``scan_en``  Input     shift  0         2000
-============ ========= ====== ========= =========
+Before this derivation every minimum budget was 0. The partition then
+held 4,663 hold buffers, most of them at the SRAM inputs, whose 50 ps hold
+need the budgets do not change. With the derived minima the partition
+holds 1,032 (run records give the figures of each build).
 
 The constraints hold ``scan_en`` at 0 in func and at 1 in shift by case
 analysis and give it no delay in either mode, while sign-off's port table

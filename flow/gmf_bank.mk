@@ -2,6 +2,8 @@
 
 gmf_bank_TOP := gmf_bank
 gmf_bank_SDC := constraints/gmf_bank.sdc
+# The SDC sources the port budget table, which every stamp takes in too
+gmf_bank_SDC_FILES := $(gmf_bank_SDC) constraints/gmf_bank_budgets.tcl
 gmf_bank_MACROS := fakeram_256x128 fakeram_256x64
 gmf_bank_SIGNAL_LAYERS := M2-M6
 gmf_bank_CLOCK_LAYERS := M5-M6
@@ -31,7 +33,7 @@ gds-gmf_bank: $(GMF_BANK)/6_final.gds
 views-gmf_bank: $(GMF_BANK_VIEWS)
 
 # Synthesis
-$(GMF_BANK_STAMPS)/synth: FORCE $(GMF_BANK_RTL) $(gmf_bank_SDC) $(TOOL_FILES)
+$(GMF_BANK_STAMPS)/synth: FORCE $(GMF_BANK_RTL) $(gmf_bank_SDC_FILES) $(TOOL_FILES)
 	@$(call flow_stamp,$@,$(SYNTH_RUN) $(gmf_bank_MACROS),$(filter-out FORCE,$^))
 
 $(GMF_BANK)/1_synth.v: $(GMF_BANK_STAMPS)/synth
@@ -40,7 +42,7 @@ $(GMF_BANK)/1_synth.v: $(GMF_BANK_STAMPS)/synth
 	  -macros '$(gmf_bank_MACROS)' -rtl '$(GMF_BANK_RTL)' 2>&1 | tee $(GMF_BANK)/logs/1_synth.log
 
 # Floorplan, SRAMs, pins, taps and scan flops
-$(GMF_BANK_STAMPS)/floorplan: FORCE $(GMF_BANK)/1_synth.v $(gmf_bank_SDC) $(FLOW_COMMON_TCL) \
+$(GMF_BANK_STAMPS)/floorplan: FORCE $(GMF_BANK)/1_synth.v $(gmf_bank_SDC_FILES) $(FLOW_COMMON_TCL) \
     flow/common/scan_swap.tcl flow/gmf_bank/floorplan.tcl flow/gmf_bank/macros.tcl \
     flow/gmf_bank/pins.tcl flow/gmf_bank/straps.tcl $(TOOL_FILES)
 	@$(call flow_stamp,$@,$(GMF_BANK_PNR_SETTINGS),$(filter-out FORCE,$^))
@@ -49,7 +51,7 @@ $(GMF_BANK)/2_floorplan.odb: $(GMF_BANK_STAMPS)/floorplan
 	$(call flow_pnr,gmf_bank,flow/gmf_bank/floorplan.tcl,2_floorplan)
 
 # Power grid
-$(GMF_BANK_STAMPS)/pdn: FORCE $(GMF_BANK)/2_floorplan.odb $(gmf_bank_SDC) $(FLOW_COMMON_TCL) \
+$(GMF_BANK_STAMPS)/pdn: FORCE $(GMF_BANK)/2_floorplan.odb $(gmf_bank_SDC_FILES) $(FLOW_COMMON_TCL) \
     flow/gmf_bank/pdn.tcl flow/gmf_bank/straps.tcl $(TOOL_FILES)
 	@$(call flow_stamp,$@,$(GMF_BANK_PNR_SETTINGS),$(filter-out FORCE,$^))
 
@@ -57,7 +59,7 @@ $(GMF_BANK)/3_pdn.odb: $(GMF_BANK_STAMPS)/pdn
 	$(call flow_pnr,gmf_bank,flow/gmf_bank/pdn.tcl,3_pdn)
 
 # Placement and scan chains
-$(GMF_BANK_STAMPS)/place: FORCE $(GMF_BANK)/3_pdn.odb $(gmf_bank_SDC) $(FLOW_COMMON_TCL) \
+$(GMF_BANK_STAMPS)/place: FORCE $(GMF_BANK)/3_pdn.odb $(gmf_bank_SDC_FILES) $(FLOW_COMMON_TCL) \
     flow/common/scan_stitch.tcl flow/gmf_bank/place.tcl $(TOOL_FILES)
 	@$(call flow_stamp,$@,$(GMF_BANK_PNR_SETTINGS),$(filter-out FORCE,$^))
 
@@ -65,7 +67,7 @@ $(GMF_BANK)/4_place.odb $(GMF_BANK)/4_place.def &: $(GMF_BANK_STAMPS)/place
 	$(call flow_pnr,gmf_bank,flow/gmf_bank/place.tcl,4_place)
 
 # Clock tree and repair at both corners
-$(GMF_BANK_STAMPS)/cts: FORCE $(GMF_BANK)/4_place.odb $(gmf_bank_SDC) $(FLOW_COMMON_TCL) \
+$(GMF_BANK_STAMPS)/cts: FORCE $(GMF_BANK)/4_place.odb $(gmf_bank_SDC_FILES) $(FLOW_COMMON_TCL) \
     flow/common/clock.tcl scripts/clock_insertion.tcl flow/gmf_bank/cts.tcl $(TOOL_FILES)
 	@$(call flow_stamp,$@,$(GMF_BANK_PNR_SETTINGS) $(FLOW_REPAIR_CORNERS),$(filter-out FORCE,$^))
 
@@ -73,7 +75,7 @@ $(GMF_BANK)/5_1_cts.odb: $(GMF_BANK_STAMPS)/cts
 	export FLOW_CORNERS='$(FLOW_REPAIR_CORNERS)'; $(call flow_pnr,gmf_bank,flow/gmf_bank/cts.tcl,5_1_cts)
 
 # Global route and repair on the routes
-$(GMF_BANK_STAMPS)/grt: FORCE $(GMF_BANK)/5_1_cts.odb $(gmf_bank_SDC) $(FLOW_COMMON_TCL) \
+$(GMF_BANK_STAMPS)/grt: FORCE $(GMF_BANK)/5_1_cts.odb $(gmf_bank_SDC_FILES) $(FLOW_COMMON_TCL) \
     flow/gmf_bank/grt.tcl $(TOOL_FILES)
 	@$(call flow_stamp,$@,$(GMF_BANK_PNR_SETTINGS) $(FLOW_REPAIR_CORNERS),$(filter-out FORCE,$^))
 
@@ -81,7 +83,7 @@ $(GMF_BANK)/5_2_grt.odb: $(GMF_BANK_STAMPS)/grt
 	export FLOW_CORNERS='$(FLOW_REPAIR_CORNERS)'; $(call flow_pnr,gmf_bank,flow/gmf_bank/grt.tcl,5_2_grt)
 
 # Fill and detailed route
-$(GMF_BANK_STAMPS)/route: FORCE $(GMF_BANK)/5_2_grt.odb $(gmf_bank_SDC) $(FLOW_COMMON_TCL) \
+$(GMF_BANK_STAMPS)/route: FORCE $(GMF_BANK)/5_2_grt.odb $(gmf_bank_SDC_FILES) $(FLOW_COMMON_TCL) \
     flow/common/route.tcl flow/gmf_bank/route.tcl $(TOOL_FILES)
 	@$(call flow_stamp,$@,$(GMF_BANK_PNR_SETTINGS) $(FLOW_REPAIR_CORNERS),$(filter-out FORCE,$^))
 
@@ -89,7 +91,7 @@ $(GMF_BANK)/5_3_route.odb: $(GMF_BANK_STAMPS)/route
 	export FLOW_CORNERS='$(FLOW_REPAIR_CORNERS)'; $(call flow_pnr,gmf_bank,flow/gmf_bank/route.tcl,5_3_route)
 
 # Hold repair on the extracted routes
-$(GMF_BANK_STAMPS)/eco: FORCE $(GMF_BANK)/5_3_route.odb $(gmf_bank_SDC) $(FLOW_COMMON_TCL) \
+$(GMF_BANK_STAMPS)/eco: FORCE $(GMF_BANK)/5_3_route.odb $(gmf_bank_SDC_FILES) $(FLOW_COMMON_TCL) \
     flow/common/route.tcl flow/common/eco.tcl flow/gmf_bank/eco.tcl $(TOOL_FILES)
 	@$(call flow_stamp,$@,$(GMF_BANK_PNR_SETTINGS) $(FLOW_REPAIR_CORNERS),$(filter-out FORCE,$^))
 
@@ -97,7 +99,7 @@ $(GMF_BANK)/5_4_eco.odb: $(GMF_BANK_STAMPS)/eco
 	export FLOW_CORNERS='$(FLOW_REPAIR_CORNERS)'; $(call flow_pnr,gmf_bank,flow/gmf_bank/eco.tcl,5_4_eco)
 
 # Final layout, netlist and parasitics
-$(GMF_BANK_STAMPS)/finish: FORCE $(GMF_BANK)/5_4_eco.odb $(gmf_bank_SDC) $(FLOW_COMMON_TCL) \
+$(GMF_BANK_STAMPS)/finish: FORCE $(GMF_BANK)/5_4_eco.odb $(gmf_bank_SDC_FILES) $(FLOW_COMMON_TCL) \
     flow/common/route.tcl flow/common/finish.tcl scripts/clock_insertion.tcl flow/gmf_bank/finish.tcl $(TOOL_FILES)
 	@$(call flow_stamp,$@,$(GMF_BANK_PNR_SETTINGS) $(FLOW_REPAIR_CORNERS),$(filter-out FORCE,$^))
 
@@ -120,7 +122,7 @@ insertion-gmf_bank: $(GMF_BANK)/6_final.odb
 # Views for the top, one session for each corner
 # They are written from the newest layout, the final one once it exists.
 GMF_BANK_VIEW_STAGE ?= 6_final
-$(GMF_BANK_STAMPS)/views: FORCE $(GMF_BANK)/$(GMF_BANK_VIEW_STAGE).odb $(gmf_bank_SDC) $(FLOW_COMMON_TCL) \
+$(GMF_BANK_STAMPS)/views: FORCE $(GMF_BANK)/$(GMF_BANK_VIEW_STAGE).odb $(gmf_bank_SDC_FILES) $(FLOW_COMMON_TCL) \
     flow/gmf_bank/views.tcl $(TOOL_FILES)
 	@$(call flow_stamp,$@,$(GMF_BANK_PNR_SETTINGS) $(GMF_BANK_VIEW_STAGE),$(filter-out FORCE,$^))
 

@@ -56,12 +56,12 @@ checks_bench = $(call sim_bench,$(2),$(3)) $(4) > $(5) 2>&1; status=$$?; \
     tail -n 5 $(5); echo "$(1): FAIL  the run failed, see $(5)"; exit 1; \
   fi
 
-.PHONY: checks check-slvt check-insertion check-timing check-scan check-reset check-latency
-.PHONY: checks-selftest check-slvt-selftest check-insertion-selftest check-timing-selftest
+.PHONY: checks check-slvt check-insertion check-timing check-budgets check-scan check-reset check-latency
+.PHONY: checks-selftest check-slvt-selftest check-insertion-selftest check-timing-selftest check-budgets-selftest
 .PHONY: check-scan-selftest check-reset-selftest check-latency-selftest
 
-checks: check-slvt check-insertion check-timing check-scan check-reset check-latency
-checks-selftest: check-slvt-selftest check-insertion-selftest check-timing-selftest check-scan-selftest \
+checks: check-slvt check-insertion check-timing check-budgets check-scan check-reset check-latency
+checks-selftest: check-slvt-selftest check-insertion-selftest check-timing-selftest check-budgets-selftest check-scan-selftest \
   check-reset-selftest check-latency-selftest
 
 # Write a level's netlist and the placement's parasitic estimate
@@ -219,3 +219,31 @@ check-latency-selftest: $(CHECKS_FLAT_INPUTS) $(CHECKS_CELLS)
 	! $(call sim_bench,latency_tb,$(CHECKS)/selftest/latency.f) > $(CHECKS)/selftest/latency.log 2>&1
 	grep -E '^latency: FAIL' $(CHECKS)/selftest/latency.log
 	@echo "latency selftest: the late SRAM failed as it must"
+
+# Partition port budgets delivered by the top, in both modes at both corners
+check-budgets: $(CHECKS_FLAT_INPUTS)
+	@mkdir -p $(CHECKS)/budgets; failed=0; \
+	for mode in $(CHECKS_MODES); do \
+	  for corner in $(CHECKS_CORNERS); do \
+	    $(call checks_flat_env,$$corner) CHECKS_MODE=$$mode CHECKS_CORNER=$$corner \
+	      CHECKS_SDC=constraints/foremast_gmf_$$mode.sdc CHECKS_REPORT=$(CHECKS)/budgets/$${mode}_$$corner.rpt \
+	      sta -no_splash -exit scripts/bank_budgets.tcl > $(CHECKS)/budgets/$${mode}_$$corner.log 2>&1 || failed=1; \
+	    grep -E '^budgets: (pass|FAIL)|^Error' $(CHECKS)/budgets/$${mode}_$$corner.log; \
+	  done; \
+	done; \
+	if [ $$failed = 1 ]; then echo "budgets: FAIL  a partition budget is not delivered, or a run failed"; exit 1; fi; \
+	echo "budgets: pass  both modes at both corners"
+
+# Show that the budget check fails when the partition asks for more
+# The write group's minimum budget is raised to 400 ps, which no station
+# delivers.
+check-budgets-selftest: $(CHECKS_FLAT_INPUTS)
+	mkdir -p $(CHECKS)/selftest
+	sed 's/\(req_wr_inject\[\*\]} \)[-0-9]* /\1400 /' constraints/gmf_bank_budgets.tcl > $(CHECKS)/selftest/budgets.tcl
+	! cmp -s constraints/gmf_bank_budgets.tcl $(CHECKS)/selftest/budgets.tcl
+	! $(call checks_flat_env,FF) CHECKS_MODE=func CHECKS_CORNER=FF CHECKS_SDC=constraints/foremast_gmf_func.sdc \
+	  CHECKS_BUDGETS=$(CHECKS)/selftest/budgets.tcl CHECKS_REPORT=$(CHECKS)/selftest/budgets.rpt \
+	  sta -no_splash -exit scripts/bank_budgets.tcl > $(CHECKS)/selftest/budgets.log 2>&1
+	grep '^budgets: FAIL' $(CHECKS)/selftest/budgets.log
+	grep -q ' write .*FAIL' $(CHECKS)/selftest/budgets.log
+	@echo "budgets selftest: the raised write budget failed as it must"

@@ -17,21 +17,31 @@ name = "shift"
 sdc = ["constraints/gmf_bank.sdc"]
 vars = { FLOW_MODE = "shift" }
 
-# Port budgets, from the station placement
+# Port budgets, from constraints/gmf_bank_budgets.tcl
 [[timing.port]]
 name = ["req_rd_*"]
 modes = ["func"]
-input_ns = [0.0, 0.40]
+input_ns = [0.045, 0.40]
 
 [[timing.port]]
-name = ["req_wr_*", "rst", "scan_in*"]
+name = ["req_wr_*"]
+modes = ["func"]
+input_ns = [0.060, 0.36]
+
+[[timing.port]]
+name = ["rst"]
+modes = ["func"]
+input_ns = [0.045, 0.36]
+
+[[timing.port]]
+name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.36]
 
 [[timing.port]]
 name = ["rsp_data*", "rsp_corrected", "rsp_uncorrectable"]
 modes = ["func"]
-output_ns = [0.0, 0.38]
+output_ns = [-0.010, 0.38]
 
 [[timing.port]]
 name = ["rsp_wr_*", "scan_out*"]

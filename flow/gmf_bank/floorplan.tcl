@@ -8,8 +8,9 @@ flow_read_stage synth
 
 # Outline
 # The width is set for 62% utilisation (cells, taps and macros over the
-# core) once the tree, hold buffers and repair are in. From the first
-# synthesis of 8,890 cells and 2,797 flops:
+# core) once the tree, hold buffers and repair are in. The first outline,
+# 142.128 um wide, was sized from the first synthesis with five hold
+# buffers at every SRAM input:
 #
 #   synthesized cells                          1,440 um2
 #   scan swap, 2,797 x 0.073                     204
@@ -20,11 +21,14 @@ flow_read_stage synth
 #   total                                     15,176
 #   core at 62%                               24,477  = 172.26 x 142.1
 #
-# The height holds two 84 um SRAMs with about 2 um at each end, and the
-# width is rounded up to the 0.432 um macro grid. The core stands one row
-# inside the die at the bottom and the top, so that the supply rails on the
-# row edges stay within the outline.
-set die_width 142.128
+# Port budgets with their derived minimum delays took 1,700 cells out, and
+# the core fell to 60.9%, so the width was narrowed by six steps of the
+# 0.432 um macro grid to 139.536 um.
+#
+# The height holds two 84 um SRAMs with about 2 um at each end. The core
+# stands one row inside the die at the bottom and the top, so that the
+# supply rails on the row edges stay within the outline.
+set die_width 139.536
 set die_height 172.8
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -1,0 +1,30 @@
+# gmf_bank port budgets
+
+# Each group gives its direction, its ports and its minimum and maximum
+# outside delay in ps, counted from the mean clock arrival at the
+# partition's registers. doc/integration.rst derives them.
+proc gmf_bank_budget_groups {mode} {
+  if {$mode eq "shift"} {
+    return [dict create \
+      request      {input  {req_rd_valid req_rd_row[*]} 0 2000} \
+      write        {input  {req_wr_valid req_wr_row[*] req_wr_data[*] req_wr_inject[*]} 0 2000} \
+      reset        {input  {rst} 0 2000} \
+      scan_input   {input  {scan_in[*]} 0 2000} \
+      response     {output {rsp_data[*] rsp_corrected rsp_uncorrectable} 0 2000} \
+      write_return {output {rsp_wr_done rsp_wr_wait} 0 2000} \
+      scan_output  {output {scan_out[*]} 0 2000}]
+  }
+  # The minimum budgets are the top's shortest delivery at FF less 25 ps,
+  # which a move of the partition clock pins between builds can take. The
+  # response lanes need the data held up to 16 ps after the partition's late
+  # mean arrival, which a minimum of -10 ps and the partition's own 8 ps hold
+  # uncertainty cover. The maximum budgets are those of the first floorplan.
+  return [dict create \
+    request      {input  {req_rd_valid req_rd_row[*]} 45 400} \
+    write        {input  {req_wr_valid req_wr_row[*] req_wr_data[*] req_wr_inject[*]} 60 360} \
+    reset        {input  {rst} 45 360} \
+    scan_input   {input  {scan_in[*]} 0 360} \
+    response     {output {rsp_data[*] rsp_corrected rsp_uncorrectable} -10 380} \
+    write_return {output {rsp_wr_done rsp_wr_wait} 0 350} \
+    scan_output  {output {scan_out[*]} 0 350}]
+}
