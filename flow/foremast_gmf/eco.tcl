@@ -22,13 +22,14 @@ read_sdc $::env(FLOW_SDC)
 flow_report 5_4_eco_before
 
 # Free the rows and repair slew, setup and hold at both corners
-# Setup keeps 5 ps in hand, as sign-off's own extraction read the worst path
-# 4 ps later than this one. Hold keeps 8 ps, since rerouting takes a little
+# Setup keeps 10 ps in hand, as sign-off's own extraction read the worst
+# path 4 ps later than this one, and the reroute after this repair took
+# back 2.6 ps in one build. Hold keeps 8 ps, since rerouting takes a little
 # back. Cells that stand keep their places, so that only the new buffers
 # move.
 set standing [flow_eco_open_rows]
 repair_design
-repair_timing -setup -skip_pin_swap -setup_margin 5
+repair_timing -setup -skip_pin_swap -setup_margin 10
 
 # Repair the inputs' hold against the flat clock reference
 # Flat timing takes the ports' reference at the mean clock arrival of every

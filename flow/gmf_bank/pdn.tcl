@@ -40,6 +40,75 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# Clear the SRAM pin edges of strap vias
+# An M5 strap that runs along an SRAM's pin edge drops vias whose M4 pads end
+# 36 nm from the wires at the pins, where the deck asks 40 nm end to end and
+# the router sees no fault. Vias with an M4 pad within one M4 pitch of the
+# signal pins are removed, and every bar keeps its vias to the other straps.
+set block [ord::get_db_block]
+set clearance [expr {round(0.048 * [$block getDbUnitsPerMicron])}]
+set pin_edges {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set edge {}
+  foreach term [$inst getITerms] {
+    if {[$term getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$term getBBox]
+    if {$edge eq {}} {
+      set edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $edge x0 y0 x1 y1
+      set edge [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+  }
+  lassign $edge x0 y0 x1 y1
+  dict set pin_edges [$inst getName] [list [expr {$x0 - $clearance}] [expr {$y0 - $clearance}] \
+    [expr {$x1 + $clearance}] [expr {$y1 + $clearance}]]
+}
+
+set removed {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getTechVia]
+      }
+      if {[[$via getBottomLayer] getName] ne "M4" || [[$via getTopLayer] getName] ne "M5"} {
+        continue
+      }
+      lassign [$sbox getViaXY] via_x via_y
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M4"} {
+          continue
+        }
+        dict for {name edge} $pin_edges {
+          lassign $edge x0 y0 x1 y1
+          if {$via_x + [$box xMin] < $x1 && $via_x + [$box xMax] > $x0 &&
+              $via_y + [$box yMin] < $y1 && $via_y + [$box yMax] > $y0} {
+            dict set removed $sbox $name
+          }
+        }
+      }
+    }
+  }
+}
+dict for {sbox name} $removed {
+  odb::dbSBox_destroy $sbox
+}
+foreach name [lsort -dictionary [dict keys $pin_edges]] {
+  set count [llength [lsearch -all -exact [dict values $removed] $name]]
+  puts "pdn: $name loses $count strap vias at its pin edge"
+}
+
 # Check that every supply pin is reached
 check_power_grid -net VDD
 check_power_grid -net VSS
