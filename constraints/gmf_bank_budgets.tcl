@@ -4,13 +4,15 @@
 # outside delay in ps, counted from the mean clock arrival at the
 # partition's registers. doc/integration.rst derives them.
 proc gmf_bank_budget_groups {mode} {
+  # Hold does not follow the period, so the shift mode takes the functional
+  # minima with 2 ns maxima.
   if {$mode eq "shift"} {
     return [dict create \
-      request      {input  {req_rd_valid req_rd_row[*]} 0 2000} \
-      write        {input  {req_wr_valid req_wr_row[*] req_wr_data[*] req_wr_inject[*]} 0 2000} \
-      reset        {input  {rst} 0 2000} \
+      request      {input  {req_rd_valid req_rd_row[*]} 45 2000} \
+      write        {input  {req_wr_valid req_wr_row[*] req_wr_data[*] req_wr_inject[*]} 60 2000} \
+      reset        {input  {rst} 45 2000} \
       scan_input   {input  {scan_in[*]} 0 2000} \
-      response     {output {rsp_data[*] rsp_corrected rsp_uncorrectable} 0 2000} \
+      response     {output {rsp_data[*] rsp_corrected rsp_uncorrectable} -10 2000} \
       write_return {output {rsp_wr_done rsp_wr_wait} 0 2000} \
       scan_output  {output {scan_out[*]} 0 2000}]
   }

@@ -22,9 +22,6 @@ foremast_gmf,setup_slack_ns,0.00156
 foremast_gmf,synth_cells,35921
 foremast_gmf,timed_endpoints,62958
 foremast_gmf,wire_length_um,2.06893e+06
-gmf_bank,bench_beats_per_cycle,1
-gmf_bank,bench_padded_beats,0
-gmf_bank,bench_slices_per_cycle,1
 gmf_bank,cell_area_um2,2288.96
 gmf_bank,core_area_um2,21320.3
 gmf_bank,die_area_um2,24559.7

@@ -50,7 +50,7 @@ signoff_run() {
   local level=$1
   local start=$SECONDS
   local log=$logs/signoff_$level.log
-  echo "signoff: start sign-off of $level at $(stamp), log $log"
+  echo "signoff: start sign-off of $level at $(now), log $log"
   signoff run "$config/$level.toml" --out "$build/signoff/$level" -j "$jobs" > "$log" 2>&1
   local last
   last=$(grep '^SIGNOFF ' "$log" | tail -n 1)

@@ -49,9 +49,28 @@ modes = ["func"]
 output_ns = [0.0, 0.35]
 
 [[timing.port]]
-name = ["*"]
+name = ["req_rd_*", "rst"]
+modes = ["shift"]
+input_ns = [0.045, 2.0]
+
+[[timing.port]]
+name = ["req_wr_*"]
+modes = ["shift"]
+input_ns = [0.060, 2.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["rsp_data*", "rsp_corrected", "rsp_uncorrectable"]
+modes = ["shift"]
+output_ns = [-0.010, 2.0]
+
+[[timing.port]]
+name = ["rsp_wr_*", "scan_out*"]
+modes = ["shift"]
 output_ns = [0.0, 2.0]
 
 [[timing.port]]
