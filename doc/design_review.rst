@@ -6,7 +6,7 @@ working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across the boundaries and corners, the clock and
 power plans, and the hazards of the design. Rows R1 to R12 are faults that
 a failing case showed in that first pass, and R13 to R15 came from a second
-reading of the plan. ``plan.rst`` carries the fix of each. Rows R16 to R20
+reading of the plan. ``plan.rst`` carries the fix of each. Rows R16 to R22
 are faults that the flow and sign-off runs found later.
 
 The last two columns name the test or run that covers each row and its
@@ -225,16 +225,17 @@ recorded run shows its fix.
      - A signal wire that ends at a data SRAM's pin edge stops 36 nm from
        the M4 pad of the via under the partition's M5 strap there, where
        the deck asks 40 nm end to end (M4.S.2). The top's DRC found 92
-       such markers in its sampled windows, all inside the partitions at
-       63.76 um from their west edge. The router does not flag it, and the
+       such markers in its sampled windows, all at the pin edge of the
+       data0 SRAMs of each partition. The router does not flag it, and the
        partition's own sign-off sampled none of these places.
      - High
-     - Move that M5 strap of the partition's grid off the pin edge. M4
-       obstructions round the supply via pads did not move the wire,
-       because it is the pin's own access. The change of the partition's
-       grid is in progress.
-     - sign-off's DRC of the top, in runs top-signoff-3 and top-signoff-4
-     - Open. 92 markers in both runs, listed in ``signoff/pending``.
+     - The partition's grid script finds each SRAM's signal pin span by
+       query and removes the M4-M5 strap vias within 48 nm of it (108 at
+       each data0 SRAM, none elsewhere).
+     - the kit deck over every SRAM pin edge of the partition, and
+       sign-off's DRC of the top in run closure-1
+     - Closed. 132 markers before and none after at the pin edges, and
+       none in the top's sampled windows of closure-1.
    * - R17
      - Flat timing of both levels misses hold at FF on inputs. The port
        budgets are taken against the mean clock arrival, which in the flat
@@ -242,49 +243,70 @@ recorded run shows its fix.
        the arrival that the top's own view finds, so every input's minimum
        delay starts earlier against its capturing flop.
      - High
-     - The ECO of the routed top repairs hold with the minimum delay of
-       the ``arr_``, ``wsd_``, ``dsp_`` and ``meta_`` inputs taken 8 ps
-       early. A larger offset cost setup on the same inputs (+1.0 ps at
-       SS with 12 ps), because their capturing flops are clocked early and
-       the derates narrow the window between the setup and hold bounds.
-       The repair closes most of the gap but not all of it.
-     - the project's flat timing, in runs top-flat-1, top-flat-2 and
-       top-flat-3
-     - Open. Flat hold at FF reads -1.7 ps at nine inputs on sign-off's
-       parasitics (top-flat-3), seven of them ``dsp_data`` bits and two
-       ``meta_data`` bits. It read -5.7 ps before the repair (top-flat-1).
+     - The ECO repairs the inputs' hold 8 ps early. Aiming the input flops
+       15 ps ahead of the tree broke the ingress clock gate's enable by
+       56 ps and was taken back. The partition built to its derived
+       budgets clocks its registers later inside, which narrowed the gap.
+     - the project's flat timing, in runs top-flat-3 and closure-1 and on
+       the release layouts
+     - Open. -1.7 ps at nine inputs in top-flat-3, -0.3 ps at one input
+       in closure-1; the release figure stands in the README.
    * - R18
      - Every minimum input delay of the partition is 0 against the mean
        clock arrival, so the partition repairs its own hold against any
        arrival after that edge. About 4,660 hold buffers went into each
-       partition, mostly on input ports.
+       partition.
      - Medium
-     - The port budgets of the partition are being derived again with
-       minimum delays from the station placement.
-     - the partition's routed layout, in runs bank-final-1 and
-       bank-final-2
-     - Open. The current budgets still have zero minimum delays.
+     - The minimum budgets are the stations' shortest delivery at FF less
+       25 ps, in both modes (``constraints/gmf_bank_budgets.tcl``), and
+       ``make check-budgets`` measures the delivery on the flat layout.
+     - runs bank-signoff-3 and the budget check of the release layouts
+     - Closed for the minima: 1,716 hold buffers, and every minimum is
+       delivered. The write and response maxima are not delivered by the
+       top, which stays open under ``check-budgets``.
    * - R19
-     - One V0 in the spine is narrower than the M1 wire across it
-       (V0.M1.AUX.3, at 185.84, 343.04 um).
+     - M1 covers a V0 on all four sides at A2 pins of AOI21x1 and OAI21x1
+       in the spine (V0.M1.AUX.3). The pin's M1 bar sits 3 nm off the M1
+       tracks, and the router fills the notches beside it.
      - High
-     - Not yet traced to a cell or to a router patch.
-     - sign-off's DRC of the top, in runs top-signoff-3 and top-signoff-4
-     - Open. 1 marker in both runs, listed in ``signoff/pending``.
+     - Routing from M2 up left 191 violations after the ECO's reroute, and
+       rerouting the nets that a check finds cleared one build but not
+       another. No fix is kept.
+     - sign-off's DRC of the top, in runs top-signoff-4 and closure-1
+     - Open. 1 marker in top-signoff-4 and 3 in closure-1, listed in
+       ``signoff/pending``.
    * - R20
      - No test reaches the correction of data bits other than 0 and 1,
        because ``ECC_INJECT`` can store only the syndromes of bit 0 and of
        bits 0 and 1. Six mutants of ``gmf_ecc_decode`` that change that
-       correction survive. A trial that flipped bits in the SRAM models
-       through bound modules caught all 30, but sign-off's testbench rules
-       do not allow a bench to reach inside the design, so it was not kept.
+       correction survive.
      - Medium
-     - SRAM models that upset stored bits themselves, so that a
-       port-level test reaches every data bit. This is in progress.
-     - sign-off's mutant check of the partition, in runs bank-signoff-1
-       and bank-signoff-2
-     - Open. 24 of 30 mutants caught (80%, bar 85%), listed in
-       ``signoff/pending``.
+     - The SRAM models take upsets from a package that a bench sets, and
+       the partition's own bench, now its design bench, puts a single
+       error at every data and check bit and double errors across them.
+     - sign-off's mutant check of the partition, in run bank-signoff-3
+     - Closed. 30 of 30 mutants and 20 of 20 in control logic.
+   * - R21
+     - An ``ECC_INJECT`` write in the cycle in which a dispatch beat takes
+       the mode still pending from an earlier write is lost: the beat
+       takes the old mode, and the clear one cycle later wipes the new
+       one.
+     - Low
+     - None in this release, since the RTL is frozen. The interface states
+       the outcome and asks software to write ``ECC_INJECT`` only while it
+       reads 0.
+     - a scratch testbench of the interface review, not kept
+     - Open, documented in ``doc/interface.rst``.
+   * - R22
+     - With every partition at the power of its own workload run (every
+       SRAM busy), the top's static drop on VSS is 2.58% against 2.5%, with
+       VDD within its limit. The 15 bump columns give VSS one column fewer
+       than VDD.
+     - Medium
+     - The M9 straps under the bumps are widened from 1.6 to 3 um.
+     - sign-off's ir check of the top, in run closure-1 and on the release
+       layout
+     - The release figure stands in the README.
 
 The first pass also held these points on paper, and the runs have since
 checked them. The bank map is free of conflicts at eight, six and four

@@ -26,6 +26,15 @@ top-final-3               top         final     +2.0   0      +9.9   0        0 
 top-signoff-4             top         sign-off  +1.6   0      +5.5   0        93    11,177 um2
 top-flat-2                flat        route     +17.8  0      +0.9   \-       \-    \-
 top-flat-3                flat        route     +24.9  0      -1.7   \-       \-    \-
+top-budgets-1             flat        route     \-     \-     \-     \-       \-    \-
+g-bank-4                  gmf_bank    final     +0.9   0      +12.0  0        0     2,102 um2
+g-bank-9                  gmf_bank    ECO       +23.0  0      +12.7  0        1305  2,141 um2
+g-bank-11                 gmf_bank    final     +45.0  0      +12.3  0        0     2,089 um2
+g-top-1                   top         final     +1.5   0      +10.9  0        0     11,164 um2
+g-top-2                   top         final     -56.4  -64.9  +12.0  0        0     11,100 um2
+closure-1 (partition)     gmf_bank    sign-off  +67.5  0      -28.9  0        0     2,031 um2
+closure-1 (top)           top         sign-off  PASS   0      PASS   0        3     11,130 um2
+bank-signoff-3            gmf_bank    sign-off  +67.5  0      +12.0  0        0     2,031 um2
 ========================= =========== ========= ====== ====== ====== ======== ===== ===========
 
 Runs bank-final-2 and bank-signoff-2 are on commit 07e6075 and later,
@@ -42,8 +51,23 @@ layout of top-final-3. Run top-checks-1 is ``make checks
 CHECKS_STAGE=6_final`` on top-final-3 and bank-final-2; its figures
 stand in the README.
 
+Run top-budgets-1 is ``make check-budgets`` on the layouts of
+top-signoff-4 (commit 3c9176e), whose figures derive the partition's new
+minimum budgets. The g- runs are trial builds of the budget and clock
+changes in scratch trees: g-bank-4 put the partition's tree over its
+250 ps share, g-bank-9 stopped at the ECO with 1,305 M1 spacing faults,
+g-bank-11 is the narrowed partition, g-top-1 the top on it, and g-top-2
+the trial of early input flops, taken back. Run closure-1 is ``make
+signoff`` on a clean checkout of commit a951284; its partition run failed
+on hold in shift mode (fixed in c67a386), and its top run passed slack
+and failed on IR drop, three V0.M1.AUX.3 markers and the partition's
+failed run. Run bank-signoff-3 is the partition's whole sign-off at
+c67a386, which passed.
+
 Records
 -------
 
 - ``first_pass.rst``: the first pass at full size of both levels
 - ``full_pass.rst``: the whole sign-off of both levels and flat timing
+- ``closure.rst``: each class of miss left by the whole sign-off, its
+  cause, fix and the runs that decided it

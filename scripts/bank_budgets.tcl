@@ -46,7 +46,9 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
   }
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late]} {
+  # A register that no clock reaches in this mode reads an infinite arrival
+  if {![string is double -strict $early] || ![string is double -strict $late] || \
+      abs($early) > 1e20 || abs($late) > 1e20} {
     continue
   }
   dict lappend bank_means $owner [list $early $late]

@@ -1,0 +1,183 @@
+Closure runs
+============
+
+These runs follow the whole sign-off of ``full_pass.rst``. Each class of
+miss that it left is taken in turn below, with its cause, its fix and the
+runs that decided it. Run closure-1 is ``make signoff`` on a clean
+checkout of commit a951284. Runs bank-signoff-3 and top-signoff-5 are the
+two sign-off runs of the release commit, on a clean checkout with the
+layouts that ``make`` builds there.
+
+Partition mutants and its design bench
+--------------------------------------
+
+The six surviving mutants of run bank-signoff-2 changed the correction
+of data bits 2 to 63, which no run ever corrected, because
+``ECC_INJECT`` stores only the syndromes of bit 0 and of bits 0 and 1.
+The SRAM simulation models now take an upset from a small package beside
+them (``sim/models/gmf_sram_upset.sv``): a bench sets a row and a bit
+mask, and every model of that width flips those bits in its array at the
+next clock edge, until the row is written again. Sign-off's bench check
+reads this as no reach into the design (``bench/inside: 0 places``).
+
+The partition's own bench is now its design bench. Its upset run puts a
+single error at each of the 64 data and 8 check bits of every word of a
+row in both sets, and double errors across data and check bits, each
+against the reference model. Its workload run keeps both sets of SRAMs
+busy. The top's ecc run reads upsets back through the gather path and
+compares ``ECC_CORRECTED``, ``ECC_UNCORRECTABLE`` and ``ECC_LAST_ERROR``
+with the model.
+
+=========================== ================= =================
+Figure                      bank-signoff-2    bank-signoff-3
+=========================== ================= =================
+Mutants caught              24 of 30          30 of 30
+Control mutants caught      \-                20 of 20
+Lines, design bench alone   97.5%             100%
+Branches, design bench      83.3%             100%
+=========================== ================= =================
+
+The top catches 28 of 30 (run top-signoff-5). Three of the four
+survivors of the top bench need a write held at a bank head, which the
+spine never lets a write meet, and the partition's bench catches them.
+
+Partition port budgets
+----------------------
+
+Every minimum input budget of the partition was 0, so its flow held its
+inputs against any arrival after the mean clock edge. ``make
+check-budgets`` measures on the flat layout what the spine's stations
+deliver to each port group of every copy. On the layouts of run
+top-signoff-4 (run top-budgets-1, flow extraction) the shortest delivery
+at FF was 72.6 ps for the request, 85.8 ps for the write and 70.9 ps for
+the reset. The new minima are those less 25 ps (45, 60 and 45 ps), and
+the response lanes ask for the data to be held 16 ps past the
+partition's late mean, which a -10 ps output minimum covers. The shift
+mode takes the same minima: closure-1 gave it 0 and missed hold in shift
+at 523 write inputs by 29 ps.
+
+============================ =================== ===================
+Figure                       bank-signoff-2      bank-signoff-3
+============================ =================== ===================
+Hold buffers                 4,663               1,716
+Cells (flow count)           16,578              13,318
+Cell area                    2,289 um2           2,031 um2
+Utilisation (own check)      61.5%               61.5%
+Outline                      142.128 x 172.8 um  139.536 x 172.8 um
+Die area                     24,560 um2          24,112 um2
+Setup at SS (sign-off)       +32.5 ps            +67.5 ps
+Hold at FF (sign-off)        +12.0 ps            +12.0 ps
+Power (own workload)         97.9 mW             109.6 mW
+============================ =================== ===================
+
+The first rebuild with the new minima came to 60.9%, so the width was
+narrowed by six steps of the 0.432 um macro grid. Most of the hold buffers
+left sit at the SRAM inputs, whose own hold need the budgets do not
+change. The power figure rises because the partition's own workload run
+keeps every SRAM busy, where the top bench's run left them partly idle.
+
+The maxima were not raised. The top's broadcast write bus reaches the far
+copies up to 100 ps after the 360 ps write budget, and the response
+stations ask up to 76 ps more than the 380 ps response budget (run
+g-top-1). Budgets of 420 to 440 ps for the write and 410 to 420 ps for
+the response were tried on the partition (runs g-bank-2 to g-bank-9):
+the write clock gate's enable, clocked about 180 ps ahead of the
+registers, missed by 19 ps at 440 ps, and the response ports, which carry
+hold buffers for the response minimum, missed by 8 to 28 ps. One of those
+builds also put the partition's tree 12 ps over its 250 ps share, and
+another left 1,305 M1 spacing faults after the ECO's reroute. Flat setup
+closes on both groups, so the miss is of the budget, not of a path, and
+it stays listed under ``check-budgets``.
+
+DRC M4.S.2 inside the partitions
+--------------------------------
+
+The data SRAM of column 0 in each set has its pins facing east, and a VDD
+M5 strap of the partition grid runs along that pin edge. Its M4-M5 vias
+put an M4 pad 36 nm from the end of every wire at the pins, where the
+deck asks 40 nm end to end. The grid script now finds each SRAM's signal
+pin span by query and removes the strap vias whose M4 pad comes within
+48 nm (one M4 pitch) of it. Each data0 SRAM loses 108 vias, the other
+eight none, and every bar keeps its vias to the other straps. The kit
+deck run over every SRAM pin edge of the partition found 132 markers of
+M4.S.2 before and none after. Run closure-1 found no M4.S.2 marker in the
+top's sampled windows, against 92 in run top-signoff-4.
+
+DRC V0.M1.AUX.3 in the spine
+----------------------------
+
+The marker of run top-signoff-4 lies under pin A2 of an OAI21x1 in the
+spine. That pin holds its V0 in a horizontal M1 bar 3 nm off the M1
+tracks. The router came down to M1 across the bar and filled the 7 nm
+notches beside it, so M1 covers the V0 on all four sides, which the deck
+flags and the router takes as legal. The kit cell alone passes the deck.
+Run closure-1 shows three such markers in the sampled windows, at AOI21x1
+and OAI21x1 A2 pins. Two fixes were tried and neither was kept: routing
+the top from M2 up closed the route stage but left 191 violations after
+the ECO's full reroute, and a check that finds such nets and routes them
+again with other seeds cleared one net in one build but left two in
+another. The rule stays listed.
+
+Flat hold at FF and the top's setup margin
+------------------------------------------
+
+Run top-flat-3 missed hold at FF by 1.7 ps at nine dispatch and metadata
+inputs. Flat timing counts the input budgets from the mean clock arrival
+at every register of the block, and the partitions' registers came about
+35 ps ahead of the spine's at SS, so the flat mean lay 15 ps ahead of the
+spine's own at FF. The input flops were aimed 15 ps ahead of the tree
+(run g-top-2), but the tree builder then clocked the ingress clock gate
+early too, and its enable missed setup by 56 ps, so that was taken back.
+The partition built to the new budgets clocks its registers later inside
+(225 ps mean against 208 ps), which moves the flat mean towards the
+spine's.
+
+The top's worst setup paths at SS are the inputs: ``dsp_valid`` into
+the ingress counters and ``dsp_data`` into ``u_ingress.in_data``, then
+``meta_data`` into the metadata loader and ``wsd_ready``:
+
+::
+
+  2.0 dsp_valid -> u_ingress.accept_remaining[7]$_DFFE_PP_
+ 10.9 meta_data[15] -> u_scheduler.u_meta_loader.word_data[15]$_DFF_P_
+ 11.1 wsd_ready -> u_scheduler.u_wsd_sequencer.offered$_DFFE_PP_
+ 11.2 dsp_data[375] -> u_ingress.in_data[375]$_DFF_P_
+
+Their input delay counts from the reference register's late arrival
+(579 ps at SS) while the capturing flop is clocked at its early one (497
+ps), and at FF the same inputs need about 64 ps of path for hold, which
+the hold buffers give at 2.3 times that delay at SS. The 5% derate on
+some 550 ps of insertion delay is thus taken twice out of each input's
+window. The ECO now repairs setup to 10 ps in hand. The 10 ps aim at SS
+is not reached at the top; what limits it is that window.
+
+Insertion delay
+---------------
+
+The arrival at the partition clock pins, late at SS, by the flow's own
+report of each final layout:
+
+============ ============== ============== ==============
+Pin          top-final-3    closure-1      top-signoff-5
+============ ============== ============== ==============
+g_bank[0]    331.0          329.9          see below
+g_bank[1]    330.6          315.9
+g_bank[2]    345.3          318.2
+g_bank[3]    347.0          327.8
+g_bank[4]    330.8          329.8
+g_bank[5]    333.2          314.2
+g_bank[6]    342.1          317.2
+g_bank[7]    348.0          332.0
+============ ============== ============== ==============
+
+No build put a pin over 360 ps, so the top's tree is still the tree
+builder's.
+
+Top IR drop
+-----------
+
+Run closure-1 read 2.58% of static drop on VSS at the top (limit 2.5%)
+against 2.01% in run top-signoff-4, with VDD within its limit. Each copy
+now counts with the power of the partition's own workload run (109.6 mW
+against 97.9 mW), and the bump columns alternate supply across an odd
+count of 15, so VSS has seven columns to VDD's eight.
