@@ -89,24 +89,23 @@ Total, ``clk`` pin to spine flops                   650 ps    547 to 614 ps
 The measured figures are from the project's insertion check across both
 levels in run top-checks-1. The partition's own report, which starts at
 its clock pin, reads 200 to 241 ps at its flops (run bank-final-1). The arrival at each
-partition clock pin below is from the flow's insertion report of the final
-top layout in run top-final-3, which is the layout that run top-signoff-4
-signed off.
+partition clock pin below is from the flow's insertion report of the
+final top layout that run top-signoff-5 signed off (commit 87e4a2e).
 
 ============== ================= =================
 Clock pin      SS, late (ps)     FF, late (ps)
 ============== ================= =================
-g_bank[0]/clk  331.0             233.2
-g_bank[1]/clk  330.6             233.6
-g_bank[2]/clk  345.3             242.3
-g_bank[3]/clk  347.0             246.0
-g_bank[4]/clk  330.8             233.0
-g_bank[5]/clk  333.2             235.9
-g_bank[6]/clk  342.1             242.3
-g_bank[7]/clk  348.0             246.0
+g_bank[0]/clk  331.1             228.6
+g_bank[1]/clk  317.6             215.8
+g_bank[2]/clk  320.4             221.2
+g_bank[3]/clk  330.1             228.7
+g_bank[4]/clk  331.0             228.5
+g_bank[5]/clk  315.8             213.9
+g_bank[6]/clk  319.4             220.2
+g_bank[7]/clk  334.5             233.2
 ============== ================= =================
 
-Note that the margin to the 360 ps share is about 12 ps, and that the
+Note that the margin to the 360 ps share is about 25 ps, and that the
 arrival at the partition pins moved between 306 and 395 ps across earlier
 builds as placement changed. If your tree delivers ``clk`` to the block's
 pin with a different slew, check the arrival at the partition pins again.

@@ -4,9 +4,15 @@ Closure runs
 These runs follow the whole sign-off of ``full_pass.rst``. Each class of
 miss that it left is taken in turn below, with its cause, its fix and the
 runs that decided it. Run closure-1 is ``make signoff`` on a clean
-checkout of commit a951284. Runs bank-signoff-3 and top-signoff-5 are the
-two sign-off runs of the release commit, on a clean checkout with the
-layouts that ``make`` builds there.
+checkout of commit a951284: it passed 10 of its 14 steps, and failed on
+the partition's sign-off (hold in shift mode, fixed since), the top's
+sign-off (IR drop, V0.M1.AUX.3 and the partition's failed run), flat hold
+at FF (-0.3 ps at one input) and the budget check. Run bank-signoff-3 is
+the partition's whole sign-off on a clean checkout of commit c67a386,
+with ``--record``, and gave SIGNOFF PASS; its ``--release`` run on the
+same build passed too. Run top-signoff-5 is the top's whole sign-off on
+a clean checkout of commit 87e4a2e, whose layout differs from
+closure-1's by the wider M9 straps.
 
 Partition mutants and its design bench
 --------------------------------------
@@ -148,8 +154,13 @@ Their input delay counts from the reference register's late arrival
 ps), and at FF the same inputs need about 64 ps of path for hold, which
 the hold buffers give at 2.3 times that delay at SS. The 5% derate on
 some 550 ps of insertion delay is thus taken twice out of each input's
-window. The ECO now repairs setup to 10 ps in hand. The 10 ps aim at SS
-is not reached at the top; what limits it is that window.
+window. The ECO now repairs setup to 10 ps in hand, but its reroute takes some
+of it back: the final layout of run top-signoff-5 read -3.1 ps by the
+flow's own timer and -3.0 ps in sign-off, at one response path from copy
+7 into the far lane register, where closure-1's layout had passed. The
+10 ps aim at SS is not reached at the top; what limits it is the input
+window above and the long response buses of the far copies. The
+partition reaches it (+67.5 ps).
 
 Insertion delay
 ---------------
@@ -180,4 +191,14 @@ Run closure-1 read 2.58% of static drop on VSS at the top (limit 2.5%)
 against 2.01% in run top-signoff-4, with VDD within its limit. Each copy
 now counts with the power of the partition's own workload run (109.6 mW
 against 97.9 mW), and the bump columns alternate supply across an odd
-count of 15, so VSS has seven columns to VDD's eight.
+count of 15, so VSS has seven columns to VDD's eight. Widening the M9
+straps under the bumps from 1.6 to 3 um brought VSS to 2.51% (run
+top-signoff-5), still 0.01 points over, at the same place inside copy 5:
+
+::
+
+  fail drop/VSS: 2.5087 % (at most 2.5), 17.6 mV at g_bank[5].u_bank (131.532, 443.171)
+
+The worst point lies inside a partition, under the M7 and M8 grid, so
+the next step is the grid over the partitions or a bump pattern that
+gives both supplies the same count; neither was tried.

@@ -24,8 +24,8 @@ set strap_m8_offset 2.5
 # The bumps sit on a 30 um grid in columns of one supply, VDD and VSS in
 # turn. Three M9 straps of the column's supply run under each bump column,
 # within the 16 um pad. The straps are 3 um wide, because M9 is thin and
-# the 15 columns leave VSS one column short of VDD: at 1.6 um VSS dropped
-# 2.58% with every bank at its own workload's power.
+# the 15 columns leave VSS one column short of VDD. With every bank at its
+# own workload's power VSS dropped 2.58% at 1.6 um and 2.51% at 3 um.
 set bump_pitch 30.0
 set bump_pad 16.0
 set strap_m9_width 3.0
