@@ -36,7 +36,7 @@ closure-1 (partition)     gmf_bank    sign-off  +67.5  0      -28.9  0        0 
 closure-1 (top)           top         sign-off  PASS   0      PASS   0        3     11,130 um2
 bank-signoff-3            gmf_bank    sign-off  +67.5  0      +12.0  0        0     2,031 um2
 bank-release-1            gmf_bank    sign-off  +67.5  0      +12.0  0        0     2,031 um2
-top-signoff-5             top         sign-off  -3.0   -3.0   PASS   0        3     11,125 um2
+top-signoff-5             top         sign-off  -3.0   -3.0   +9.3   0        3     10,726 um2
 top-checks-2              flat        final     +1.7   0      -0.9   \-       \-    \-
 ========================= =========== ========= ====== ====== ====== ======== ===== ===========
 
@@ -68,8 +68,9 @@ failed run. Run bank-signoff-3 is the partition's whole sign-off at
 c67a386, which passed, and bank-release-1 its ``--release`` run on the
 same build, which passed too. Run top-signoff-5 is the top's whole
 sign-off at 87e4a2e on a clean checkout, whose partition run is
-bank-signoff-3; its DRC column carries the markers of closure-1 until its
-own drc check has ended, as the README says. Run top-checks-2 is the
+bank-signoff-3. It ended SIGNOFF FAIL on slack and ir, with drc open
+(three V0.M1.AUX.3 markers, listed) and levels passed, and wrote its
+figures to ``runs/signoff.csv`` (``--record``). Run top-checks-2 is the
 check steps of ``make signoff`` on the layouts of top-signoff-5 with its
 extraction: flat FF hold -0.9 ps and the budget check fail, slvt,
 insertion, scan, reset, latency and both floorplan checks pass.

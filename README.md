@@ -14,10 +14,13 @@ SRAMs) placed eight times.
 **Status: not signed off.** The partition `gmf_bank` is signed off: its
 whole sign-off on a clean checkout of commit c67a386 gave SIGNOFF PASS
 (run bank-signoff-3), and so did its release run at that commit. The top
-`foremast_gmf` is not: its whole sign-off on commit 87e4a2e (run
-top-signoff-5) fails on one setup path of -3.0 ps at SS, on 2.51% of VSS
-drop against 2.5%, and on the V0.M1.AUX.3 rule of the DRC deck, each
-listed in `signoff/pending` with its figure and cause. Of the project's
+`foremast_gmf` is not: its whole sign-off on a clean checkout of commit
+87e4a2e (run top-signoff-5) ended SIGNOFF FAIL on one setup path of
+-3.0 ps at SS and on 2.51% of VSS drop against 2.5%, with three
+V0.M1.AUX.3 markers of the DRC deck open and 26 checks passed, the
+partition's run among them. The slack and drop items were listed in
+`signoff/pending` after that run, with the DRC rule, each with its figure
+and cause. Of the project's
 own checks on those layouts (run top-checks-2), flat timing misses hold
 at FF by 0.9 ps and the partition budget check fails on two maxima and in
 shift mode; the others pass. `make signoff` on a clean checkout of commit a951284 (run
@@ -58,7 +61,7 @@ took 1,700 cells out of it (`runs/closure.rst`).
 | Equivalence with the RTL | both final netlists | proved at both levels by sign-off's equiv check | bank-signoff-3, top-signoff-5 |
 | Coverage, 90% of lines and branches | both levels, each by its design bench | partition 100% lines, 100% branches (its own bench); top 99.8% lines, 98.6% branches | bank-signoff-3, top-signoff-5 |
 | Mutants | 85% | partition 30 of 30, control 20 of 20; top 28 of 30 | bank-signoff-3, top-signoff-5 |
-| DRC | no marker | partition: none in its sampled windows; top: no M4.S.2 marker (92 before the grid fix), **3 V0.M1.AUX.3** markers in the spine (listed) | bank-signoff-3, closure-1 |
+| DRC | no marker | partition: none in its sampled windows; top: no M4.S.2 marker (92 before the grid fix), **3 V0.M1.AUX.3** markers in the spine (listed) | bank-signoff-3, top-signoff-5 |
 
 Cell counts came out well below the plan's estimates: 8,890 cells per
 partition and 35,681 in the spine at synthesis, about 107,000 in all
