@@ -370,7 +370,9 @@ Core at 62%                                                     24,477
 =============================================================== ===========
 
 With the height set by two 84 um SRAMs and about 2 um at each end
-(172.8 um), the width is 142.128 um on the 0.432 um macro grid. The ten
+(172.8 um), the width was 142.128 um on the 0.432 um macro grid. The
+derived port budgets (see ``doc/integration.rst``) took 1,700 cells out,
+so the width is now 139.536 um, six steps of that grid narrower. The ten
 SRAMs stand in five columns two high, four columns of two
 ``fakeram_256x128`` and one of the two ``fakeram_256x64``. From the spine
 edge, a logic strip of about 28.5 um comes first, then the check column,
@@ -531,13 +533,15 @@ Floorplan, and are the ones that the routed layouts use.
 ================== =================== ================ ====================================
 Level              Outline (um)        Die area (um2)   Figures at the routed layout
 ================== =================== ================ ====================================
-``gmf_bank``       142.128 x 172.8     24,560           Utilisation 61.5% (cells, taps and
+``gmf_bank``       139.536 x 172.8     24,112           Utilisation 61.5% (cells, taps and
                                                         SRAMs over the core)
 ``foremast_gmf``   442.8 x 708.48      313,715          Aspect 1.60:1, channels 4.99 um
 ================== =================== ================ ====================================
 
-The partition figure is from the floorplan check on the routed layout of
-run bank-final-2, which counts no filler or decap cells.
+The partition was frozen at 142.128 x 172.8 um (24,560 um2), which is
+the die-area goal, and narrowed after its port budgets were derived. Its
+figure is from the floorplan check on the routed layout of run
+bank-signoff-3, which counts no filler or decap cells.
 
 Targets
 -------

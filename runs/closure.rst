@@ -136,7 +136,10 @@ spine's own at FF. The input flops were aimed 15 ps ahead of the tree
 early too, and its enable missed setup by 56 ps, so that was taken back.
 The partition built to the new budgets clocks its registers later inside
 (225 ps mean against 208 ps), which moves the flat mean towards the
-spine's.
+spine's. On the layouts of run top-signoff-5 with its extraction (run
+top-checks-2) flat hold at FF reads -0.9 ps (TNS -2.2 ps) at four
+``dsp_valid`` paths into the ingress counters, against -1.7 ps at nine
+inputs before; it stays listed under ``check-timing``.
 
 The top's worst setup paths at SS are the inputs: ``dsp_valid`` into
 the ingress counters and ``dsp_data`` into ``u_ingress.in_data``, then
