@@ -25,7 +25,10 @@ own checks on those layouts (run top-checks-2), flat timing misses hold
 at FF by 0.9 ps and the partition budget check fails on two maxima and in
 shift mode; the others pass. `make signoff` on a clean checkout of commit a951284 (run
 closure-1) passed 10 of its 14 steps. The records are in
-`runs/closure.rst`.
+`runs/closure.rst`. A run of `.ci/run` on a clean checkout of commit
+c97b2f5 with an empty HOME passed 13 of 13 steps in about 24 minutes and
+rebuilt both layouts to the same DEF, byte for byte, as the sign-off
+runs read (partition 16ef02c8, top 85857df3).
 
 **RTL freeze.** The RTL is frozen at commit 37f75a3. A later RTL change
 must give its reason from a report, a review item or a failing test. The
