@@ -80,3 +80,11 @@ proc checks_clock_fanout {} {
   }
   return $largest
 }
+
+# Tell whether the clocks have a tree
+# Before the tree the root net drives thousands of registers. The tree's
+# own leaves drive up to about 65 (a leaf of 65 in one routed top), so the
+# bound lies well between the two.
+proc checks_tree_built {} {
+  expr {[checks_clock_fanout] <= 500}
+}

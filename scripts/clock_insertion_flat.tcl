@@ -14,7 +14,7 @@ set banks [checks_read_flat SS]
 
 # Stop before the clock tree
 set clock_fanout [checks_clock_fanout]
-if {$clock_fanout > 64} {
+if {![checks_tree_built]} {
   puts "insertion: FAIL  no clock tree (a clock net drives $clock_fanout registers)"
   exit 1
 }

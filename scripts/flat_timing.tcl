@@ -16,7 +16,7 @@ set banks [checks_read_flat $corner]
 # Before the tree a net drives hundreds of registers, and the clocks are
 # then kept ideal.
 set clock_fanout [checks_clock_fanout]
-set tree [expr {$clock_fanout <= 64}]
+set tree [checks_tree_built]
 if {$tree} {
   set ::clock_tree_built 1
   puts "timing: clocks propagated through the tree"
