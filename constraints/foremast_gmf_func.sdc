@@ -51,20 +51,33 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set register_outside [at_mean_arrival reg_clk]
 
-set_input_delay {*}$outside -max 250 $array_inputs
-set_input_delay {*}$outside -min 0 $array_inputs
-set_output_delay {*}$outside -max 250 $array_outputs
-set_output_delay {*}$outside -min 0 $array_outputs
+# The flow times both corners in one session, where at_mean_arrival takes
+# the one register nearest the mean at both, and its port paths read up to
+# 9 ps apart from sign-off's, which times each corner alone. Once the tree
+# is built, the flow's maxima count from the register nearest the slow
+# corner's mean and its minima from the fast corner's.
+set outside_late $outside
+set outside_early $outside
+if {$flow_mode && [info exists ::clock_tree_built] && $::clock_tree_built
+    && [llength [info commands flow_mean_register]]} {
+  set outside_late [list -clock clk -reference_pin [flow_mean_register clk SS]]
+  set outside_early [list -clock clk -reference_pin [flow_mean_register clk FF]]
+}
 
-set_input_delay {*}$outside -max 320 $descriptor_inputs
-set_input_delay {*}$outside -min 0 $descriptor_inputs
-set_output_delay {*}$outside -max 320 $descriptor_outputs
-set_output_delay {*}$outside -min 0 $descriptor_outputs
+set_input_delay {*}$outside_late -max 250 $array_inputs
+set_input_delay {*}$outside_early -min 0 $array_inputs
+set_output_delay {*}$outside_late -max 250 $array_outputs
+set_output_delay {*}$outside_early -min 0 $array_outputs
 
-set_input_delay {*}$outside -max 360 $dispatch_inputs
-set_input_delay {*}$outside -min 0 $dispatch_inputs
-set_output_delay {*}$outside -max 360 $dispatch_outputs
-set_output_delay {*}$outside -min 0 $dispatch_outputs
+set_input_delay {*}$outside_late -max 320 $descriptor_inputs
+set_input_delay {*}$outside_early -min 0 $descriptor_inputs
+set_output_delay {*}$outside_late -max 320 $descriptor_outputs
+set_output_delay {*}$outside_early -min 0 $descriptor_outputs
+
+set_input_delay {*}$outside_late -max 360 $dispatch_inputs
+set_input_delay {*}$outside_early -min 0 $dispatch_inputs
+set_output_delay {*}$outside_late -max 360 $dispatch_outputs
+set_output_delay {*}$outside_early -min 0 $dispatch_outputs
 
 set_input_delay {*}$register_outside -max 1400 $register_inputs
 set_input_delay {*}$register_outside -min 0 $register_inputs
@@ -75,10 +88,10 @@ set_output_delay {*}$register_outside -min 0 $register_outputs
 # 1 ps of outside time here and are timed only so that every port stays
 # constrained. A zero -max reads as no budget at all. The shift mode holds
 # them to their budgets. Chain 40 belongs to reg_clk.
-set_input_delay {*}$outside -max 1 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 1 $scan_outputs
-set_output_delay {*}$outside -min 0 $scan_outputs
+set_input_delay {*}$outside_late -max 1 $scan_inputs
+set_input_delay {*}$outside_early -min 0 $scan_inputs
+set_output_delay {*}$outside_late -max 1 $scan_outputs
+set_output_delay {*}$outside_early -min 0 $scan_outputs
 set_input_delay {*}$register_outside -max 1 $register_scan_input
 set_input_delay {*}$register_outside -min 0 $register_scan_input
 set_output_delay {*}$register_outside -max 1 $register_scan_output
@@ -87,8 +100,8 @@ set_output_delay {*}$register_outside -min 0 $register_scan_output
 # In the flow scan_en is timed for hold alone, because it settles over
 # several shift cycles and the shift mode bounds its setup.
 if {$flow_mode} {
-  set_input_delay {*}$outside -max 0 [get_ports scan_en]
-  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+  set_input_delay {*}$outside_late -max 0 [get_ports scan_en]
+  set_input_delay {*}$outside_early -min 0 [get_ports scan_en]
   # Drop the setup check of scan_en in the flow
   set_false_path -setup -from [get_ports scan_en]
 }

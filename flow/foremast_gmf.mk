@@ -86,7 +86,8 @@ $(FOREMAST_GMF)/4_place.odb $(FOREMAST_GMF)/4_place.def &: $(FOREMAST_GMF_STAMPS
 FOREMAST_GMF_REPAIR_SETTINGS = $(FOREMAST_GMF_PNR_SETTINGS) $(FLOW_REPAIR_CORNERS) flow
 foremast_gmf_repair_env = export FLOW_CORNERS='$(FLOW_REPAIR_CORNERS)' FLOW_MODE=flow
 FOREMAST_GMF_REPAIR_INPUTS := $(foremast_gmf_SDC) $(FOREMAST_GMF_BANK_VIEWS) $(FOREMAST_GMF_BANK_CORNERS) \
-  $(FLOW_COMMON_TCL) scripts/clock_insertion.tcl flow/foremast_gmf/insertion.tcl $(TOOL_FILES)
+  $(FLOW_COMMON_TCL) scripts/clock_insertion.tcl flow/foremast_gmf/insertion.tcl \
+  flow/foremast_gmf/references.tcl $(TOOL_FILES)
 
 # Clock trees and repair
 $(FOREMAST_GMF_STAMPS)/cts: FORCE $(FOREMAST_GMF)/4_place.odb $(FOREMAST_GMF_REPAIR_INPUTS) flow/foremast_gmf/cts.tcl

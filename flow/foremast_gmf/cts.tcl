@@ -2,6 +2,7 @@
 
 source flow/common/setup.tcl
 source flow/common/report.tcl
+source flow/foremast_gmf/references.tcl
 source scripts/clock_insertion.tcl
 source flow/foremast_gmf/insertion.tcl
 flow_read_stage 4_place

@@ -2,6 +2,7 @@
 
 source flow/common/setup.tcl
 source flow/common/report.tcl
+source flow/foremast_gmf/references.tcl
 source flow/common/route.tcl
 source flow/common/eco.tcl
 source flow/foremast_gmf/knots.tcl
@@ -22,13 +23,26 @@ read_sdc $::env(FLOW_SDC)
 flow_report 5_4_eco_before
 
 # Free the rows and repair slew, setup and hold at both corners
-# Setup keeps 10 ps in hand, as sign-off's own extraction read the worst
-# path 4 ps later than this one, and the reroute after this repair took
-# back 2.6 ps in one build. Hold keeps 8 ps, since rerouting takes a little
-# back. Cells that stand keep their places, so that only the new buffers
-# move.
+# Cells that stand keep their places, so that only the new buffers move.
 set standing [flow_eco_open_rows]
 repair_design
+
+# Repair the paths inside the block to 20 ps first
+# The reroute below took 6 ps from a partition's response path, and
+# sign-off's extraction read it 5 ps later again (run top-signoff-5). The
+# paths from and to the array, descriptor and dispatch ports are bound by
+# their hold repair and stop the repair early, so their setup is set aside
+# for this pass.
+set port_inputs [concat $::array_inputs $::descriptor_inputs $::dispatch_inputs]
+set port_outputs [concat $::array_outputs $::descriptor_outputs $::dispatch_outputs]
+set_false_path -setup -from $port_inputs
+set_false_path -setup -to $port_outputs
+repair_timing -setup -skip_pin_swap -setup_margin 20
+unset_path_exceptions -setup -from $port_inputs
+unset_path_exceptions -setup -to $port_outputs
+
+# Repair every path to 10 ps
+# Hold keeps 8 ps below, since rerouting takes a little back.
 repair_timing -setup -skip_pin_swap -setup_margin 10
 
 # Repair the inputs' hold against the flat clock reference
@@ -39,9 +53,14 @@ repair_timing -setup -skip_pin_swap -setup_margin 10
 # (run top-flat-1). Their minimum delay is taken 8 ps early for the repair
 # alone.
 set clock_inputs [concat $::array_inputs $::descriptor_inputs $::dispatch_inputs]
-set_input_delay {*}$::outside -min -8 $clock_inputs
+set_input_delay {*}$::outside_early -min -8 $clock_inputs
 repair_timing -hold -hold_margin 8
-set_input_delay {*}$::outside -min 0 $clock_inputs
+set_input_delay {*}$::outside_early -min 0 $clock_inputs
+
+# Repair hold again against the block's own reference
+# The repair above passes by an input that the flat reference leaves no
+# room for, which then keeps sign-off's hold with 4 ps in hand.
+repair_timing -hold -hold_margin 4
 
 # Buffer the ports again
 # The repairs after placement rebuilt the logic at a few ports, the kept

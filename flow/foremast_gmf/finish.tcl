@@ -2,6 +2,7 @@
 
 source flow/common/setup.tcl
 source flow/common/report.tcl
+source flow/foremast_gmf/references.tcl
 source flow/common/route.tcl
 source scripts/clock_insertion.tcl
 source flow/foremast_gmf/insertion.tcl

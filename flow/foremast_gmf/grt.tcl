@@ -2,6 +2,7 @@
 
 source flow/common/setup.tcl
 source flow/common/report.tcl
+source flow/foremast_gmf/references.tcl
 source scripts/clock_insertion.tcl
 source flow/foremast_gmf/insertion.tcl
 set ::clock_tree_built 1

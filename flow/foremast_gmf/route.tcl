@@ -2,6 +2,7 @@
 
 source flow/common/setup.tcl
 source flow/common/report.tcl
+source flow/foremast_gmf/references.tcl
 source flow/common/route.tcl
 source flow/foremast_gmf/knots.tcl
 set ::clock_tree_built 1
