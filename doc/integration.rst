@@ -160,8 +160,9 @@ M5     0.12        0.072         5.4         Spine straps, ending 4 um short of 
 M6     0.288       0.096         5.4         Spine straps, as M5
 M7     0.544       0.448         10.8        Straps over the whole block, dropping onto every
                                              partition's M6 pins
-M8     1.6         3.4           10.0        Straps joining M7 to M9
-M9     1.6         \-            60.0        Three straps 6 um apart under each bump column of
+M8     2.0         1.0           6.0         Straps joining M7 to M9 and carrying each
+                                             partition's current across to the bump columns
+M9     2.0         \-            60.0        Three straps 6 um apart under each bump column of
                                              their supply, the block's supply pins
 ====== =========== ============= =========== ==================================================
 

@@ -35,12 +35,13 @@ add_pdn_stripe -grid core -layer M8 -width $strap_m8_width -spacing $strap_m8_sp
 
 # M9 under the bump columns
 # Columns alternate VDD and VSS, so each supply repeats at twice the bump
-# pitch, with three straps of its own under each of its columns. The offset
-# places a strap's centre line.
+# pitch, with straps of its own centred under each of its columns. The
+# offset places a strap's centre line.
 source flow/foremast_gmf/bumps.tcl
 set supply_pitch [expr {2 * $bump_pitch}]
 foreach net {VDD VSS} first [list $bump_x0 [expr {$bump_x0 + $bump_pitch}]] {
-  foreach shift [list [expr {-$strap_m9_step}] 0 $strap_m9_step] {
+  for {set strap 0} {$strap < $strap_m9_count} {incr strap} {
+    set shift [expr {($strap - ($strap_m9_count - 1) / 2.0) * $strap_m9_step}]
     add_pdn_stripe -grid core -layer M9 -nets $net -width $strap_m9_width \
       -pitch $supply_pitch -offset [expr {$first + $shift}]
   }
