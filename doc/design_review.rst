@@ -246,11 +246,14 @@ recorded run shows its fix.
      - The ECO repairs the inputs' hold 8 ps early. Aiming the input flops
        15 ps ahead of the tree broke the ingress clock gate's enable by
        56 ps and was taken back. The partition built to its derived
-       budgets clocks its registers later inside, which narrowed the gap.
-     - the project's flat timing, in runs top-flat-3 and closure-1 and on
-       the release layouts
-     - Open. -1.7 ps at nine inputs in top-flat-3, -0.3 ps at one input
-       in closure-1; the release figure stands in the README.
+       budgets clocks its registers later inside, which narrowed the gap,
+       and the flow now times each corner's port paths against that
+       corner's own reference register (R24).
+     - the project's flat timing, in runs top-flat-3, closure-1 and
+       top-grid-2 and on the release layouts
+     - -1.7 ps at nine inputs in top-flat-3, -0.3 ps at one input in
+       closure-1, +2.0 ps in top-grid-2 (flow extraction); the release
+       figure stands in the README.
    * - R18
      - Every minimum input delay of the partition is 0 against the mean
        clock arrival, so the partition repairs its own hold against any
@@ -269,9 +272,10 @@ recorded run shows its fix.
        in the spine (V0.M1.AUX.3). The pin's M1 bar sits 3 nm off the M1
        tracks, and the router fills the notches beside it.
      - High
-     - Routing from M2 up left 191 violations after the ECO's reroute, and
+     - Routing from M2 up left 191 violations after the ECO's reroute,
        rerouting the nets that a check finds cleared one build but not
-       another. No fix is kept.
+       another, and barring both cells from the spine closed the dispatch
+       inputs' timing window. No fix is kept.
      - sign-off's DRC of the top, in runs top-signoff-4 and closure-1
      - Open. 1 marker in top-signoff-4 and 3 in closure-1, listed in
        ``signoff/pending``.
@@ -303,10 +307,46 @@ recorded run shows its fix.
        VDD within its limit. The 15 bump columns give VSS one column fewer
        than VDD.
      - Medium
-     - The M9 straps under the bumps are widened from 1.6 to 3 um.
-     - sign-off's ir check of the top, in run closure-1 and on the release
-       layout
-     - The release figure stands in the README.
+     - M8, which carries each partition's current across to the bump
+       columns, has 2 um straps at a 6 um pitch in place of 1.6 um at
+       10 um. Widening M9 from 1.6 to 3 um gained only 0.07 points.
+     - sign-off's ir check of the top, in runs closure-1, top-signoff-5
+       and top-grid-2 and on the release layout
+     - Closed. VSS 1.92% and VDD 1.14% in top-grid-2; the release figure
+       stands in the README.
+   * - R23
+     - The 3 um M9 straps of run top-signoff-5 are wider than the kit's
+       2 um maximum for M9. The deck's rule as written flags only widths
+       over 4 um, so sign-off's DRC passed them.
+     - Medium
+     - M9 and M8 straps are 2 um wide, with 1 um between wide straps.
+     - the strap widths in ``flow/foremast_gmf/straps.tcl``, read against
+       the kit's rule text; no check of the project measures it
+     - Closed in the layout of run top-grid-2.
+   * - R24
+     - The flow timed both corners in one session against one reference
+       register for the port budgets, while sign-off times each corner
+       alone against the register nearest that corner's mean. The port
+       paths read up to 9 ps apart, so the flow repaired misses that
+       sign-off did not see and left some that it did.
+     - Medium
+     - In the flow the SDC counts the maxima from the slow corner's mean
+       register and the minima from the fast corner's.
+     - sign-off's slack check against the flow's final timing, in run
+       top-grid-2
+     - Closed. +7.0 ps setup and +10.8 ps hold in sign-off against +4.4
+       and +11.1 ps by the flow.
+   * - R25
+     - The project's flat timing and insertion checks took a clock net of
+       more than 64 registers to mean that no tree was built, and then
+       timed with ideal clocks. A routed top with a leaf of 65 registers
+       passed flat timing with 57 ps of setup that it does not have.
+     - High
+     - The bound is 500 registers, far above any leaf and far below the
+       root net before the tree.
+     - the project's flat timing on the layout of run top-grid-2
+     - Closed. +17.2 ps setup and +2.0 ps hold with the clocks
+       propagated.
 
 The first pass also held these points on paper, and the runs have since
 checked them. The bank map is free of conflicts at eight, six and four

@@ -122,7 +122,14 @@ and OAI21x1 A2 pins. Two fixes were tried and neither was kept: routing
 the top from M2 up closed the route stage but left 191 violations after
 the ECO's full reroute, and a check that finds such nets and routes them
 again with other seeds cleared one net in one build but left two in
-another. The rule stays listed.
+another. A third attempt barred both cells from the spine's synthesis
+and layout. The netlist then had neither cell, but its dispatch inputs
+lost their timing window: in run top-nocell-1 sign-off read hold at FF
+0.3 ps short at ``dsp_valid`` into ``u_ingress.dsp_ready``, whose setup
+left no room for a hold buffer, and with the per-corner references below
+(run top-nocell-2) the flow's final timing read setup 12.4 ps short at
+SS at the dispatch inputs. The cells were kept. After
+three attempts the rule stays listed with its cause.
 
 Flat hold at FF and the top's setup margin
 ------------------------------------------
@@ -157,13 +164,52 @@ Their input delay counts from the reference register's late arrival
 ps), and at FF the same inputs need about 64 ps of path for hold, which
 the hold buffers give at 2.3 times that delay at SS. The 5% derate on
 some 550 ps of insertion delay is thus taken twice out of each input's
-window. The ECO now repairs setup to 10 ps in hand, but its reroute takes some
-of it back: the final layout of run top-signoff-5 read -3.1 ps by the
-flow's own timer and -3.0 ps in sign-off, at one response path from copy
-7 into the far lane register, where closure-1's layout had passed. The
-10 ps aim at SS is not reached at the top; what limits it is the input
-window above and the long response buses of the far copies. The
-partition reaches it (+67.5 ps).
+window. The ECO repaired setup to 10 ps in hand, but its reroute took some of it
+back: the final layout of run top-signoff-5 read -3.1 ps by the flow's
+own timer and -3.0 ps in sign-off, at one response path from copy 7 into
+the far lane register, where closure-1's layout had passed.
+
+Two causes were found and fixed. First, the repair stopped early: the
+port paths, which are bound by their hold buffers, were most of its
+violators, and the response path got only the 10 ps margin, of which the
+reroute took 6 ps. The ECO now repairs the paths inside the block to
+20 ps with the array, descriptor and dispatch port paths set aside, and
+then every path to 10 ps. On the routed layout of top-signoff-5 this took
+the inner paths from +2.2 ps to +15.9 ps after the reroute, for 216
+buffers. Second, the flow and sign-off chose different reference
+registers for the port budgets. Sign-off times each corner alone and
+takes the register nearest that corner's mean clock arrival, while the
+flow timed both corners in one session against the register nearest the
+mean at both. On one layout the flow read hold at FF 9.3 ps short at
+``dsp_ready`` where sign-off read 0.3 ps short. In the flow the SDC now
+counts the maxima from the slow corner's register and the minima from
+the fast corner's (``flow/foremast_gmf/references.tcl``); sign-off reads
+it as before. A second hold pass with 4 ps in hand follows the flat
+reference's pass.
+
+Flat timing had another fault of its own. Its scripts took a clock net of
+more than 64 registers to mean that no tree was built, and timed with
+ideal clocks. The layout of run top-grid-2 has a leaf of 65 registers,
+and flat timing then passed with 57 ps of setup. The bound is now 500
+registers.
+
+============================== ============== ==============
+Figure                         top-signoff-5  top-grid-2
+============================== ============== ==============
+Setup at SS, sign-off          -3.0 ps        +7.0 ps
+Hold at FF, sign-off           +9.3 ps        +10.8 ps
+Setup at SS, flow's timer      -3.1 ps        +4.4 ps
+Hold at FF, flow's timer       +11.3 ps       +11.1 ps
+Flat setup at SS               +1.7 ps        +17.2 ps
+Flat hold at FF                -0.9 ps        +2.0 ps
+Cells (flow count)             76,236         73,093
+============================== ============== ==============
+
+The flat figures of top-signoff-5 come from run top-checks-2 on its
+layouts with sign-off's extraction, and those of top-grid-2 from the
+flow's extraction. The worst setup paths at SS are now the
+dispatch and metadata inputs (+7.0 ps at ``dsp_data[487]``), so the 10 ps
+aim is still not reached at the top; the input window above limits it.
 
 Insertion delay
 ---------------
@@ -193,15 +239,28 @@ Top IR drop
 Run closure-1 read 2.58% of static drop on VSS at the top (limit 2.5%)
 against 2.01% in run top-signoff-4, with VDD within its limit. Each copy
 now counts with the power of the partition's own workload run (109.6 mW
-against 97.9 mW), and the bump columns alternate supply across an odd
-count of 15, so VSS has seven columns to VDD's eight. Widening the M9
-straps under the bumps from 1.6 to 3 um brought VSS to 2.51% (run
-top-signoff-5), still 0.01 points over, at the same place inside copy 5:
+against 97.9 mW). Widening the M9 straps under the bumps from 1.6 to 3 um
+brought VSS to 2.51% (run top-signoff-5), at the same place inside copy
+5:
 
 ::
 
   fail drop/VSS: 2.5087 % (at most 2.5), 17.6 mV at g_bank[5].u_bank (131.532, 443.171)
 
-The worst point lies inside a partition, under the M7 and M8 grid, so
-the next step is the grid over the partitions or a bump pattern that
-gives both supplies the same count; neither was tried.
+The currents of that run show where the drop arises. Each copy's 157 mA
+enters the grid through 416 M6-M7 vias spread over the partition, and
+the largest currents run in M8, which carries them sideways to the
+nearest bump column of their supply. For VSS that column lies 40 um from
+the die's east and west edges, where VDD has a column at 12 um, and
+a hand estimate for 40 um of 1.6 um M8 at 0.4 ohm a square gives about
+14 mV at that run's current density. M8 now has 2 um straps 1 um apart (6 um pitch against
+10 um), which doubles its conductance. The 3 um M9 straps broke the kit's
+2 um maximum width, which the deck as written flags only beyond 4 um, so
+M9 went back to 2 um straps.
+
+============== ============== ==============
+Rail           top-signoff-5  top-grid-2
+============== ============== ==============
+VSS            2.51%          1.92%
+VDD            1.32%          1.14%
+============== ============== ==============
