@@ -249,11 +249,11 @@ recorded run shows its fix.
        budgets clocks its registers later inside, which narrowed the gap,
        and the flow now times each corner's port paths against that
        corner's own reference register (R24).
-     - the project's flat timing, in runs top-flat-3, closure-1 and
-       top-grid-2 and on the release layouts
-     - -1.7 ps at nine inputs in top-flat-3, -0.3 ps at one input in
-       closure-1, +2.0 ps in top-grid-2 (flow extraction); the release
-       figure stands in the README.
+     - the project's flat timing, in runs top-flat-3, closure-1,
+       top-grid-2 and closure-2
+     - Closed. -1.7 ps at nine inputs in top-flat-3, -0.3 ps at one input
+       in closure-1, +1.4 ps at FF in closure-2 with sign-off's
+       extraction.
    * - R18
      - Every minimum input delay of the partition is 0 against the mean
        clock arrival, so the partition repairs its own hold against any
@@ -276,9 +276,10 @@ recorded run shows its fix.
        rerouting the nets that a check finds cleared one build but not
        another, and barring both cells from the spine closed the dispatch
        inputs' timing window. No fix is kept.
-     - sign-off's DRC of the top, in runs top-signoff-4 and closure-1
-     - Open. 1 marker in top-signoff-4 and 3 in closure-1, listed in
-       ``signoff/pending``.
+     - sign-off's DRC of the top, in runs top-signoff-4, closure-1 and
+       closure-2
+     - Open. 1 marker in top-signoff-4, 3 in closure-1 and 4 in
+       closure-2, listed in ``signoff/pending``.
    * - R20
      - No test reaches the correction of data bits other than 0 and 1,
        because ``ECC_INJECT`` can store only the syndromes of bit 0 and of
@@ -310,10 +311,9 @@ recorded run shows its fix.
      - M8, which carries each partition's current across to the bump
        columns, has 2 um straps at a 6 um pitch in place of 1.6 um at
        10 um. Widening M9 from 1.6 to 3 um gained only 0.07 points.
-     - sign-off's ir check of the top, in runs closure-1, top-signoff-5
-       and top-grid-2 and on the release layout
-     - Closed. VSS 1.92% and VDD 1.14% in top-grid-2; the release figure
-       stands in the README.
+     - sign-off's ir check of the top, in runs closure-1, top-signoff-5,
+       top-grid-2 and closure-2
+     - Closed. VSS 1.92% and VDD 1.14% in closure-2.
    * - R23
      - The 3 um M9 straps of run top-signoff-5 are wider than the kit's
        2 um maximum for M9. The deck's rule as written flags only widths

@@ -79,34 +79,34 @@ with the 5% late derate and is shared as follows.
 =================================================== ========= ======================
 Share                                               Budget    Measured
 =================================================== ========= ======================
-Top, ``clk`` pin to the partition clock pins        360 ps    331 to 349 ps
-Partition, clock pin to its flops and SRAM pins     250 ps    186 to 230 ps
+Top, ``clk`` pin to the partition clock pins        360 ps    286 to 309 ps
+Partition, clock pin to its flops and SRAM pins     250 ps    152 to 229 ps
 Clock-port offset of the partition's timing view    40 ps     \-
-Total, ``clk`` pin to partition flops and SRAMs     650 ps    518 to 578 ps
-Total, ``clk`` pin to spine flops                   650 ps    547 to 614 ps
+Total, ``clk`` pin to partition flops and SRAMs     650 ps    441 to 534 ps
+Total, ``clk`` pin to spine flops                   650 ps    514 to 553 ps
 =================================================== ========= ======================
 
 The measured figures are from the project's insertion check across both
-levels in run top-checks-1. The partition's own report, which starts at
+levels in run closure-2. The partition's own report, which starts at
 its clock pin, reads 200 to 241 ps at its flops (run bank-final-1). The arrival at each
 partition clock pin below is from the flow's insertion report of the
-final top layout that run top-signoff-5 signed off (commit 87e4a2e).
+final top layout of run closure-2 (commit 7dd8411).
 
 ============== ================= =================
 Clock pin      SS, late (ps)     FF, late (ps)
 ============== ================= =================
-g_bank[0]/clk  331.1             228.6
-g_bank[1]/clk  317.6             215.8
-g_bank[2]/clk  320.4             221.2
-g_bank[3]/clk  330.1             228.7
-g_bank[4]/clk  331.0             228.5
-g_bank[5]/clk  315.8             213.9
-g_bank[6]/clk  319.4             220.2
-g_bank[7]/clk  334.5             233.2
+g_bank[0]/clk  283.0             197.7
+g_bank[1]/clk  287.7             200.0
+g_bank[2]/clk  296.2             204.2
+g_bank[3]/clk  304.1             210.6
+g_bank[4]/clk  282.5             197.2
+g_bank[5]/clk  283.9             196.7
+g_bank[6]/clk  304.7             211.4
+g_bank[7]/clk  285.5             200.2
 ============== ================= =================
 
-Note that the margin to the 360 ps share is about 25 ps, and that the
-arrival at the partition pins moved between 306 and 395 ps across earlier
+Note that the margin to the 360 ps share is about 55 ps, and that the
+arrival at the partition pins moved between 283 and 395 ps across earlier
 builds as placement changed. If your tree delivers ``clk`` to the block's
 pin with a different slew, check the arrival at the partition pins again.
 
@@ -192,9 +192,9 @@ every bank busy and the SRAM powers of the plan (6 mW for each
 ============================================ ========= =============================== ==============
 Share                                        Budget    Measured                        Run
 ============================================ ========= =============================== ==============
-Partition, M6 pins to its cells              0.5%      0.24% (VDD), 0.23% (VSS)        bank-signoff-2
-Top, bumps to the partition pins             2.5%      2.01%                           top-signoff-4
-Sum of the two                               3%        2.25%                           \-
+Partition, M6 pins to its cells              0.5%      0.39% (VDD), 0.41% (VSS)        closure-2
+Top, bumps to the partition pins             2.5%      1.14% (VDD), 1.92% (VSS)        closure-2
+Sum of the two                               3%        2.33%                           \-
 ============================================ ========= =============================== ==============
 
 Block port budgets
@@ -251,11 +251,13 @@ to 16 ps after the partition's late mean, which the -10 ps minimum and the
 check gives outputs that uncertainty (8 ps for hold, 20 ps for setup).
 
 The maximum budgets are still those of the first floorplan, and the top
-does not deliver two of them: the broadcast write bus reaches the far
-copies up to 100 ps after the 360 ps write budget, and the response
-stations ask up to 76 ps more than the 380 ps response budget. Flat setup
-closes on both, because the partition's own write and response paths are
-shorter than their budgets allow. Raising the two maxima to what the top
+does not deliver three of them in run closure-2: the broadcast write bus
+reaches the far copies up to 97 ps after the 360 ps write budget, the
+response stations ask up to 61 ps more than the 380 ps response budget,
+and the scan inputs, which carry nothing in functional mode, arrive up to
+49 ps after their 360 ps budget. Flat setup closes on all three, because
+the partition's own paths from these ports are shorter than their budgets
+allow. Raising the write and response maxima to what the top
 delivers was tried and did not close inside the partition: at 440 ps the
 write clock gate's enable, which is clocked about 180 ps ahead of the
 registers, missed by 19 ps, and at 410 to 420 ps the response ports, which
@@ -265,20 +267,22 @@ carry hold buffers for the response minimum, missed by 8 to 28 ps.
 Group          Direction Ports                                      func min    func max    Delivered min    Delivered max
                                                                     (ps)        (ps)        at FF (ps)       at SS (ps)
 ============== ========= ========================================== =========== =========== ================ ================
-Request        Input     ``req_rd_valid``, ``req_rd_row``            45          400         72.6             370.4
-Write          Input     ``req_wr_valid``, ``req_wr_row``,           60          360         85.8             419.5
+Request        Input     ``req_rd_valid``, ``req_rd_row``            45          400         66.7             363.8
+Write          Input     ``req_wr_valid``, ``req_wr_row``,           60          360         81.4             456.7
                          ``req_wr_data``, ``req_wr_inject``
-Reset          Input     ``rst``                                     45          360         70.9             213.1
-Scan input     Input     ``scan_in``                                 0           360         18.9             382.1
-Response       Output    ``rsp_data``, ``rsp_corrected``,            -10         380         -13.1            407.5
+Reset          Input     ``rst``                                     45          360         74.6             248.5
+Scan input     Input     ``scan_in``                                 0           360         18.9             408.6
+Response       Output    ``rsp_data``, ``rsp_corrected``,            -10         380         -1.0             441.1
                          ``rsp_uncorrectable``
-Write return   Output    ``rsp_wr_done``, ``rsp_wr_wait``            0           350         25.4             296.2
-Scan output    Output    ``scan_out``                                0           350         64.6             305.6
+Write return   Output    ``rsp_wr_done``, ``rsp_wr_wait``            0           350         16.3             276.5
+Scan output    Output    ``scan_out``                                0           350         62.8             314.0
 ============== ========= ========================================== =========== =========== ================ ================
 
-The delivered figures are the worst of the eight copies in run
-top-budgets-1: flat timing of the layouts of run top-signoff-4, rebuilt
-at commit 3c9176e, with the flow's extraction. An input is read at its
+The delivered figures are the worst of the eight copies in the budget
+check of run closure-2 (commit 7dd8411), on flat timing of its layouts
+with sign-off's extraction. The minima were derived from run
+top-budgets-1 (layouts of run top-signoff-4), which read 72.6, 85.8 and
+70.9 ps for the request, write and reset groups. An input is read at its
 loads inside the copy, so its figure takes in the few microns of the
 partition's own port wire. In shift mode every port but the clock has
 0 to 2000 ps outside at 5 ns. Every input is driven by
@@ -367,14 +371,15 @@ What the views leave out
   behind the power and drop figures.
 - The Liberty views model the boundary only and leave out every path
   inside the level. The partition's inside is timed at its own level
-  (+32.5 ps setup at SS and +12.0 ps hold at FF in run bank-signoff-2), and
-  the top's in run top-signoff-4 (+1.6 ps setup at SS and +5.5 ps hold at
+  (+67.5 ps setup at SS and +12.0 ps hold at FF in run closure-2), and
+  the top's in the same run (+7.0 ps setup at SS and +10.8 ps hold at
   FF).
-- Neither level's views show the flat hold miss. Only flat timing across
-  both levels finds it, and it reads -1.7 ps at FF on nine inputs of the
-  spine (run top-flat-3).
-- DRC has run in sampled windows. The GDS still holds the open markers:
-  92 of rule M4.S.2 inside the partitions at a data SRAM's pin edge, and
-  one of rule V0.M1.AUX.3 in the spine.
+- Neither level's views show flat timing. Only flat timing across both
+  levels reads it: +21.8 ps setup at SS and +1.4 ps hold at FF in the
+  functional mode (run closure-2), where earlier layouts missed hold at
+  FF by up to 1.7 ps.
+- DRC has run in sampled windows. The top's GDS holds four open markers
+  of rule V0.M1.AUX.3 in the spine in the windows of run closure-2, and
+  may hold more outside them.
 - The netlists leave out taps, fillers and decaps, which only the GDS and
   the DEF contain.

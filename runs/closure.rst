@@ -14,6 +14,26 @@ same build passed too. Run top-signoff-5 is the top's whole sign-off on
 a clean checkout of commit 87e4a2e, whose layout differs from
 closure-1's by the wider M9 straps.
 
+Run closure-2 is ``make signoff`` on a clean checkout of commit 7dd8411,
+after the fixes below. It passed 12 of its 14 steps. The partition's
+sign-off gave SIGNOFF PASS, and the top's SIGNOFF OPEN, with 29 checks
+passed and drc open on four V0.M1.AUX.3 markers, the one listed rule.
+The budget check failed on the listed maxima, and every other check
+passed, flat timing among them. Its layouts are the same, byte for byte,
+as those of the scratch run top-grid-2 (top DEF 49e4df8c, partition DEF
+16ef02c8, the partition's as in bank-signoff-3).
+
+::
+
+  signoff: done  gmf_bank (301 s): SIGNOFF PASS gmf_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  signoff: done  foremast_gmf (3458 s): SIGNOFF OPEN foremast_gmf (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults
+  OPEN  drc          3 of 4 items passed, 3450 s
+          fail rule/V0.M1.AUX.3: 4 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (192.32, 311.72) in foremast_gmf, (171.55, 222.07) in foremast_gmf, (183.93, 226.12) in foremast_gmf and 1 more
+  PASS  ir           2 of 2 items passed, 1591 s
+  timing: pass  func FF no negative slack (setup 153.9 ps, hold 1.4 ps)
+  budgets: FAIL  func SS 12 of 56 groups outside the partition's budgets
+  signoff: FAIL  2 of 14 levels and steps did not pass, at 07:41:34
+
 Partition mutants and its design bench
 --------------------------------------
 
@@ -193,21 +213,22 @@ ideal clocks. The layout of run top-grid-2 has a leaf of 65 registers,
 and flat timing then passed with 57 ps of setup. The bound is now 500
 registers.
 
-============================== ============== ==============
-Figure                         top-signoff-5  top-grid-2
-============================== ============== ==============
-Setup at SS, sign-off          -3.0 ps        +7.0 ps
-Hold at FF, sign-off           +9.3 ps        +10.8 ps
-Setup at SS, flow's timer      -3.1 ps        +4.4 ps
-Hold at FF, flow's timer       +11.3 ps       +11.1 ps
-Flat setup at SS               +1.7 ps        +17.2 ps
-Flat hold at FF                -0.9 ps        +2.0 ps
-Cells (flow count)             76,236         73,093
-============================== ============== ==============
+============================== ============== ============== ==============
+Figure                         top-signoff-5  top-grid-2     closure-2
+============================== ============== ============== ==============
+Setup at SS, sign-off          -3.0 ps        +7.0 ps        +7.0 ps
+Hold at FF, sign-off           +9.3 ps        +10.8 ps       +10.8 ps
+Setup at SS, flow's timer      -3.1 ps        +4.4 ps        +4.4 ps
+Hold at FF, flow's timer       +11.3 ps       +11.1 ps       +11.1 ps
+Flat setup at SS               +1.7 ps        +17.2 ps       +21.8 ps
+Flat hold at FF                -0.9 ps        +2.0 ps        +1.4 ps
+Cells (flow count)             76,236         73,093         73,093
+============================== ============== ============== ==============
 
-The flat figures of top-signoff-5 come from run top-checks-2 on its
-layouts with sign-off's extraction, and those of top-grid-2 from the
-flow's extraction. The worst setup paths at SS are now the
+The flat figures of top-signoff-5 come from run top-checks-2 and those
+of closure-2 from its own check step, both with sign-off's extraction,
+and those of top-grid-2 from the flow's extraction. Flat hold at FF is
+met, so ``check-timing`` leaves the pending list. The worst setup paths at SS are now the
 dispatch and metadata inputs (+7.0 ps at ``dsp_data[487]``), so the 10 ps
 aim is still not reached at the top; the input window above limits it.
 
@@ -217,18 +238,22 @@ Insertion delay
 The arrival at the partition clock pins, late at SS, by the flow's own
 report of each final layout:
 
-============ ============== ============== ==============
-Pin          top-final-3    closure-1      top-signoff-5
-============ ============== ============== ==============
-g_bank[0]    331.0          329.9          see below
-g_bank[1]    330.6          315.9
-g_bank[2]    345.3          318.2
-g_bank[3]    347.0          327.8
-g_bank[4]    330.8          329.8
-g_bank[5]    333.2          314.2
-g_bank[6]    342.1          317.2
-g_bank[7]    348.0          332.0
-============ ============== ============== ==============
+============ ============== ============== ============== ==============
+Pin          top-final-3    closure-1      top-signoff-5  closure-2
+============ ============== ============== ============== ==============
+g_bank[0]    331.0          329.9          331.1          283.0
+g_bank[1]    330.6          315.9          317.6          287.7
+g_bank[2]    345.3          318.2          320.4          296.2
+g_bank[3]    347.0          327.8          330.1          304.1
+g_bank[4]    330.8          329.8          331.0          282.5
+g_bank[5]    333.2          314.2          315.8          283.9
+g_bank[6]    342.1          317.2          319.4          304.7
+g_bank[7]    348.0          332.0          334.5          285.5
+============ ============== ============== ============== ==============
+
+The largest arrival at any flop or SRAM clock pin across both levels is
+552.8 ps at a spine flop in run closure-2 (limit 650 ps), and the
+partitions' own share reads 152 to 229 ps (limit 250 ps).
 
 No build put a pin over 360 ps, so the top's tree is still the tree
 builder's.
@@ -258,9 +283,13 @@ a hand estimate for 40 um of 1.6 um M8 at 0.4 ohm a square gives about
 2 um maximum width, which the deck as written flags only beyond 4 um, so
 M9 went back to 2 um straps.
 
-============== ============== ==============
-Rail           top-signoff-5  top-grid-2
-============== ============== ==============
-VSS            2.51%          1.92%
-VDD            1.32%          1.14%
-============== ============== ==============
+============== ============== ============== ==============
+Rail           top-signoff-5  top-grid-2     closure-2
+============== ============== ============== ==============
+VSS            2.51%          1.92%          1.92%
+VDD            1.32%          1.14%          1.14%
+============== ============== ============== ==============
+
+The partition's own drop is 0.41% on VSS and 0.39% on VDD (runs
+bank-signoff-3 and closure-2, limit 0.5%), so the two levels sum to
+2.33% against 3%.

@@ -38,6 +38,16 @@ bank-signoff-3            gmf_bank    sign-off  +67.5  0      +12.0  0        0 
 bank-release-1            gmf_bank    sign-off  +67.5  0      +12.0  0        0     2,031 um2
 top-signoff-5             top         sign-off  -3.0   -3.0   +9.3   0        3     10,726 um2
 top-checks-2              flat        final     +1.7   0      -0.9   \-       \-    \-
+top-eco-1                 top         final     -2.7   -5.9   +11.8  0        0     11,154 um2
+top-grid-1                top         final     +4.7   0      +10.2  0        0     10,962 um2
+top-grid-1 (sign-off)     top         slack     +6.2   0      +10.3  \-       \-    \-
+top-nocell-1              top         final     +10.3  0      -9.3   0        0     10,621 um2
+top-nocell-2              top         final     -12.4  -339.9 +2.3   0        0     10,367 um2
+top-grid-2                top         final     +4.4   0      +11.1  0        0     10,983 um2
+top-grid-2 (sign-off)     top         slack     +7.0   0      +10.8  \-       \-    \-
+closure-2 (partition)     gmf_bank    sign-off  +67.5  0      +12.0  0        0     2,031 um2
+closure-2 (top)           top         sign-off  +7.0   0      +10.8  0        4     10,585 um2
+closure-2 (flat)          flat        final     +21.8  0      +1.4   \-       \-    \-
 ========================= =========== ========= ====== ====== ====== ======== ===== ===========
 
 Runs bank-final-2 and bank-signoff-2 are on commit 07e6075 and later,
@@ -74,6 +84,29 @@ figures to ``runs/signoff.csv`` (``--record``). Run top-checks-2 is the
 check steps of ``make signoff`` on the layouts of top-signoff-5 with its
 extraction: flat FF hold -0.9 ps and the budget check fail, slvt,
 insertion, scan, reset, latency and both floorplan checks pass.
+
+The top-eco- and top-grid- runs are scratch builds of the closure fixes
+that the commits after 2e52c08 hold. Run top-eco-1 is the new ECO alone
+on the routed layout of top-signoff-5: the inner paths read +15.9 ps
+after the reroute against +2.2 ps before. Run top-grid-1 adds the M8 and
+M9 straps and rebuilds the top, and its sign-off row is sign-off's slack
+check alone. Runs top-nocell-1 and top-nocell-2 bar AOI21x1 and OAI21x1
+from the spine, without and with the per-corner port references;
+sign-off read hold at FF -0.3 ps on top-nocell-1. Run top-grid-2 is the
+layout of commit 5145e09 built in a scratch tree: sign-off's slack check
+passed (+7.0 ps, +10.8 ps), its ir check read VSS 1.92% and VDD 1.14%,
+and flat timing with the flow's extraction passed (+17.2 ps setup at SS,
++2.0 ps hold at FF).
+
+Run closure-2 is ``make signoff`` on a clean checkout of commit 7dd8411,
+the release commit of tag v1.0, with the layouts of top-grid-2 byte for
+byte. It passed 12 of its 14 steps: the partition's sign-off gave
+SIGNOFF PASS (29 checks), the top's SIGNOFF OPEN (29 checks, drc open on
+four V0.M1.AUX.3 markers, the listed rule), and the budget check failed
+on the listed maxima. Flat timing, insertion, SLVT, scan, reset,
+latency, both floorplan checks and the hand-off views passed. Its flat
+row is the check step's flat timing with sign-off's extraction, hold at
+FF.
 
 Records
 -------

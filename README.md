@@ -11,24 +11,22 @@ SRAMs) placed eight times.
 
 ![foremast_gmf routed: eight gmf_bank partitions (R0 east, MY west) beside the spine, SRAMs blue, standard cells orange](runs/foremast_gmf.png) ![gmf_bank routed: logic strip at the spine edge, check and data SRAM columns](runs/gmf_bank.png)
 
-**Status: not signed off.** The partition `gmf_bank` is signed off: its
-whole sign-off on a clean checkout of commit c67a386 gave SIGNOFF PASS
-(run bank-signoff-3), and so did its release run at that commit. The top
-`foremast_gmf` is not: its whole sign-off on a clean checkout of commit
-87e4a2e (run top-signoff-5) ended SIGNOFF FAIL on one setup path of
--3.0 ps at SS and on 2.51% of VSS drop against 2.5%, with three
-V0.M1.AUX.3 markers of the DRC deck open and 26 checks passed, the
-partition's run among them. The slack and drop items were listed in
-`signoff/pending` after that run, with the DRC rule, each with its figure
-and cause. Of the project's
-own checks on those layouts (run top-checks-2), flat timing misses hold
-at FF by 0.9 ps and the partition budget check fails on two maxima and in
-shift mode; the others pass. `make signoff` on a clean checkout of commit a951284 (run
-closure-1) passed 10 of its 14 steps. The records are in
-`runs/closure.rst`. A run of `.ci/run` on a clean checkout of commit
-c97b2f5 with an empty HOME passed 13 of 13 steps in about 24 minutes and
-rebuilt both layouts to the same DEF, byte for byte, as the sign-off
-runs read (partition 16ef02c8, top 85857df3).
+**Release 1.0: not signed off at the top.** Release 1.0 is tag `v1.0`,
+commit 7dd8411, from whose clean checkout `make signoff` gave every
+figure below (run closure-2). The partition `gmf_bank` is signed off:
+SIGNOFF PASS with 29 checks passed. The top `foremast_gmf` is not: it
+ended SIGNOFF OPEN, with 29 checks passed and drc open on four markers of
+the DRC deck's rule V0.M1.AUX.3 in the spine, the one item that
+`signoff/pending` lists for it, with its cause and the three fixes that
+were tried. Of the project's own checks, the partition budget check
+fails on three maxima and in shift mode (listed); flat timing in both
+modes at SS and FF, insertion, SLVT share, scan, reset, latency and both
+floorplan checks pass. The `--release` runs on the same build are in
+`runs/index.rst`. The records are in `runs/closure.rst`. A run of
+`.ci/run` on a clean checkout of commit c97b2f5 with an empty HOME passed
+13 of 13 steps in about 24 minutes and rebuilt both layouts byte for
+byte; the commits since change the top's layout scripts, which
+closure-2 ran from a clean checkout.
 
 **RTL freeze.** The RTL is frozen at commit 37f75a3. A later RTL change
 must give its reason from a report, a review item or a failing test. The
@@ -47,24 +45,24 @@ took 1,700 cells out of it (`runs/closure.rst`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput, data beats per cycle | at least 0.9 | 1.00 (workload run, full tiles, 6 panels); sign-off's goal check passes | top-signoff-5, 87e4a2e |
-| Main clock, SS 0.63 V 100 C, 5% OCV | 714 ps | partition +67.5 ps setup at SS, +12.0 ps hold at FF; top **-3.0 ps** setup at SS at one endpoint (listed), hold met (sign-off) | bank-signoff-3, c67a386; top-signoff-5, 87e4a2e |
-| Flat timing, both levels with each copy's parasitics | no negative slack | func SS setup +1.7 ps, hold +24.6 ps; func FF hold **-0.9 ps** at four `dsp_valid` paths (a listed miss); shift SS and FF met (hold +12.2 ps at FF) | top-checks-2, 87e4a2e |
-| Partition port budgets delivered by the top | every group | every minimum delivered; write and response maxima exceeded by up to 100 and 76 ps at SS, shift scan inputs by 284 ps (listed) | closure-1, a951284 |
-| Insertion delay, both levels | at most 650 ps | 480 to 576 ps at partition flops and SRAMs, 555 to 589 ps at spine flops; partition share 152 to 225 ps (250), top to partition pins 328 to 351 ps (360) | top-checks-2, 87e4a2e |
-| Partition utilisation | 62% | 61.5% routed (own check, fill and decap left out) | bank-signoff-3, c67a386 |
-| Channels between partitions | at most 10 um | 4.99 um (routed) | closure-1 |
-| Block aspect | about 1.6:1, taller than wide | 442.8 x 708.5 um, 1.60 | closure-1 |
-| Layers | partition M1-M6, spine to M7, M8 and M9 supply only | 0 signal nets above M6 in the partition and above M7 at the top (own check, routed); sign-off's routing check passes at both levels | closure-1; bank-signoff-3, top-signoff-5 |
-| SLVT share | at most 32% per level | partition 4.8%, top 12.9% | top-checks-2, 87e4a2e |
-| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.23% (with every SRAM busy, 109.6 mW); top **2.51%** on VSS (listed), VDD within 2.5% | bank-signoff-3, top-signoff-5 |
-| Every bank's read at the array port | 9 cycles after issue | 9 cycles, all eight banks, flat routed netlist | top-checks-2, 87e4a2e |
-| Scan shift | every chain | all 41 chains shift with their traced length, flat routed netlist | top-checks-2, 87e4a2e |
-| Four-state reset | no unknown control output | none, RTL and flat routed netlist | top-checks-2, 87e4a2e |
-| Equivalence with the RTL | both final netlists | proved at both levels by sign-off's equiv check | bank-signoff-3, top-signoff-5 |
-| Coverage, 90% of lines and branches | both levels, each by its design bench | partition 100% lines, 100% branches (its own bench); top 99.8% lines, 98.6% branches | bank-signoff-3, top-signoff-5 |
-| Mutants | 85% | partition 30 of 30, control 20 of 20; top 28 of 30 | bank-signoff-3, top-signoff-5 |
-| DRC | no marker | partition: none in its sampled windows; top: no M4.S.2 marker (92 before the grid fix), **3 V0.M1.AUX.3** markers in the spine (listed) | bank-signoff-3, top-signoff-5 |
+| Sustained throughput, data beats per cycle | at least 0.9 | 1.00 (workload run, full tiles, 6 panels); sign-off's goal check passes | closure-2, 7dd8411 |
+| Main clock, SS 0.63 V 100 C, 5% OCV | 714 ps | partition +67.5 ps setup at SS, +12.0 ps hold at FF; top +7.0 ps setup at SS, +10.8 ps hold at FF (sign-off) | closure-2, 7dd8411 |
+| Flat timing, both levels with each copy's parasitics | no negative slack | func SS setup +21.8 ps, hold +26.7 ps; func FF hold +1.4 ps; shift SS and FF met (hold +12.3 ps at FF) | closure-2, 7dd8411 |
+| Partition port budgets delivered by the top | every group | every minimum delivered; write, response and scan input maxima exceeded by up to 97, 61 and 49 ps at SS, shift scan inputs by 333 ps (listed) | closure-2, 7dd8411 |
+| Insertion delay, both levels | at most 650 ps | 441 to 534 ps at partition flops and SRAMs, 514 to 553 ps at spine flops; partition share 152 to 229 ps (250), top to partition pins 286 to 309 ps (360) | closure-2, 7dd8411 |
+| Partition utilisation | 62% | 61.5% routed (own check, fill and decap left out) | bank-signoff-3, c67a386; closure-2 (same layout) |
+| Channels between partitions | at most 10 um | 4.99 um (routed) | closure-2 |
+| Block aspect | about 1.6:1, taller than wide | 442.8 x 708.5 um, 1.60 | closure-2 |
+| Layers | partition M1-M6, spine to M7, M8 and M9 supply only | 0 signal nets above M6 in the partition and above M7 at the top (own check, routed); sign-off's routing check passes at both levels | closure-2, 7dd8411 |
+| SLVT share | at most 32% per level | partition 4.8%, top 18.2% | closure-2, 7dd8411 |
+| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.41% (with every SRAM busy, 109.6 mW); top 1.92% on VSS, 1.14% on VDD | closure-2, 7dd8411 |
+| Every bank's read at the array port | 9 cycles after issue | 9 cycles, all eight banks, flat routed netlist | closure-2, 7dd8411 |
+| Scan shift | every chain | all 41 chains shift with their traced length, flat routed netlist | closure-2, 7dd8411 |
+| Four-state reset | no unknown control output | none, RTL and flat routed netlist | closure-2, 7dd8411 |
+| Equivalence with the RTL | both final netlists | proved at both levels by sign-off's equiv check | closure-2, 7dd8411 |
+| Coverage, 90% of lines and branches | both levels, each by its design bench | partition 100% lines, 100% branches (its own bench); top 99.8% lines, 98.6% branches | closure-2, 7dd8411 |
+| Mutants | 85% | partition 30 of 30, control 20 of 20; top 28 of 30, control 18 of 20 | closure-2, 7dd8411 |
+| DRC | no marker | partition: none in its sampled windows; top: **4 V0.M1.AUX.3** markers in the spine (listed), no other rule beyond a stock block's | closure-2, 7dd8411 |
 
 Cell counts came out well below the plan's estimates: 8,890 cells per
 partition and 35,681 in the spine at synthesis, about 107,000 in all
