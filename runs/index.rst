@@ -48,6 +48,8 @@ top-grid-2 (sign-off)     top         slack     +7.0   0      +10.8  \-       \-
 closure-2 (partition)     gmf_bank    sign-off  +67.5  0      +12.0  0        0     2,031 um2
 closure-2 (top)           top         sign-off  +7.0   0      +10.8  0        4     10,585 um2
 closure-2 (flat)          flat        final     +21.8  0      +1.4   \-       \-    \-
+release-1 (partition)     gmf_bank    sign-off  +67.5  0      +12.0  0        0     2,031 um2
+release-1 (top)           top         sign-off  +7.0   0      +10.8  0        4     10,585 um2
 ========================= =========== ========= ====== ====== ====== ======== ===== ===========
 
 Runs bank-final-2 and bank-signoff-2 are on commit 07e6075 and later,
@@ -107,6 +109,11 @@ on the listed maxima. Flat timing, insertion, SLVT, scan, reset,
 latency, both floorplan checks and the hand-off views passed. Its flat
 row is the check step's flat timing with sign-off's extraction, hold at
 FF.
+
+Run release-1 is ``signoff run --release`` at each level on the build of
+closure-2. The partition gave SIGNOFF PASS with 29 checks. The top gave
+SIGNOFF FAIL with 29 checks passed and drc failed on the same four
+V0.M1.AUX.3 markers, since a release admits no open item.
 
 Records
 -------

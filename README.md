@@ -21,12 +21,15 @@ the DRC deck's rule V0.M1.AUX.3 in the spine, the one item that
 were tried. Of the project's own checks, the partition budget check
 fails on three maxima and in shift mode (listed); flat timing in both
 modes at SS and FF, insertion, SLVT share, scan, reset, latency and both
-floorplan checks pass. The `--release` runs on the same build are in
-`runs/index.rst`. The records are in `runs/closure.rst`. A run of
-`.ci/run` on a clean checkout of commit c97b2f5 with an empty HOME passed
-13 of 13 steps in about 24 minutes and rebuilt both layouts byte for
-byte; the commits since change the top's layout scripts, which
-closure-2 ran from a clean checkout.
+floorplan checks pass. On the same build, `signoff run --release` gave
+SIGNOFF PASS for `gmf_bank` (29 checks) and SIGNOFF FAIL for
+`foremast_gmf`, with 29 checks passed and drc failed, since a release
+admits no open item. The records are in `runs/closure.rst`. A run of
+`.ci/run` on a clean checkout of commit af97842 with an empty HOME passed
+13 of 13 steps in about 18 minutes and rebuilt both layouts to the same
+DEF, byte for byte, as closure-2 (partition 16ef02c8, top 49e4df8c).
+`runs/signoff.csv` holds the figures that runs bank-signoff-3 and
+top-signoff-5 recorded; closure-2's record check passed against them.
 
 **RTL freeze.** The RTL is frozen at commit 37f75a3. A later RTL change
 must give its reason from a report, a review item or a failing test. The
