@@ -26,6 +26,7 @@ set banks [checks_read_flat $corner]
 set ::clock_tree_built 1
 read_sdc $::env(CHECKS_SDC)
 set_propagated_clock [all_clocks]
+checks_clock_every_register $label
 sta::worst_slack_cmd max
 
 # Find the mean clock arrivals at each partition copy's registers

@@ -146,6 +146,14 @@ check-timing-selftest: $(CHECKS_FLAT_INPUTS)
 	grep '^timing:' $(CHECKS)/selftest/timing.log
 	grep -q '^timing: FAIL' $(CHECKS)/selftest/timing.log
 	@echo "timing selftest: the 200 ps clock failed as it must"
+	{ cat constraints/foremast_gmf_func.sdc; \
+	  echo 'set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]'; } \
+	  > $(CHECKS)/selftest/shut_gates.sdc
+	! $(call checks_flat_env,SS) CHECKS_MODE=func CHECKS_CORNER=SS CHECKS_SDC=$(CHECKS)/selftest/shut_gates.sdc \
+	  CHECKS_REPORT=$(CHECKS)/selftest/timing_gates.rpt sta -no_splash -exit scripts/flat_timing.tcl \
+	  > $(CHECKS)/selftest/timing_gates.log 2>&1
+	grep '^flat: FAIL' $(CHECKS)/selftest/timing_gates.log
+	@echo "timing selftest: the clock gates held shut failed as they must"
 
 # Scan shift through every chain of the flat netlist
 CHECKS_SCAN_FILES = $(CHECKS_NETLIST_MODELS) $(call checks_netlist,gmf_bank) $(call checks_netlist,foremast_gmf) scripts/scan_shift_tb.sv
@@ -228,7 +236,7 @@ check-budgets: $(CHECKS_FLAT_INPUTS)
 	    $(call checks_flat_env,$$corner) CHECKS_MODE=$$mode CHECKS_CORNER=$$corner \
 	      CHECKS_SDC=constraints/foremast_gmf_$$mode.sdc CHECKS_REPORT=$(CHECKS)/budgets/$${mode}_$$corner.rpt \
 	      sta -no_splash -exit scripts/bank_budgets.tcl > $(CHECKS)/budgets/$${mode}_$$corner.log 2>&1 || failed=1; \
-	    grep -E '^budgets: (pass|FAIL)|^Error' $(CHECKS)/budgets/$${mode}_$$corner.log; \
+	    grep -E '^budgets: (pass|FAIL)|^flat: |^Error' $(CHECKS)/budgets/$${mode}_$$corner.log; \
 	  done; \
 	done; \
 	if [ $$failed = 1 ]; then echo "budgets: FAIL  a partition budget is not delivered, or a run failed"; exit 1; fi; \

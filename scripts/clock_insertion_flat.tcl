@@ -23,6 +23,7 @@ if {![checks_tree_built]} {
 set ::clock_tree_built 1
 read_sdc $::env(CHECKS_SDC)
 set_propagated_clock [all_clocks]
+checks_clock_every_register "func SS"
 
 # Collect the sinks of each clock
 # Clock gates drive clocks and are no sinks.

@@ -29,6 +29,7 @@ read_sdc $::env(CHECKS_SDC)
 if {$tree} {
   set_propagated_clock [all_clocks]
 }
+checks_clock_every_register $label
 
 # Time the whole block
 set setup_wns [sta::worst_slack -max]
