@@ -5,28 +5,37 @@
 # partition's registers. doc/integration.rst derives them.
 proc gmf_bank_budget_groups {mode} {
   # Hold does not follow the period, so the shift mode takes the functional
-  # minima with 2 ns maxima.
+  # minima. Its maxima are 2 ns, which the block's own ports have, except on
+  # the scan ports: a chain enters and leaves the partition straight from
+  # and to the block's scan ports, whose 2 ns outside comes on top of the
+  # top's wire, so these have 2.6 ns.
   if {$mode eq "shift"} {
     return [dict create \
-      request      {input  {req_rd_valid req_rd_row[*]} 45 2000} \
-      write        {input  {req_wr_valid req_wr_row[*] req_wr_data[*] req_wr_inject[*]} 60 2000} \
-      reset        {input  {rst} 45 2000} \
-      scan_input   {input  {scan_in[*]} 0 2000} \
-      response     {output {rsp_data[*] rsp_corrected rsp_uncorrectable} -10 2000} \
-      write_return {output {rsp_wr_done rsp_wr_wait} 0 2000} \
-      scan_output  {output {scan_out[*]} 0 2000}]
+      request       {input  {req_rd_valid req_rd_row[*]} 45 2000} \
+      write_valid   {input  {req_wr_valid} 60 2000} \
+      write_bus     {input  {req_wr_row[*] req_wr_data[*] req_wr_inject[*]} 60 2000} \
+      reset         {input  {rst} 45 2000} \
+      scan_input    {input  {scan_in[*]} 0 2600} \
+      response      {output {rsp_data[*]} -10 2000} \
+      response_flag {output {rsp_corrected rsp_uncorrectable} -10 2000} \
+      write_return  {output {rsp_wr_done rsp_wr_wait} 0 2000} \
+      scan_output   {output {scan_out[*]} 0 2600}]
   }
   # The minimum budgets are the top's shortest delivery at FF less 25 ps,
   # which a move of the partition clock pins between builds can take. The
   # response lanes need the data held up to 16 ps after the partition's late
   # mean arrival, which a minimum of -10 ps and the partition's own 8 ps hold
-  # uncertainty cover. The maximum budgets are those of the first floorplan.
+  # uncertainty cover. The maximum budgets are the top's longest delivery at
+  # SS with about 30 ps to spare, or those of the first floorplan where that
+  # is more: doc/integration.rst gives the figures.
   return [dict create \
-    request      {input  {req_rd_valid req_rd_row[*]} 45 400} \
-    write        {input  {req_wr_valid req_wr_row[*] req_wr_data[*] req_wr_inject[*]} 60 360} \
-    reset        {input  {rst} 45 360} \
-    scan_input   {input  {scan_in[*]} 0 360} \
-    response     {output {rsp_data[*] rsp_corrected rsp_uncorrectable} -10 380} \
-    write_return {output {rsp_wr_done rsp_wr_wait} 0 350} \
-    scan_output  {output {scan_out[*]} 0 350}]
+    request       {input  {req_rd_valid req_rd_row[*]} 45 400} \
+    write_valid   {input  {req_wr_valid} 60 360} \
+    write_bus     {input  {req_wr_row[*] req_wr_data[*] req_wr_inject[*]} 60 490} \
+    reset         {input  {rst} 45 360} \
+    scan_input    {input  {scan_in[*]} 0 440} \
+    response      {output {rsp_data[*]} -10 450} \
+    response_flag {output {rsp_corrected rsp_uncorrectable} -10 380} \
+    write_return  {output {rsp_wr_done rsp_wr_wait} 0 350} \
+    scan_output   {output {scan_out[*]} 0 350}]
 }

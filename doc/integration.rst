@@ -250,42 +250,60 @@ to 16 ps after the partition's late mean, which the -10 ps minimum and the
 8 ps hold uncertainty of the partition's own check cover, so the budget
 check gives outputs that uncertainty (8 ps for hold, 20 ps for setup).
 
-The maximum budgets are still those of the first floorplan, and the top
-does not deliver three of them in run closure-2: the broadcast write bus
-reaches the far copies up to 97 ps after the 360 ps write budget, the
-response stations ask up to 61 ps more than the 380 ps response budget,
-and the scan inputs, which carry nothing in functional mode, arrive up to
-49 ps after their 360 ps budget. Flat setup closes on all three, because
-the partition's own paths from these ports are shorter than their budgets
-allow. Raising the write and response maxima to what the top
-delivers was tried and did not close inside the partition: at 440 ps the
-write clock gate's enable, which is clocked about 180 ps ahead of the
-registers, missed by 19 ps, and at 410 to 420 ps the response ports, which
-carry hold buffers for the response minimum, missed by 8 to 28 ps.
+The maximum budgets are the top's longest delivery at SS with about 30 ps
+to spare, or those of the first floorplan where the top delivers within
+them. In run closure-2 the top did not deliver three of the first
+floorplan's maxima: the broadcast write bus reached the far copies up to
+97 ps after the 360 ps write budget, the response stations asked up to
+61 ps more than the 380 ps response budget, and the scan inputs, which
+carry nothing in functional mode, arrived up to 49 ps after their 360 ps
+budget. Flat setup closed on all three, since the partition's own paths
+from these ports are shorter than their budgets allow. Raising the whole
+write group failed earlier, because its valid bit enables the write clock
+gate, which is clocked about 180 ps ahead of the registers; and the
+valid bit arrives by 302 ps, well inside 360 ps. So the valid bit keeps
+its budget, and the row, data and error-injection bits, which go straight
+to registers, form the write bus group with a 490 ps maximum (delivered
+457 ps). The data lanes of the response take 450 ps (delivered 441 ps,
+against which the check allows the partition's 20 ps setup uncertainty),
+while the two flags, delivered by 318 ps, keep 380 ps. The functional scan
+inputs take 440 ps (delivered 409 ps).
+
+In shift mode a chain enters the partition straight from a block scan
+input and leaves it straight to a block scan output, each with 2 ns
+outside at the block's edge, so the partition's scan ports have those
+2 ns plus the top's wire and clock offset: up to 420 ps at the inputs and
+300 ps at the outputs in closure-2. They take 2.6 ns; the other ports keep
+2 ns. Up to run closure-2 the flat shift sessions left the registers
+behind clock gates unclocked, which hid these paths (review row R26).
 
 ============== ========= ========================================== =========== =========== ================ ================
 Group          Direction Ports                                      func min    func max    Delivered min    Delivered max
                                                                     (ps)        (ps)        at FF (ps)       at SS (ps)
 ============== ========= ========================================== =========== =========== ================ ================
 Request        Input     ``req_rd_valid``, ``req_rd_row``            45          400         66.7             363.8
-Write          Input     ``req_wr_valid``, ``req_wr_row``,           60          360         81.4             456.7
-                         ``req_wr_data``, ``req_wr_inject``
+Write valid    Input     ``req_wr_valid``                            60          360         81.4             302.3
+Write bus      Input     ``req_wr_row``, ``req_wr_data``,            60          490         81.4             456.7
+                         ``req_wr_inject``
 Reset          Input     ``rst``                                     45          360         74.6             248.5
-Scan input     Input     ``scan_in``                                 0           360         18.9             408.6
-Response       Output    ``rsp_data``, ``rsp_corrected``,            -10         380         -1.0             441.1
-                         ``rsp_uncorrectable``
+Scan input     Input     ``scan_in``                                 0           440         18.9             408.6
+Response       Output    ``rsp_data``                                -10         450         -1.0             441.1
+Response flags Output    ``rsp_corrected``, ``rsp_uncorrectable``    -10         380         -1.0             317.7
 Write return   Output    ``rsp_wr_done``, ``rsp_wr_wait``            0           350         16.3             276.5
 Scan output    Output    ``scan_out``                                0           350         62.8             314.0
 ============== ========= ========================================== =========== =========== ================ ================
 
 The delivered figures are the worst of the eight copies in the budget
 check of run closure-2 (commit 7dd8411), on flat timing of its layouts
-with sign-off's extraction. The minima were derived from run
+with sign-off's extraction; the write and response groups were split for
+this table in run top-budgets-2 on the same layouts, at SS only, so a
+split group's minimum is shown as the whole group's, which bounds it. The run records give the
+figures of each later build. The minima were derived from run
 top-budgets-1 (layouts of run top-signoff-4), which read 72.6, 85.8 and
 70.9 ps for the request, write and reset groups. An input is read at its
 loads inside the copy, so its figure takes in the few microns of the
 partition's own port wire. In shift mode every port but the clock has
-0 to 2000 ps outside at 5 ns. Every input is driven by
+0 to 2000 ps outside at 5 ns, and the scan ports 0 to 2600 ps. Every input is driven by
 ``BUFx4_ASAP7_75t_R`` and every output carries 8 fF, except in the
 timing views, which are written without drivers.
 

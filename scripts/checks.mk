@@ -243,7 +243,7 @@ check-budgets: $(CHECKS_FLAT_INPUTS)
 	echo "budgets: pass  both modes at both corners"
 
 # Show that the budget check fails when the partition asks for more
-# The write group's minimum budget is raised to 400 ps, which no station
+# The write bus group's minimum budget is raised to 400 ps, which no station
 # delivers.
 check-budgets-selftest: $(CHECKS_FLAT_INPUTS)
 	mkdir -p $(CHECKS)/selftest
@@ -253,5 +253,5 @@ check-budgets-selftest: $(CHECKS_FLAT_INPUTS)
 	  CHECKS_BUDGETS=$(CHECKS)/selftest/budgets.tcl CHECKS_REPORT=$(CHECKS)/selftest/budgets.rpt \
 	  sta -no_splash -exit scripts/bank_budgets.tcl > $(CHECKS)/selftest/budgets.log 2>&1
 	grep '^budgets: FAIL' $(CHECKS)/selftest/budgets.log
-	grep -q ' write .*FAIL' $(CHECKS)/selftest/budgets.log
+	grep -q ' write_bus .*FAIL' $(CHECKS)/selftest/budgets.log
 	@echo "budgets selftest: the raised write budget failed as it must"

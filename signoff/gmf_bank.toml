@@ -24,9 +24,14 @@ modes = ["func"]
 input_ns = [0.045, 0.40]
 
 [[timing.port]]
-name = ["req_wr_*"]
+name = ["req_wr_valid"]
 modes = ["func"]
 input_ns = [0.060, 0.36]
+
+[[timing.port]]
+name = ["req_wr_row*", "req_wr_data*", "req_wr_inject*"]
+modes = ["func"]
+input_ns = [0.060, 0.49]
 
 [[timing.port]]
 name = ["rst"]
@@ -36,10 +41,15 @@ input_ns = [0.045, 0.36]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.36]
+input_ns = [0.0, 0.44]
 
 [[timing.port]]
-name = ["rsp_data*", "rsp_corrected", "rsp_uncorrectable"]
+name = ["rsp_data*"]
+modes = ["func"]
+output_ns = [-0.010, 0.45]
+
+[[timing.port]]
+name = ["rsp_corrected", "rsp_uncorrectable"]
 modes = ["func"]
 output_ns = [-0.010, 0.38]
 
@@ -59,9 +69,14 @@ modes = ["shift"]
 input_ns = [0.060, 2.0]
 
 [[timing.port]]
-name = ["scan_in*", "scan_en"]
+name = ["scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 2.6]
 
 [[timing.port]]
 name = ["rsp_data*", "rsp_corrected", "rsp_uncorrectable"]
@@ -69,9 +84,14 @@ modes = ["shift"]
 output_ns = [-0.010, 2.0]
 
 [[timing.port]]
-name = ["rsp_wr_*", "scan_out*"]
+name = ["rsp_wr_*"]
 modes = ["shift"]
 output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 2.6]
 
 [[timing.port]]
 name = ["*"]
