@@ -6,7 +6,7 @@ working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across the boundaries and corners, the clock and
 power plans, and the hazards of the design. Rows R1 to R12 are faults that
 a failing case showed in that first pass, and R13 to R15 came from a second
-reading of the plan. ``plan.rst`` carries the fix of each. Rows R16 to R22
+reading of the plan. ``plan.rst`` carries the fix of each. Rows R16 to R27
 are faults that the flow and sign-off runs found later.
 
 The last two columns name the test or run that covers each row and its
@@ -268,18 +268,22 @@ recorded run shows its fix.
        delivered. The write and response maxima are not delivered by the
        top, which stays open under ``check-budgets``.
    * - R19
-     - M1 covers a V0 on all four sides at A2 pins of AOI21x1 and OAI21x1
-       in the spine (V0.M1.AUX.3). The pin's M1 bar sits 3 nm off the M1
-       tracks, and the router fills the notches beside it.
+     - M1 covers a V0 on all four sides at some input pins in the spine
+       (V0.M1.AUX.3): the router reaches the pin by a V1 beside it and an
+       M1 stub back over it, and where the stub crosses the end of the
+       pin's arm, the cell's own V0 under it is covered on every side. Run
+       closure-2 had 4, at AO21x1 A1, OR2x2 B and AOI21x1 A2; a partition
+       built with the wider write budgets had 1.
      - High
-     - Routing from M2 up left 191 violations after the ECO's reroute,
-       rerouting the nets that a check finds cleared one build but not
-       another, and barring both cells from the spine closed the dispatch
-       inputs' timing window. No fix is kept.
-     - sign-off's DRC of the top, in runs top-signoff-4, closure-1 and
-       closure-2
-     - Open. 1 marker in top-signoff-4, 3 in closure-1 and 4 in
-       closure-2, listed in ``signoff/pending``.
+     - Both levels route with every V1 held inside its M1 pin
+       (``-via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1``), so the
+       router draws no M1 over a pin. Three earlier fixes were not kept:
+       routing from M2 up, rerouting the nets that a check finds, and
+       barring AOI21x1 and OAI21x1 from the spine.
+     - sign-off's DRC of the top, in runs top-signoff-4, closure-1,
+       closure-2 and top-pins-1, and of the partition in bank-signoff-4
+     - Closed in run top-pins-1: no V0.M1.AUX.3 marker in sign-off's 639
+       windows of the top, and no other rule beyond a stock block's.
    * - R20
      - No test reaches the correction of data bits other than 0 and 1,
        because ``ECC_INJECT`` can store only the syndromes of bit 0 and of
@@ -347,6 +351,39 @@ recorded run shows its fix.
      - the project's flat timing on the layout of run top-grid-2
      - Closed. +17.2 ps setup and +2.0 ps hold with the clocks
        propagated.
+
+   * - R26
+     - The project's flat shift sessions held every clock gate's test
+       enable at 1, and the timer passes no clock edge through such a
+       gate: 31,082 of 35,422 register clock pins had no clock in the
+       layouts of run closure-2, so flat shift timing passed on an eighth
+       of the registers and the shift budgets read no path for two groups.
+     - High
+     - Each flat session holds a gate's test enable at 0 where the mode
+       holds it at 1, which passes the clock as the open gate does, drops
+       the gate's enable check, and fails when any register is left
+       without a clock. The timing self-test sees it fail with the gates
+       held shut.
+     - the project's flat timing and budget checks on the layouts of run
+       closure-2 (run top-budgets-2)
+     - Closed. Shift SS setup +520.0 ps, hold +26.7 ps; shift FF hold
+       +10.8 ps, with every register clocked.
+   * - R27
+     - Three maximum port budgets of the partition were those of the first
+       floorplan and were not delivered by the top (write up to 97 ps,
+       response 61 ps, functional scan inputs 49 ps over), and the shift
+       scan budgets of 2 ns left no room for the top's wire behind the
+       block's own 2 ns.
+     - Medium
+     - The write valid bit, which enables the write clock gate, keeps
+       360 ps; the write bus takes 490 ps, the response data 450 ps, the
+       functional scan inputs 440 ps, and the shift scan ports 2.6 ns,
+       each the top's delivery with about 30 ps to spare
+       (``doc/integration.rst``).
+     - the project's budget check in run top-budgets-2, and the
+       partition's sign-off at the new budgets in run bank-signoff-4
+     - Closed when the budget check passes at both corners in both modes
+       of a whole ``make signoff``; the run table gives it.
 
 The first pass also held these points on paper, and the runs have since
 checked them. The bank map is free of conflicts at eight, six and four

@@ -28,11 +28,12 @@ proc flow_eco_close_rows {standing} {
   global_route -end_incremental
 }
 
-# Route on the tracks with the route stage's seed and rounds
-proc flow_eco_route {top_layer} {
+# Route on the tracks with the route stage's seed and rounds, and with the
+# level's own pin access options, if any
+proc flow_eco_route {top_layer {pin_access {}}} {
   global flow_reports
   detailed_route -output_drc $flow_reports/5_4_eco_drc.rpt \
-    -bottom_routing_layer M1 -top_routing_layer $top_layer \
+    -bottom_routing_layer M1 -top_routing_layer $top_layer {*}$pin_access \
     -droute_end_iter 64 -or_seed 1 -verbose 1
 }
 

@@ -81,7 +81,7 @@ foreach net [[ord::get_db_block] getNets] {
     odb::dbWire_destroy $wire
   }
 }
-flow_eco_route M7
+flow_eco_route M7 $::flow_pin_access
 
 # Count what the router left, and route its knots again where it left any
 flow_eco_write [top_route_knots $flow_reports/5_4_eco_drc.rpt]

@@ -46,7 +46,7 @@ proc top_route_knots {report} {
       }
     }
     detailed_route -output_drc $report \
-      -bottom_routing_layer M1 -top_routing_layer M7 \
+      -bottom_routing_layer M1 -top_routing_layer M7 {*}$::flow_pin_access \
       -droute_end_iter 64 -or_seed $seed -verbose 1
     set violations [flow_route_violations $report]
   }

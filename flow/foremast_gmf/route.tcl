@@ -19,7 +19,7 @@ check_placement -verbose
 # Route on the tracks
 # The seed and the thread count are fixed, so that a run repeats exactly.
 detailed_route -output_drc $flow_reports/5_3_route_drc.rpt \
-  -bottom_routing_layer M1 -top_routing_layer M7 \
+  -bottom_routing_layer M1 -top_routing_layer M7 {*}$::flow_pin_access \
   -droute_end_iter 64 -or_seed 1 -verbose 1
 
 # Count what the router left, and route its knots again where it left any

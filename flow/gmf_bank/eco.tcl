@@ -25,7 +25,7 @@ repair_timing -hold -hold_margin 7
 flow_eco_close_rows $standing
 
 # Route the new and changed nets
-flow_eco_route M6
+flow_eco_route M6 $::flow_pin_access
 
 # Count what the router left
 flow_eco_write [flow_route_violations $flow_reports/5_4_eco_drc.rpt]
