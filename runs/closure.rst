@@ -293,3 +293,68 @@ VDD            1.32%          1.14%          1.14%
 The partition's own drop is 0.41% on VSS and 0.39% on VDD (runs
 bank-signoff-3 and closure-2, limit 0.5%), so the two levels sum to
 2.33% against 3%.
+
+After release 1.0
+-----------------
+
+These runs follow commit 8fc4c3f. None is a whole ``make signoff``: the
+one started on a clean checkout of commit 3930693 was stopped in the
+partition's flow for want of time. Runs bank-signoff-4, top-slack-1 and
+top-checks-4 read one build made in a scratch checkout whose flow,
+constraints and sign-off files equal those of commit c348017; runs
+top-pins-1 and bank-budgets-1 read earlier scratch builds.
+
+Flat shift timing behind clock gates. The flat sessions read the shift
+mode's constraints, which hold ``test_mode`` and with it every clock
+gate's test enable at 1, and the timer passes no clock edge through a gate
+so held. On closure-2's layouts:
+
+::
+
+  before: unclocked 31082 of 35422
+  flat: shift FF 61 clock gates held open by their test enable, 35422 of 35422 register clock pins clocked
+  timing: pass  shift FF no negative slack (setup 610.2 ps, hold 10.8 ps)
+
+Shift SS now reads setup +520.0 ps and hold +26.7 ps, func is unchanged
+(run top-checks-3, commit 0b5f659). The budget check in shift then times
+the response and scan output groups, which it had read as having no path.
+
+V0.M1.AUX.3 (class D, fourth attempt). The four markers of closure-2 sit
+at AO21x1 A1, OR2x2 B (twice) and AOI21x1 A2. At the first, the pin's arm
+ends at x = 192.307 um, 5 nm short of an M1 track; the router put a V1
+above the arm and an M1 stub from it down the track, across the arm's end
+and over the cell's V0 at 192.312, which the arm's last 5 nm then enclose
+from the fourth side. Held inside their M1 pins, the V1s need no stub. A
+top rebuilt so, its other settings those of closure-2 (run top-pins-1),
+routed with no router violation, read 0 such V0s in a scratch check of
+the whole die that found closure-2's four, and sign-off's DRC of it
+passed every judged rule in 639 windows, failing only because the pending
+row had nothing under it. A partition built with the new budgets and the
+old pin access had one marker of the same rule (run bank-budgets-1), so
+the partition routes the same way.
+
+Partition budget maxima (class G). Splitting the groups on closure-2's
+layouts (run top-budgets-2) showed the write valid bit delivered by
+302 ps, the write bus by 457 ps, the response data by 441 ps and the
+flags by 318 ps; the new maxima are in ``doc/integration.rst``. Results:
+
+================================ ================ ================ ================
+Figure                           closure-2        bank-signoff-4   top-slack-1
+                                                  top-checks-4
+================================ ================ ================ ================
+Partition setup, SS (sign-off)   +67.5 ps         +32.5 ps         \-
+Partition hold, FF (sign-off)    +12.0 ps         +11.5 ps         \-
+Partition cell area              2,031 um2        1,991 um2        \-
+Top setup, SS (sign-off)         +7.0 ps          \-               +2.0 ps
+Top hold, FF (sign-off)          +10.8 ps         \-               +9.1 ps
+Budget groups missed, func SS    12 of 56         1 of 72          \-
+================================ ================ ================ ================
+
+Run top-checks-4 is the budget check alone, in both modes at SS and FF;
+its flat timing was stopped unfinished when the session ended. Its one
+miss is the response data of copy 7 at SS in func, 470.4 ps against
+450 ps and the 20 ps setup uncertainty, 0.4 ps over; shift passes at
+both corners. The top's
+flow read its final setup at -7.2 ps at the dispatch inputs, whose
+capturing flops it clocks 76 ps before the reference register; sign-off
+read +2.0 ps there.

@@ -50,7 +50,20 @@ closure-2 (top)           top         sign-off  +7.0   0      +10.8  0        4 
 closure-2 (flat)          flat        final     +21.8  0      +1.4   \-       \-    \-
 release-1 (partition)     gmf_bank    sign-off  +67.5  0      +12.0  0        0     2,031 um2
 release-1 (top)           top         sign-off  +7.0   0      +10.8  0        4     10,585 um2
+top-checks-3              flat        final     +21.8  0      +1.4   \-       \-    \-
+top-budgets-2             flat        final     \-     \-     \-     \-       \-    \-
+bank-budgets-1            gmf_bank    sign-off  +34.1  0      +12.0  0        1     1,990 um2
+top-pins-1                top         DRC       \-     \-     \-     \-       0     \-
+bank-signoff-4            gmf_bank    sign-off  +32.5  0      +11.5  0        0     1,991 um2
+top-slack-1               top         slack     +2.0   0      +9.1   \-       \-    \-
+top-checks-4              flat        final     \-     \-     \-     \-       \-    \-
 ========================= =========== ========= ====== ====== ====== ======== ===== ===========
+
+The runs after release-1 are no whole ``make signoff``; the section
+"After release 1.0" of ``closure.rst`` names the build that each read.
+Run top-checks-3 is the flat timing on closure-2's layouts with every
+register clocked in shift; top-pins-1 ran sign-off's DRC alone, and
+top-slack-1 its slack check alone.
 
 Runs bank-final-2 and bank-signoff-2 are on commit 07e6075 and later,
 whose partition layout is the same byte for byte. Run top-signoff-3 is

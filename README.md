@@ -11,25 +11,37 @@ SRAMs) placed eight times.
 
 ![foremast_gmf routed: eight gmf_bank partitions (R0 east, MY west) beside the spine, SRAMs blue, standard cells orange](runs/foremast_gmf.png) ![gmf_bank routed: logic strip at the spine edge, check and data SRAM columns](runs/gmf_bank.png)
 
-**Release 1.0: not signed off at the top.** Release 1.0 is tag `v1.0`,
-commit 7dd8411, from whose clean checkout `make signoff` gave every
-figure below (run closure-2). The partition `gmf_bank` is signed off:
-SIGNOFF PASS with 29 checks passed. The top `foremast_gmf` is not: it
-ended SIGNOFF OPEN, with 29 checks passed and drc open on four markers of
-the DRC deck's rule V0.M1.AUX.3 in the spine, the one item that
-`signoff/pending` lists for it, with its cause and the three fixes that
-were tried. Of the project's own checks, the partition budget check
-fails on three maxima and in shift mode (listed); flat timing in both
-modes at SS and FF, insertion, SLVT share, scan, reset, latency and both
-floorplan checks pass. On the same build, `signoff run --release` gave
-SIGNOFF PASS for `gmf_bank` (29 checks) and SIGNOFF FAIL for
-`foremast_gmf`, with 29 checks passed and drc failed, since a release
-admits no open item. The records are in `runs/closure.rst`. A run of
+**Not signed off.** Release 1.0 is tag `v1.0`, commit 7dd8411, from
+whose clean checkout `make signoff` gave the figures in the table below
+(run closure-2): `gmf_bank` SIGNOFF PASS (29 checks), `foremast_gmf`
+SIGNOFF OPEN on four DRC markers of rule V0.M1.AUX.3, and the partition
+budget check failing. The records are in `runs/closure.rst`. A run of
 `.ci/run` on a clean checkout of commit af97842 with an empty HOME passed
 13 of 13 steps in about 18 minutes and rebuilt both layouts to the same
-DEF, byte for byte, as closure-2 (partition 16ef02c8, top 49e4df8c).
-`runs/signoff.csv` holds the figures that runs bank-signoff-3 and
-top-signoff-5 recorded; closure-2's record check passed against them.
+DEF, byte for byte, as closure-2.
+
+**Since release 1.0** (commits 0b5f659 to 3930693, `runs/closure.rst`):
+
+- The project's flat shift sessions left 31,082 of 35,422 registers
+  unclocked, behind clock gates whose test enable shift holds at 1; flat
+  shift timing had passed on the rest alone. They now time every
+  register, and fail if one has no clock (review row R26).
+- Both levels route with every V1 inside its M1 pin, which removes the
+  cause of V0.M1.AUX.3 (review row R19). Sign-off's DRC of a top built
+  so (run top-pins-1) saw no marker of it, and no other rule.
+- The partition's maximum port budgets are derived from the top's
+  delivery (review row R27). The partition built at them is SIGNOFF PASS
+  with 28 checks (run bank-signoff-4: setup +32.5 ps, hold +11.5 ps), and
+  its figures are recorded in `runs/signoff.csv`.
+- The top built on commit 3930693 was timed by sign-off's slack check
+  alone (run top-slack-1: setup +2.0 ps at SS, hold +9.1 ps at FF). Its
+  budget check misses by 0.4 ps on one group, a far copy's response data
+  at SS (run top-checks-4, listed), and passes in shift at both corners;
+  its flat timing was not finished.
+- The whole `make signoff` of commit 3930693 on a clean checkout was
+  started and stopped in the partition's flow, for want of time: no whole
+  sign-off of the top at this commit exists, and nothing here is signed
+  off beyond the partition.
 
 **RTL freeze.** The RTL is frozen at commit 37f75a3. A later RTL change
 must give its reason from a report, a review item or a failing test. The
@@ -50,7 +62,7 @@ took 1,700 cells out of it (`runs/closure.rst`).
 |---|---|---|---|
 | Sustained throughput, data beats per cycle | at least 0.9 | 1.00 (workload run, full tiles, 6 panels); sign-off's goal check passes | closure-2, 7dd8411 |
 | Main clock, SS 0.63 V 100 C, 5% OCV | 714 ps | partition +67.5 ps setup at SS, +12.0 ps hold at FF; top +7.0 ps setup at SS, +10.8 ps hold at FF (sign-off) | closure-2, 7dd8411 |
-| Flat timing, both levels with each copy's parasitics | no negative slack | func SS setup +21.8 ps, hold +26.7 ps; func FF hold +1.4 ps; shift SS and FF met (hold +12.3 ps at FF) | closure-2, 7dd8411 |
+| Flat timing, both levels with each copy's parasitics | no negative slack | func SS setup +21.8 ps, hold +26.7 ps; func FF hold +1.4 ps; shift read met with an eighth of the registers clocked (R26), and with every register clocked shift SS setup +520.0 ps, shift FF hold +10.8 ps | closure-2, 7dd8411; top-checks-3, 0b5f659 |
 | Partition port budgets delivered by the top | every group | every minimum delivered; write, response and scan input maxima exceeded by up to 97, 61 and 49 ps at SS, shift scan inputs by 333 ps (listed) | closure-2, 7dd8411 |
 | Insertion delay, both levels | at most 650 ps | 441 to 534 ps at partition flops and SRAMs, 514 to 553 ps at spine flops; partition share 152 to 229 ps (250), top to partition pins 286 to 309 ps (360) | closure-2, 7dd8411 |
 | Partition utilisation | 62% | 61.5% routed (own check, fill and decap left out) | bank-signoff-3, c67a386; closure-2 (same layout) |
