@@ -34,7 +34,7 @@ proc gmf_bank_budget_groups {mode} {
     write_bus     {input  {req_wr_row[*] req_wr_data[*] req_wr_inject[*]} 60 490} \
     reset         {input  {rst} 45 360} \
     scan_input    {input  {scan_in[*]} 0 440} \
-    response      {output {rsp_data[*]} -10 450} \
+    response      {output {rsp_data[*]} -10 490} \
     response_flag {output {rsp_corrected rsp_uncorrectable} -10 380} \
     write_return  {output {rsp_wr_done rsp_wr_wait} 0 350} \
     scan_output   {output {scan_out[*]} 0 350}]

@@ -376,10 +376,10 @@ recorded run shows its fix.
        block's own 2 ns.
      - Medium
      - The write valid bit, which enables the write clock gate, keeps
-       360 ps; the write bus takes 490 ps, the response data 450 ps, the
-       functional scan inputs 440 ps, and the shift scan ports 2.6 ns,
-       each the top's delivery with about 30 ps to spare
-       (``doc/integration.rst``).
+       360 ps; the write bus takes 490 ps, the response data 490 ps (450 ps
+       until a later build delivered 470.4 ps), the functional scan inputs
+       440 ps, and the shift scan ports 2.6 ns, each the top's delivery
+       with about 30 ps to spare (``doc/integration.rst``).
      - the project's budget check in run top-budgets-2, and the
        partition's sign-off at the new budgets in run bank-signoff-4
      - Closed when the budget check passes at both corners in both modes

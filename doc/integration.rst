@@ -264,9 +264,13 @@ gate, which is clocked about 180 ps ahead of the registers; and the
 valid bit arrives by 302 ps, well inside 360 ps. So the valid bit keeps
 its budget, and the row, data and error-injection bits, which go straight
 to registers, form the write bus group with a 490 ps maximum (delivered
-457 ps). The data lanes of the response take 450 ps (delivered 441 ps,
-against which the check allows the partition's 20 ps setup uncertainty),
-while the two flags, delivered by 318 ps, keep 380 ps. The functional scan
+457 ps). The data lanes of the response took 450 ps (delivered 441 ps,
+against which the check allows the partition's 20 ps setup uncertainty);
+the first build routed with every V1 inside its M1 pin delivered them by
+470.4 ps (run top-checks-4), 0.4 ps over, a move of 29 ps between builds.
+They now take 490 ps, which leaves 40 ps with that uncertainty for such a
+move and costs the partition's own output paths 40 ps of their 75 ps at
+SS (run bank-signoff-4). The two flags, delivered by 318 ps, keep 380 ps. The functional scan
 inputs take 440 ps (delivered 409 ps).
 
 In shift mode a chain enters the partition straight from a block scan
@@ -287,7 +291,7 @@ Write bus      Input     ``req_wr_row``, ``req_wr_data``,            60         
                          ``req_wr_inject``
 Reset          Input     ``rst``                                     45          360         74.6             248.5
 Scan input     Input     ``scan_in``                                 0           440         18.9             408.6
-Response       Output    ``rsp_data``                                -10         450         -1.0             441.1
+Response       Output    ``rsp_data``                                -10         490         -1.0             441.1
 Response flags Output    ``rsp_corrected``, ``rsp_uncorrectable``    -10         380         -1.0             317.7
 Write return   Output    ``rsp_wr_done``, ``rsp_wr_wait``            0           350         16.3             276.5
 Scan output    Output    ``scan_out``                                0           350         62.8             314.0

@@ -46,7 +46,7 @@ input_ns = [0.0, 0.44]
 [[timing.port]]
 name = ["rsp_data*"]
 modes = ["func"]
-output_ns = [-0.010, 0.45]
+output_ns = [-0.010, 0.49]
 
 [[timing.port]]
 name = ["rsp_corrected", "rsp_uncorrectable"]
