@@ -22,15 +22,15 @@ foremast_gmf,setup_slack_ns,-0.00303
 foremast_gmf,synth_cells,35457
 foremast_gmf,timed_endpoints,62958
 foremast_gmf,wire_length_um,2.07843e+06
-gmf_bank,cell_area_um2,1991.22
+gmf_bank,cell_area_um2,1940.7
 gmf_bank,core_area_um2,20873.8
 gmf_bank,die_area_um2,24111.8
 gmf_bank,excepted_endpoints,0
 gmf_bank,exceptions,2
-gmf_bank,hold_slack_ns,0.011481
+gmf_bank,hold_slack_ns,0.011941
 gmf_bank,period_ns,0.714
-gmf_bank,power_mw,109.208
-gmf_bank,setup_slack_ns,0.032547
+gmf_bank,power_mw,108.866
+gmf_bank,setup_slack_ns,0.043786
 gmf_bank,synth_cells,8890
 gmf_bank,timed_endpoints,14742
-gmf_bank,wire_length_um,276377
+gmf_bank,wire_length_um,266456
