@@ -114,7 +114,7 @@ $(FOREMAST_GMF)/5_3_route.odb $(FOREMAST_GMF)/5_3_route.spef &: $(FOREMAST_GMF_S
 # Repair on the extracted routes
 $(FOREMAST_GMF_STAMPS)/eco: FORCE $(FOREMAST_GMF)/5_3_route.odb $(FOREMAST_GMF)/5_3_route.spef \
     $(FOREMAST_GMF_REPAIR_INPUTS) flow/common/route.tcl flow/common/eco.tcl flow/foremast_gmf/knots.tcl \
-    flow/foremast_gmf/port_buffers.tcl flow/foremast_gmf/eco.tcl
+    flow/foremast_gmf/port_buffers.tcl flow/foremast_gmf/hold_trim.tcl flow/foremast_gmf/eco.tcl
 	@$(call flow_stamp,$@,$(FOREMAST_GMF_REPAIR_SETTINGS),$(filter-out FORCE,$^))
 
 $(FOREMAST_GMF)/5_4_eco.odb: $(FOREMAST_GMF_STAMPS)/eco

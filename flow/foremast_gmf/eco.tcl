@@ -7,6 +7,7 @@ source flow/common/route.tcl
 source flow/common/eco.tcl
 source flow/foremast_gmf/knots.tcl
 source flow/foremast_gmf/port_buffers.tcl
+source flow/foremast_gmf/hold_trim.tcl
 set ::clock_tree_built 1
 flow_read_stage 5_3_route
 set_propagated_clock [all_clocks]
@@ -84,4 +85,71 @@ foreach net [[ord::get_db_block] getNets] {
 flow_eco_route M7 $::flow_pin_access
 
 # Count what the router left, and route its knots again where it left any
-flow_eco_write [top_route_knots $flow_reports/5_4_eco_drc.rpt]
+set violations [top_route_knots $flow_reports/5_4_eco_drc.rpt]
+
+# Trim hold buffers and repair slew and capacitance on the extracted routes
+# The routed layout is extracted, and on its wires:
+# - Hold buffers come out of the port inputs' paths that they hold under
+#   20 ps of setup, while 20 ps of hold stays. The tree and global-route
+#   stages repaired these paths on estimates, and on the routed layout of
+#   commit c348017 the dispatch and metadata inputs kept 33 to 42 ps of
+#   hold at FF behind four to six hold buffers each, where 16 ps is asked
+#   against the flat reference above, while their setup at SS read -7.2 to
+#   +3 ps. The flat-reference repair then runs again for what this got
+#   wrong. It asks the same 8 ps through the inputs' delay rather than by
+#   its margin, since with a margin of 0 or more the repair also pads every
+#   endpoint that meets hold narrowly, which put 371 buffers back on the
+#   trimmed paths in a trial.
+# - Each pin over its slew or capacitance limit is repaired. Repair
+#   estimates the nets that it changes: a write bus net that it buffered in
+#   the spine of commit 1cf80eb read 183 ps of slew by its placement, 168 ps
+#   by its global route and 338 ps once routed and extracted, over the
+#   320 ps limit at SS (sign-off read 326 ps, run rel5), as its route jogs
+#   on M2 to M4 beside the partitions.
+# Only the nets that these change are routed again, around the wires that
+# stand: routing every data net again from its guides left 293 faults at
+# the partitions' pin edges in a trial, where the first route had closed.
+# Slew and capacitance are checked again after each route, for up to three
+# rounds.
+proc top_eco_electrical_violators {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  return [regexp -all {VIOLATED} $text]
+}
+foreach round {1 2 3 4} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $flow_dir/5_4_eco_routed.spef
+  read_spef $flow_dir/5_4_eco_routed.spef
+  read_sdc $::env(FLOW_SDC)
+  set over [top_eco_electrical_violators]
+  puts "eco: round $round, $over pins over their slew or capacitance limit on the extracted routes"
+  if {$round > 1 && !$over} {
+    break
+  }
+  if {$round == 4} {
+    error "eco: $over pins stay over their slew or capacitance limit after three rounds"
+  }
+  set standing [flow_eco_open_rows]
+  if {$round == 1} {
+    puts "eco: [top_trim_hold_buffers $clock_inputs 20 20] hold buffers taken out of the port inputs' paths"
+    set standing [lmap inst $standing {
+      if {[catch {$inst getName}]} {
+        continue
+      }
+      set inst
+    }]
+    set_input_delay {*}$::outside_early -min -16 $clock_inputs
+    repair_timing -hold -hold_margin -0.01
+    set_input_delay {*}$::outside_early -min 0 $clock_inputs
+  }
+  if {$over} {
+    repair_design
+  }
+  flow_eco_close_rows $standing
+  if {$round == 1 || $over} {
+    flow_eco_route M7 $::flow_pin_access
+    set violations [top_route_knots $flow_reports/5_4_eco_drc.rpt]
+  }
+}
+file delete $flow_dir/5_4_eco_routed.spef
+
+flow_eco_write $violations
