@@ -360,9 +360,14 @@ module foremast_gmf_tb;
       credits_delivered = 0;
       beats_since_link = 0;
       return_due.delete();
+      // The reset ends on the fifth edge after rst_n rises, and the link
+      // rises on the sixth, or on the seventh where the release meets the
+      // synchroniser's setup window (interface, Resets)
       note($sformatf("arr_link_up rose, %0d cycles after rst_n release", cycle - reset_release_cycle));
-      if (cycle - reset_release_cycle > 8)
-        fail("arr_link_up rose late");
+      if (cycle - reset_release_cycle < 6)
+        fail("arr_link_up rose before the sixth edge after the rst_n release");
+      if (cycle - reset_release_cycle > 7)
+        fail("arr_link_up rose after the seventh edge after the rst_n release");
     end
     if (!link && link_seen) begin
       credits_to_send = 0;
