@@ -6,7 +6,7 @@ working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across the boundaries and corners, the clock and
 power plans, and the hazards of the design. Rows R1 to R12 are faults that
 a failing case showed in that first pass, and R13 to R15 came from a second
-reading of the plan. ``plan.rst`` carries the fix of each. Rows R16 to R27
+reading of the plan. ``plan.rst`` carries the fix of each. Rows R16 to R30
 are faults that the flow and sign-off runs found later.
 
 The last two columns name the test or run that covers each row and its
@@ -382,8 +382,55 @@ recorded run shows its fix.
        with about 30 ps to spare (``doc/integration.rst``).
      - the project's budget check in run top-budgets-2, and the
        partition's sign-off at the new budgets in run bank-signoff-4
-     - Closed when the budget check passes at both corners in both modes
-       of a whole ``make signoff``; the run table gives it.
+     - Closed. All 72 groups pass in both modes at SS and FF in runs rel6
+       and rel7, whole ``make signoff`` runs.
+   * - R28
+     - The top's ECO repaired slew on the placement's wire estimate and
+       then routed. A write bus net that it buffered in the spine read
+       183 ps of slew by the estimate and 326 ps in sign-off (limit
+       320 ps at SS), since its route jogs on M2 to M4 beside the
+       partitions, and the top failed sign-off's electrical check
+       (run rel5).
+     - High
+     - After its first route the ECO extracts the routed layout, repairs
+       each pin over its slew or capacitance limit on the extracted
+       wires, routes only the changed nets around the standing wires and
+       extracts again, up to three rounds, and stops with an error if a
+       pin is still over its limit.
+     - sign-off's electrical check in runs top-eco-2, rel6 and rel7
+     - Closed. Worst slew 301.1 ps at SS, no pin over its limit.
+   * - R29
+     - The hold repair pads every endpoint that meets hold narrowly, and
+       the repairs of the tree and global-route stages left the dispatch
+       inputs 33 to 42 ps of hold at FF behind four to six hold buffers
+       each, while their setup at SS stood at -7 to +3 ps by the flow's
+       timer. The top's setup margin was +3.1 ps in sign-off (run rel5),
+       against an aim of 10 ps.
+     - Medium
+     - In its first round the ECO takes hold buffers out of the port
+       inputs' paths under 20 ps of setup, one at a time from the
+       endpoint, while the worst hold through each stays at 20 ps or
+       more, then repairs hold against the flat reference again with a
+       margin just under zero, which adds no padding.
+     - sign-off's slack check and the project's flat timing in runs
+       top-eco-2, rel6 and rel7
+     - Closed as a fault: 154 buffers out, setup +9.0 ps at SS and hold
+       +6.5 ps at FF in sign-off. The 10 ps aim is not reached; the
+       record in ``runs/closure.rst`` says what limits it.
+   * - R30
+     - The top bench accepted ``arr_link_up`` rising up to the eighth
+       edge after ``rst_n`` rises, where the interface gives the sixth,
+       or the seventh when the release meets the synchroniser's setup
+       window. A reset synchroniser whose first stage is held at 1
+       releases one edge early, and that control mutant survived the
+       top's mutant check (run rel6).
+     - Low
+     - The bench fails a rise before the sixth or after the seventh
+       edge. A copy of the RTL with that stage held at 1 failed the
+       reset_clk run at each of its four releases.
+     - the mutant check of run rel7
+     - Closed. Caught by the latency run in rel7's mutant check: control
+       19 of 20, all 28 of 30.
 
 The first pass also held these points on paper, and the runs have since
 checked them. The bank map is free of conflicts at eight, six and four

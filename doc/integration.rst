@@ -79,33 +79,35 @@ with the 5% late derate and is shared as follows.
 =================================================== ========= ======================
 Share                                               Budget    Measured
 =================================================== ========= ======================
-Top, ``clk`` pin to the partition clock pins        360 ps    286 to 309 ps
-Partition, clock pin to its flops and SRAM pins     250 ps    152 to 229 ps
+Top, ``clk`` pin to the partition clock pins        360 ps    303 to 328 ps
+Partition, clock pin to its flops and SRAM pins     250 ps    149 to 210 ps
 Clock-port offset of the partition's timing view    40 ps     \-
-Total, ``clk`` pin to partition flops and SRAMs     650 ps    441 to 534 ps
-Total, ``clk`` pin to spine flops                   650 ps    514 to 553 ps
+Total, ``clk`` pin to partition flops and SRAMs     650 ps    452 to 539 ps
+Total, ``clk`` pin to spine flops                   650 ps    512 to 553 ps
 =================================================== ========= ======================
 
 The measured figures are from the project's insertion check across both
-levels in run closure-2. The partition's own report, which starts at
+levels in run rel6 (commit eeb8e1d). The partition's own report, which starts at
 its clock pin, reads 200 to 241 ps at its flops (run bank-final-1). The arrival at each
 partition clock pin below is from the flow's insertion report of the
-final top layout of run closure-2 (commit 7dd8411).
+final top layout of run rel6 (commit eeb8e1d), with the flow's
+extraction.
 
 ============== ================= =================
 Clock pin      SS, late (ps)     FF, late (ps)
 ============== ================= =================
-g_bank[0]/clk  283.0             197.7
-g_bank[1]/clk  287.7             200.0
-g_bank[2]/clk  296.2             204.2
-g_bank[3]/clk  304.1             210.6
-g_bank[4]/clk  282.5             197.2
-g_bank[5]/clk  283.9             196.7
-g_bank[6]/clk  304.7             211.4
-g_bank[7]/clk  285.5             200.2
+g_bank[0]/clk  317.6             212.4
+g_bank[1]/clk  315.3             218.3
+g_bank[2]/clk  309.9             214.0
+g_bank[3]/clk  316.7             220.5
+g_bank[4]/clk  316.1             210.9
+g_bank[5]/clk  295.2             201.5
+g_bank[6]/clk  313.1             214.5
+g_bank[7]/clk  317.3             221.0
 ============== ================= =================
 
-Note that the margin to the 360 ps share is about 55 ps, and that the
+Note that the margin to the 360 ps share is about 32 ps by the insertion
+check (328.4 ps at ``g_bank[7]``, sign-off's extraction), and that the
 arrival at the partition pins moved between 283 and 395 ps across earlier
 builds as placement changed. If your tree delivers ``clk`` to the block's
 pin with a different slew, check the arrival at the partition pins again.
@@ -192,9 +194,9 @@ every bank busy and the SRAM powers of the plan (6 mW for each
 ============================================ ========= =============================== ==============
 Share                                        Budget    Measured                        Run
 ============================================ ========= =============================== ==============
-Partition, M6 pins to its cells              0.5%      0.39% (VDD), 0.41% (VSS)        closure-2
-Top, bumps to the partition pins             2.5%      1.14% (VDD), 1.92% (VSS)        closure-2
-Sum of the two                               3%        2.33%                           \-
+Partition, M6 pins to its cells              0.5%      0.31% (VDD), 0.39% (VSS)        rel6
+Top, bumps to the partition pins             2.5%      1.14% (VDD), 1.91% (VSS)        rel6
+Sum of the two                               3%        2.30%                           \-
 ============================================ ========= =============================== ==============
 
 Block port budgets
@@ -393,15 +395,15 @@ What the views leave out
   behind the power and drop figures.
 - The Liberty views model the boundary only and leave out every path
   inside the level. The partition's inside is timed at its own level
-  (+67.5 ps setup at SS and +12.0 ps hold at FF in run closure-2), and
-  the top's in the same run (+7.0 ps setup at SS and +10.8 ps hold at
+  (+43.8 ps setup at SS and +11.9 ps hold at FF in run rel6), and
+  the top's in the same run (+9.0 ps setup at SS and +6.5 ps hold at
   FF).
 - Neither level's views show flat timing. Only flat timing across both
-  levels reads it: +21.8 ps setup at SS and +1.4 ps hold at FF in the
-  functional mode (run closure-2), where earlier layouts missed hold at
-  FF by up to 1.7 ps.
-- DRC has run in sampled windows. The top's GDS holds four open markers
-  of rule V0.M1.AUX.3 in the spine in the windows of run closure-2, and
-  may hold more outside them.
+  levels reads it: +14.0 ps setup at SS and +0.4 ps hold at FF in the
+  functional mode (run rel6), where earlier layouts missed hold at
+  FF by up to 1.7 ps. The hold margin at ``dsp_valid`` is thin.
+- DRC has run in sampled windows: 639 of the top's 3,195 and 51 of the
+  partition's 252 in run rel6, with no judged marker. The rest of the
+  die was not checked.
 - The netlists leave out taps, fillers and decaps, which only the GDS and
   the DEF contain.

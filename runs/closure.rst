@@ -358,3 +358,121 @@ both corners. The top's
 flow read its final setup at -7.2 ps at the dispatch inputs, whose
 capturing flops it clocks 76 ps before the reference register; sign-off
 read +2.0 ps there.
+
+Closing runs
+------------
+
+Run rel5 is ``make signoff`` on a clean checkout of commit 1cf80eb, the
+first whole sign-off since release 1.0. The partition, rebuilt at the
+490 ps response budget, passed every judged check but the record check,
+since its cell area fell 2.5% and its wire 3.6% from the recorded
+figures; run bank-record-5 (``--only placement,routing,power,slack,size,
+constrained,exceptions --record`` on that build) recorded them again in
+commit 2d096c5. The top failed one electrical item and the levels check,
+which follows the partition's verdict:
+
+::
+
+  fail slew/func/SS: rebuffer11057/A 0.3258 ns (at most 0.32)
+
+The net is a write bus net that the ECO buffered in the spine. The ECO's
+repair read 183 ps of slew on it from the placement estimate, the global
+route's estimate 168 ps, and the flow's extraction of the routed wire
+339 ps: its route jogs on M2 to M4 beside the partitions. A faster
+threshold voltage for the driver alone gave 331 ps. The ECO now repairs
+slew and capacitance on the extracted routes, in rounds (review row R28).
+
+Rel5's top read +3.1 ps of setup at SS in sign-off and +6.9 ps of hold
+at FF. The flow's timer read the dispatch inputs' setup at -7 to +3 ps,
+while the same paths held 33 to 42 ps of hold at FF behind four to six
+hold buffers each: the repairs of the tree and global-route stages pad
+every endpoint that meets hold narrowly (the repair's log counted 1,142
+such endpoints and 2,740 buffers in one pass), and about 20,600 of the
+top's cells were hold buffers. In its first round the ECO now takes hold
+buffers out of the port inputs' paths under 20 ps of setup, one at a
+time from the endpoint, while the worst hold through each stays at 20 ps,
+and repairs hold again with a margin just under zero (review row R29).
+Run top-eco-2 ran the new ECO on rel5's routed database in a scratch
+tree: 154 buffers out, one slew repair in each of the first two rounds,
+none in the third, and sign-off's slack and electrical checks passed.
+
+Run rel6 is ``make signoff`` on a clean checkout of commit eeb8e1d, and
+its layouts equal top-eco-2's figures. Every level and check passed:
+
+::
+
+  signoff: done  gmf_bank (273 s): SIGNOFF PASS gmf_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  signoff: done  foremast_gmf (3167 s): SIGNOFF PASS foremast_gmf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  timing: pass  func SS no negative slack (setup 14.0 ps, hold 27.9 ps)
+  timing: pass  func FF no negative slack (setup 162.0 ps, hold 0.4 ps)
+  budgets: pass  both modes at both corners
+  signoff: PASS  every level and check at 19:29:21
+
+============================== ============== ============== ==============
+Figure                         closure-2      rel5           rel6
+============================== ============== ============== ==============
+Top setup at SS, sign-off      +7.0 ps        +3.1 ps        +9.0 ps
+Top hold at FF, sign-off       +10.8 ps       +6.9 ps        +6.5 ps
+Worst slew at SS, sign-off     \-             325.8 ps       301.1 ps
+Partition setup at SS          +67.5 ps       +43.8 ps       +43.8 ps
+Partition hold at FF           +12.0 ps       +11.9 ps       +11.9 ps
+Flat setup at SS, func         +21.8 ps       +9.1 ps        +14.0 ps
+Flat hold at FF, func          +1.4 ps        +0.9 ps        +0.4 ps
+Flat setup at SS, shift        \-             +527.1 ps      +527.1 ps
+Budget groups missed           12 of 56       0 of 72        0 of 72
+Top cells (flow count)         73,093         \-             75,330
+============================== ============== ============== ==============
+
+The top's worst setup path at SS in rel6 is ``dsp_data[379]`` into
+``u_ingress.in_data[379]`` (+9.0 ps), so the 10 ps aim is reached at the
+partition (+43.8 ps) and in flat timing (+14.0 ps), and missed at the
+top by 1.0 ps. What limits it: sign-off counts each input's delay from
+the reference register's late clock arrival and captures it at the
+flop's early one, with the 5% derate on the whole clock path and no
+common-path credit, which costs the input paths about 49 ps at SS (the
+reference's arrival 535 ps against 463 ps at the capturing flop), and at
+FF the same flops are clocked about 52 ps after the reference, which the
+inputs' hold must cover.
+
+Flat hold at FF is met by 0.4 ps, at ``dsp_valid`` into
+``u_ingress.dsp_ready``. Flat timing counts the input budgets from the
+mean clock arrival over every register of the block, partition registers
+included, which lies earlier than the spine's own mean; sign-off, which
+reads the partitions through their timing views, reads the same path at
++6.5 ps. The margin is thin, and a later build can flip it.
+
+Partition utilisation. At the 490 ps response budget the partition's
+routed utilisation fell to 61.1% by the project's check (62% target).
+Narrowing its width by whole 0.432 um steps was tried twice in a scratch
+tree, with the other settings of commit 943f126. Four steps (137.808 um,
+run narrow-1, the most steps for which the routed 61.1%, scaled with
+the core's width, stayed under 62%: 61.9%) gave 14,319 cells against 12,447, utilisation 62.6%, and
+47 flop clock pins over the partition's 250 ps insertion share (255.9 ps),
+where the flow stops. Three steps (138.24 um, run narrow-2, scaled 61.7%) gave 13,460
+cells, utilisation 62.1%, and setup -21.6 ps after the ECO. In both the
+narrower logic strip took 1,000 to 1,900 more hold and repair buffers from
+the tree stage on, which moved utilisation more than the width did. The
+width stays at 139.536 um, and the utilisation at 61.1%, 0.9 points under
+the 62% target.
+
+Run rel7 is ``make signoff`` on a clean checkout of commit 943f126,
+which holds the top bench's reset release to the interface's sixth or
+seventh edge (review row R30). Its layouts equal rel6's, byte for byte,
+and so do its timing, budget, insertion and SLVT verdicts. The control
+mutant that holds the clk reset synchroniser's first stage at 1 is now
+caught, by the latency run:
+
+::
+
+  signoff: done  gmf_bank (289 s): SIGNOFF PASS gmf_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  signoff: done  foremast_gmf (3296 s): SIGNOFF PASS foremast_gmf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+  signoff: PASS  every level and check at 21:02:23
+
+The three survivors left at the top, ``wait_count`` and ``head_free`` in
+a partition's queue and the write clock gate's test enable held at 1,
+each change only a write that waits at a bank head, which the spine
+never lets a write meet; the partition's bench catches all three in its
+own mutant check (30 of 30, control 20 of 20). A run of ``.ci/run`` on a
+clean checkout of commit 943f126 with an empty HOME passed 13 of 13
+steps in 18 minutes.

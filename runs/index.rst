@@ -57,10 +57,38 @@ top-pins-1                top         DRC       \-     \-     \-     \-       0 
 bank-signoff-4            gmf_bank    sign-off  +32.5  0      +11.5  0        0     1,991 um2
 top-slack-1               top         slack     +2.0   0      +9.1   \-       \-    \-
 top-checks-4              flat        final     \-     \-     \-     \-       \-    \-
+rel5 (partition)          gmf_bank    sign-off  +43.8  0      +11.9  0        0     1,941 um2
+rel5 (top)                top         sign-off  +3.1   0      +6.9   0        0     \-
+rel5 (flat)               flat        final     +9.1   0      +0.9   \-       \-    \-
+bank-record-5             gmf_bank    sign-off  +43.8  0      +11.9  0        \-    1,941 um2
+top-eco-2                 top         final     +8.3   0      +6.3   0        \-    11,143 um2
+top-eco-2 (sign-off)      top         slack     +9.0   0      +6.5   \-       \-    \-
+top-eco-2 (flat)          flat        final     +14.0  0      +0.4   \-       \-    \-
+rel6 (partition)          gmf_bank    sign-off  +43.8  0      +11.9  0        0     1,941 um2
+rel6 (top)                top         sign-off  +9.0   0      +6.5   0        0     10,744 um2
+rel6 (flat)               flat        final     +14.0  0      +0.4   \-       \-    \-
+narrow-1                  gmf_bank    final     +52.1  0      +12.2  \-       \-    2,223 um2
+narrow-2                  gmf_bank    final     -21.6  -1176  +10.8  \-       \-    2,158 um2
+rel7 (partition)          gmf_bank    sign-off  +43.8  0      +11.9  0        0     1,941 um2
+rel7 (top)                top         sign-off  +9.0   0      +6.5   0        0     10,744 um2
+rel7 (flat)               flat        final     +14.0  0      +0.4   \-       \-    \-
 ========================= =========== ========= ====== ====== ====== ======== ===== ===========
 
-The runs after release-1 are no whole ``make signoff``; the section
-"After release 1.0" of ``closure.rst`` names the build that each read.
+The runs from top-checks-3 to top-checks-4 are no whole ``make
+signoff``; the section "After release 1.0" of ``closure.rst`` names the
+build that each read. Runs rel5, rel6 and rel7 are ``make signoff`` on
+clean checkouts of commits 1cf80eb, eeb8e1d and 943f126 (section
+"Closing runs"): rel5 failed the top's electrical check on one pin, and
+rel6 and rel7 passed every level and check, rel7 with rel6's layouts
+byte for byte and one more control mutant caught. Their top rows are sign-off's, their
+flat rows the check step's flat timing with sign-off's extraction, hold
+at FF. Run bank-record-5 is the ``--record`` run of the partition's
+figures on rel5's build. Run top-eco-2 is the ECO of commit eeb8e1d on
+rel5's routed database in a scratch tree; its sign-off row is the slack
+and electrical checks alone, and its flat row the project's flat timing
+with sign-off's extraction. Runs narrow-1 and narrow-2 are the partition's
+flow alone at 137.808 and 138.24 um wide in a scratch tree; the first
+stopped on its insertion limit, and both were set aside.
 Run top-checks-3 is the flat timing on closure-2's layouts with every
 register clocked in shift; top-pins-1 ran sign-off's DRC alone, and
 top-slack-1 its slack check alone.

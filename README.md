@@ -11,37 +11,36 @@ SRAMs) placed eight times.
 
 ![foremast_gmf routed: eight gmf_bank partitions (R0 east, MY west) beside the spine, SRAMs blue, standard cells orange](runs/foremast_gmf.png) ![gmf_bank routed: logic strip at the spine edge, check and data SRAM columns](runs/gmf_bank.png)
 
-**Not signed off.** Release 1.0 is tag `v1.0`, commit 7dd8411, from
-whose clean checkout `make signoff` gave the figures in the table below
-(run closure-2): `gmf_bank` SIGNOFF PASS (29 checks), `foremast_gmf`
-SIGNOFF OPEN on four DRC markers of rule V0.M1.AUX.3, and the partition
-budget check failing. The records are in `runs/closure.rst`. A run of
-`.ci/run` on a clean checkout of commit af97842 with an empty HOME passed
-13 of 13 steps in about 18 minutes and rebuilt both layouts to the same
-DEF, byte for byte, as closure-2.
+**Signed off.** `make signoff` on a clean checkout of commit 943f126
+(run rel7) gave SIGNOFF PASS at `gmf_bank` (29 checks) and at
+`foremast_gmf` (30 checks), and every project check passed: flat timing
+in both modes at SS and FF, the partition budgets, insertion delay, SLVT
+share, scan shift, four-state reset, every bank's latency, both
+floorplan checks and the hand-off views. Run rel6, the same on commit
+eeb8e1d, whose layouts are the same byte for byte, passed as well. The
+figures below are rel6's and rel7's; the records are in
+`runs/closure.rst`, section "Closing runs". Release 1.0 (tag `v1.0`,
+commit 7dd8411, run closure-2) was not signed off: its top was OPEN on
+four V0.M1.AUX.3 markers and its budget check failed.
+A run of `.ci/run` on a clean checkout of commit 943f126 with an empty
+HOME passed 13 of 13 steps in 18 minutes.
 
-**Since release 1.0** (commits 0b5f659 to 3930693, `runs/closure.rst`):
+Weak points that pass but are recorded:
 
-- The project's flat shift sessions left 31,082 of 35,422 registers
-  unclocked, behind clock gates whose test enable shift holds at 1; flat
-  shift timing had passed on the rest alone. They now time every
-  register, and fail if one has no clock (review row R26).
-- Both levels route with every V1 inside its M1 pin, which removes the
-  cause of V0.M1.AUX.3 (review row R19). Sign-off's DRC of a top built
-  so (run top-pins-1) saw no marker of it, and no other rule.
-- The partition's maximum port budgets are derived from the top's
-  delivery (review row R27). The partition built at them is SIGNOFF PASS
-  with 28 checks (run bank-signoff-4: setup +32.5 ps, hold +11.5 ps), and
-  its figures are recorded in `runs/signoff.csv`.
-- The top built on commit 3930693 was timed by sign-off's slack check
-  alone (run top-slack-1: setup +2.0 ps at SS, hold +9.1 ps at FF). Its
-  budget check misses by 0.4 ps on one group, a far copy's response data
-  at SS (run top-checks-4, listed), and passes in shift at both corners;
-  its flat timing was not finished.
-- The whole `make signoff` of commit 3930693 on a clean checkout was
-  started and stopped in the partition's flow, for want of time: no whole
-  sign-off of the top at this commit exists, and nothing here is signed
-  off beyond the partition.
+- Flat hold at FF is met by 0.4 ps, at `dsp_valid` into
+  `u_ingress.dsp_ready`, where sign-off reads +6.5 ps. Flat timing counts
+  the input budgets from the mean clock arrival over every register,
+  partition registers included, which lies earlier than the spine's.
+- The top's setup margin at SS is +9.0 ps in sign-off, against an aim of
+  10 ps that the partition (+43.8 ps) and flat timing (+14.0 ps) reach.
+  The derate on the uncommon clock paths of the input budgets limits it.
+- The partition's routed utilisation is 61.1%, 0.9 points under the 62%
+  target. Two narrower
+  builds (runs narrow-1 and narrow-2) took 1,000 to 1,900 more buffers
+  and came out at 62.6% and 62.1%, with an insertion or setup miss.
+- Three mutants survive the top's bench: each needs a write held at a
+  partition's bank head, which the spine never lets a write meet, and
+  the partition's own bench catches them (30 of 30).
 
 **RTL freeze.** The RTL is frozen at commit 37f75a3. A later RTL change
 must give its reason from a report, a review item or a failing test. The
@@ -60,24 +59,24 @@ took 1,700 cells out of it (`runs/closure.rst`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput, data beats per cycle | at least 0.9 | 1.00 (workload run, full tiles, 6 panels); sign-off's goal check passes | closure-2, 7dd8411 |
-| Main clock, SS 0.63 V 100 C, 5% OCV | 714 ps | partition +67.5 ps setup at SS, +12.0 ps hold at FF; top +7.0 ps setup at SS, +10.8 ps hold at FF (sign-off) | closure-2, 7dd8411 |
-| Flat timing, both levels with each copy's parasitics | no negative slack | func SS setup +21.8 ps, hold +26.7 ps; func FF hold +1.4 ps; shift read met with an eighth of the registers clocked (R26), and with every register clocked shift SS setup +520.0 ps, shift FF hold +10.8 ps | closure-2, 7dd8411; top-checks-3, 0b5f659 |
-| Partition port budgets delivered by the top | every group | every minimum delivered; write, response and scan input maxima exceeded by up to 97, 61 and 49 ps at SS, shift scan inputs by 333 ps (listed) | closure-2, 7dd8411 |
-| Insertion delay, both levels | at most 650 ps | 441 to 534 ps at partition flops and SRAMs, 514 to 553 ps at spine flops; partition share 152 to 229 ps (250), top to partition pins 286 to 309 ps (360) | closure-2, 7dd8411 |
-| Partition utilisation | 62% | 61.5% routed (own check, fill and decap left out) | bank-signoff-3, c67a386; closure-2 (same layout) |
-| Channels between partitions | at most 10 um | 4.99 um (routed) | closure-2 |
-| Block aspect | about 1.6:1, taller than wide | 442.8 x 708.5 um, 1.60 | closure-2 |
-| Layers | partition M1-M6, spine to M7, M8 and M9 supply only | 0 signal nets above M6 in the partition and above M7 at the top (own check, routed); sign-off's routing check passes at both levels | closure-2, 7dd8411 |
-| SLVT share | at most 32% per level | partition 4.8%, top 18.2% | closure-2, 7dd8411 |
-| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.41% (with every SRAM busy, 109.6 mW); top 1.92% on VSS, 1.14% on VDD | closure-2, 7dd8411 |
-| Every bank's read at the array port | 9 cycles after issue | 9 cycles, all eight banks, flat routed netlist | closure-2, 7dd8411 |
-| Scan shift | every chain | all 41 chains shift with their traced length, flat routed netlist | closure-2, 7dd8411 |
-| Four-state reset | no unknown control output | none, RTL and flat routed netlist | closure-2, 7dd8411 |
-| Equivalence with the RTL | both final netlists | proved at both levels by sign-off's equiv check | closure-2, 7dd8411 |
-| Coverage, 90% of lines and branches | both levels, each by its design bench | partition 100% lines, 100% branches (its own bench); top 99.8% lines, 98.6% branches | closure-2, 7dd8411 |
-| Mutants | 85% | partition 30 of 30, control 20 of 20; top 28 of 30, control 18 of 20 | closure-2, 7dd8411 |
-| DRC | no marker | partition: none in its sampled windows; top: **4 V0.M1.AUX.3** markers in the spine (listed), no other rule beyond a stock block's | closure-2, 7dd8411 |
+| Sustained throughput, data beats per cycle | at least 0.9 | 1.00 (workload run, full tiles, 6 panels); sign-off's goal check passes | rel7, 943f126 (rel6, eeb8e1d, the same) |
+| Main clock, SS 0.63 V 100 C, 5% OCV | 714 ps | partition +43.8 ps setup at SS, +11.9 ps hold at FF; top +9.0 ps setup at SS, +6.5 ps hold at FF (sign-off) | rel7, 943f126 (rel6, eeb8e1d, the same) |
+| Flat timing, both levels with each copy's parasitics | no negative slack | func SS setup +14.0 ps, hold +27.9 ps; func FF hold +0.4 ps; shift SS setup +527.1 ps; shift FF hold +10.9 ps, every register clocked | rel7, 943f126 (rel6, eeb8e1d, the same) |
+| Partition port budgets delivered by the top | every group | all 72 groups in both modes at SS and FF | rel7, 943f126 (rel6, eeb8e1d, the same) |
+| Insertion delay, both levels | at most 650 ps | 452 to 539 ps at partition flops and SRAMs, 512 to 553 ps at spine flops; partition share 149 to 210 ps (250), top to partition pins 303 to 328 ps (360) | rel7, 943f126 (rel6, eeb8e1d, the same) |
+| Partition utilisation | 62% | 61.1% routed (own check, fill and decap left out) | rel7, 943f126 (rel6, eeb8e1d, the same) |
+| Channels between partitions | at most 10 um | 4.99 um (routed) | rel7, 943f126 (rel6, eeb8e1d, the same) |
+| Block aspect | about 1.6:1, taller than wide | 442.8 x 708.5 um, 1.60 | rel7, 943f126 (rel6, eeb8e1d, the same) |
+| Layers | partition M1-M6, spine to M7, M8 and M9 supply only | 0 signal nets above M6 in the partition and above M7 at the top (own check, routed); sign-off's routing check passes at both levels | rel7, 943f126 (rel6, eeb8e1d, the same) |
+| SLVT share | at most 32% per level | partition 11.5%, top 15.5% | rel7, 943f126 (rel6, eeb8e1d, the same) |
+| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.39% on VSS, 0.31% on VDD (with every SRAM busy, 108.9 mW); top 1.91% on VSS, 1.14% on VDD | rel7, 943f126 (rel6, eeb8e1d, the same) |
+| Every bank's read at the array port | 9 cycles after issue | 9 cycles, all eight banks, flat routed netlist | rel7, 943f126 (rel6, eeb8e1d, the same) |
+| Scan shift | every chain | all 41 chains shift with their traced length, flat routed netlist | rel7, 943f126 (rel6, eeb8e1d, the same) |
+| Four-state reset | no unknown control output | none, RTL and flat routed netlist | rel7, 943f126 (rel6, eeb8e1d, the same) |
+| Equivalence with the RTL | both final netlists | proved at both levels by sign-off's equiv check | rel7, 943f126 (rel6, eeb8e1d, the same) |
+| Coverage, 90% of lines and branches | both levels, each by its design bench | partition 100% lines, 100% branches (its own bench); top 99.8% lines, 98.6% branches | rel7, 943f126 (rel6, eeb8e1d, the same) |
+| Mutants | 85% | partition 30 of 30, control 20 of 20; top 28 of 30, control 19 of 20 (rel6: 18 of 20, before the reset release check of review row R30) | rel7, 943f126 |
+| DRC | no marker | none judged at either level: partition in 51 of its 252 windows, top in 639 of its 3,195 (sign-off's sample) | rel7, 943f126 (rel6, eeb8e1d, the same) |
 
 Cell counts came out well below the plan's estimates: 8,890 cells per
 partition and 35,681 in the spine at synthesis, about 107,000 in all
