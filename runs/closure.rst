@@ -441,6 +441,21 @@ included, which lies earlier than the spine's own mean; sign-off, which
 reads the partitions through their timing views, reads the same path at
 +6.5 ps. The margin is thin, and a later build can flip it.
 
+Insertion delay in rel6 (and rel7), from the project's insertion check at
+SS with sign-off's extraction: the partition clock pins read
+
+============ ======== ======== ======== ======== ======== ======== ======== ========
+Copy         0        1        2        3        4        5        6        7
+============ ======== ======== ======== ======== ======== ======== ======== ========
+Arrival, ps  326.5    322.8    322.0    327.7    325.3    303.1    325.6    328.4
+============ ======== ======== ======== ======== ======== ======== ======== ========
+
+against the 360 ps share, the partitions' own share 149.0 to 210.2 ps
+(250 ps), and the largest arrival at any flop or SRAM clock pin across
+both levels is 553.1 ps at a spine flop, ``g_pair[2].u_request_station``
+(650 ps). No pin is over 360 ps, so the top's tree stays the tree
+builder's.
+
 Partition utilisation. At the 490 ps response budget the partition's
 routed utilisation fell to 61.1% by the project's check (62% target).
 Narrowing its width by whole 0.432 um steps was tried twice in a scratch
