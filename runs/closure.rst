@@ -423,6 +423,17 @@ Budget groups missed           12 of 56       0 of 72        0 of 72
 Top cells (flow count)         73,093         \-             75,330
 ============================== ============== ============== ==============
 
+Sign-off's slack report of rel6's top, worst path of each group at SS
+and of hold at FF:
+
+::
+
+  slack setup/func/SS 0.009001 ns (at least 0), dsp_data[379] to u_ingress.in_data[379]$_DFF_P_/D
+  slack output_setup/func/SS 0.08187 ns (at least 0), u_reset.rst$_DFF_P_/QN to meta_ready
+  slack hold/func/SS 0.027891 ns (at least 0), u_write_station.wr_wait[3]$_DFF_P_/QN to u_write_station.req_wr_data[426]$_DFF_P_/SI
+  slack hold/func/FF 0.00648 ns (at least 0), dsp_valid to u_ingress.dsp_ready$_DFF_P_/D
+  slack setup/shift/SS 0.52705 ns (at least 0), u_reg_file.read_data[31]$_DFFE_PP_/QN to u_reg_frontend.reg_rdata[31]$_DFFE_PP_/D
+
 The top's worst setup path at SS in rel6 is ``dsp_data[379]`` into
 ``u_ingress.in_data[379]`` (+9.0 ps), so the 10 ps aim is reached at the
 partition (+43.8 ps) and in flat timing (+14.0 ps), and missed at the
