@@ -477,9 +477,27 @@ the core's width, stayed under 62%: 61.9%) gave 14,319 cells against 12,447, uti
 where the flow stops. Three steps (138.24 um, run narrow-2, scaled 61.7%) gave 13,460
 cells, utilisation 62.1%, and setup -21.6 ps after the ECO. In both the
 narrower logic strip took 1,000 to 1,900 more hold and repair buffers from
-the tree stage on, which moved utilisation more than the width did. The
-width stays at 139.536 um, and the utilisation at 61.1%, 0.9 points under
-the 62% target.
+the tree stage on, which moved utilisation more than the width did. Two
+steps (138.672 um, run narrow-3, scaled 61.5%) gave 12,901 cells and
+utilisation 61.7%, with the partition's sign-off setup +36.6 ps at SS
+and hold +11.7 ps at FF, the top's +9.8 ps setup and +9.8 ps hold, and
+flat timing func SS +21.2 ps setup and func FF +0.6 ps hold. Its
+figures were recorded (runs bank-record-6 and top-record-1) and a whole
+``make signoff`` of that tree was started (run rel8), but the
+partition's sign-off failed its drop check:
+
+::
+
+  fail drop/VSS: 0.51529 % (at most 0.5), 3.61 mV at clkbuf_2_1__f__03952_ (110.97, 103.95)
+
+The worst point lies at a clock buffer in the second SRAM channel, where
+rel6 read 0.389% at a clock buffer beside the spine edge. Its cause was
+not traced: the supply grid's straps stand at a fixed pitch from the
+partition's edge, so that a narrower outline moves the channels against
+them, which may leave that channel with fewer straps; this was not
+measured. Run rel8 was stopped there, and none of the narrow- runs was
+taken. The width stays at 139.536 um, and the utilisation at 61.1%, 0.9
+points under the 62% target.
 
 Run rel7 is ``make signoff`` on a clean checkout of commit 943f126,
 which holds the top bench's reset release to the interface's sixth or

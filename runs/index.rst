@@ -72,6 +72,10 @@ narrow-2                  gmf_bank    final     -21.6  -1176  +10.8  \-       \-
 rel7 (partition)          gmf_bank    sign-off  +43.8  0      +11.9  0        0     1,941 um2
 rel7 (top)                top         sign-off  +9.0   0      +6.5   0        0     10,744 um2
 rel7 (flat)               flat        final     +14.0  0      +0.4   \-       \-    \-
+narrow-3                  gmf_bank    final     +3.9   0      +11.9  \-       \-    2,103 um2
+bank-record-6             gmf_bank    sign-off  +36.6  0      +11.7  0        \-    1,987 um2
+top-record-1              top         sign-off  +9.8   0      +9.8   0        \-    10,323 um2
+rel8 (partition)          gmf_bank    sign-off  +36.6  0      +11.7  0        0     1,987 um2
 ========================= =========== ========= ====== ====== ====== ======== ===== ===========
 
 The runs from top-checks-3 to top-checks-4 are no whole ``make
@@ -88,7 +92,13 @@ rel5's routed database in a scratch tree; its sign-off row is the slack
 and electrical checks alone, and its flat row the project's flat timing
 with sign-off's extraction. Runs narrow-1 and narrow-2 are the partition's
 flow alone at 137.808 and 138.24 um wide in a scratch tree; the first
-stopped on its insertion limit, and both were set aside.
+stopped on its insertion limit, and both were set aside. Run narrow-3 is
+both levels' flow at 138.672 um in a scratch tree, recorded by runs
+bank-record-6 and top-record-1 (``--record`` runs of the placement,
+routing, power, slack, size, constrained and exceptions checks), and
+rel8 is ``make signoff`` of that tree, whose partition sign-off failed
+its drop check (VSS 0.515%, limit 0.5%); rel8 was stopped there and the
+width was not taken.
 Run top-checks-3 is the flat timing on closure-2's layouts with every
 register clocked in shift; top-pins-1 ran sign-off's DRC alone, and
 top-slack-1 its slack check alone.

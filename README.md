@@ -35,9 +35,12 @@ Weak points that pass but are recorded:
   10 ps that the partition (+43.8 ps) and flat timing (+14.0 ps) reach.
   The derate on the uncommon clock paths of the input budgets limits it.
 - The partition's routed utilisation is 61.1%, 0.9 points under the 62%
-  target. Two narrower
-  builds (runs narrow-1 and narrow-2) took 1,000 to 1,900 more buffers
-  and came out at 62.6% and 62.1%, with an insertion or setup miss.
+  target. Three narrower builds were tried: four and three grid steps
+  (runs narrow-1 and narrow-2) took 1,000 to 1,900 more buffers and came
+  out at 62.6% and 62.1%, with an insertion or setup miss; two steps
+  (run narrow-3) gave 61.7% and met timing at both levels, but the
+  partition's sign-off of it failed its drop check, 0.515% on VSS against
+  0.5% (run rel8), for a cause not traced.
 - Three mutants survive the top's bench: each needs a write held at a
   partition's bank head, which the spine never lets a write meet, and
   the partition's own bench catches them (30 of 30).
