@@ -23,7 +23,8 @@ figures below are rel6's and rel7's; the records are in
 commit 7dd8411, run closure-2) was not signed off: its top was OPEN on
 four V0.M1.AUX.3 markers and its budget check failed.
 A run of `.ci/run` on a clean checkout of commit 943f126 with an empty
-HOME passed 13 of 13 steps in 18 minutes.
+HOME passed 13 of 13 steps in 18 minutes. The commits after 943f126
+change only documents, records and the layout pictures.
 
 Weak points that pass but are recorded:
 
