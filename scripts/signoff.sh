@@ -7,6 +7,7 @@ export TMPDIR=/tmp
 build=${BUILD:-build}
 jobs=${SIGNOFF_JOBS:-8}
 skip_runs=${SIGNOFF_SKIP_RUNS:-0}
+release=${SIGNOFF_RELEASE:-0}
 make=${MAKE:-make}
 logs=$build/signoff_logs
 mkdir -p "$logs"
@@ -51,7 +52,9 @@ signoff_run() {
   local start=$SECONDS
   local log=$logs/signoff_$level.log
   echo "signoff: start sign-off of $level at $(now), log $log"
-  signoff run "$config/$level.toml" --out "$build/signoff/$level" -j "$jobs" > "$log" 2>&1
+  local bars=()
+  [ "$release" = 1 ] && bars=(--release)
+  signoff run "$config/$level.toml" --out "$build/signoff/$level" -j "$jobs" "${bars[@]}" > "$log" 2>&1
   local last
   last=$(grep '^SIGNOFF ' "$log" | tail -n 1)
   local word
@@ -89,6 +92,7 @@ else
   esac
 fi
 echo "signoff: build folder $build, sign-off with -j $jobs, configurations in $config"
+[ "$release" = 1 ] && echo "signoff: both levels run with the release bars (--release)"
 
 # Build the partition, then sign it off while the top is built
 rm -f "$logs"/verdict_*
