@@ -15,6 +15,7 @@ include scripts/checks.mk
 include scripts/floorplan_selftest.mk
 include flow/handoff.mk
 include scripts/pin_order.mk
+include scripts/census.mk
 
 .PHONY: help lint sim check-bench check-early check-floorplan ci signoff
 
