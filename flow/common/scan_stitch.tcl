@@ -1,9 +1,50 @@
 # Scan chains by place
 
 # Stitch the scan flops into one chain for each scan_in port. The flops are
-# cut into bands of equal count by height, and each band is walked in short
-# columns, up one and down the next, so that every hop is short. The chains
-# invert at every flop, since SDFH has only QN.
+# cut into bands of equal count by height. Within a band the flops are
+# taken one clock gating domain at a time, the domains from west to east,
+# and each domain is walked in short columns, up one and down the next, so
+# that every hop is short. The chains invert at every flop, since SDFH has
+# only QN.
+#
+# A hop between two gating domains joins flops whose clocks come down
+# different branches of the tree. On the routed partition of release 1.0.1
+# (run rel9), 254 of its 311 such hops needed hold buffers (26 ps median
+# between capture and launch clock at FF), against 76 of 362 hops between
+# leaves of one domain and none of 2,120 hops on one leaf. Taking the
+# domains one at a time leaves at most one such hop for each domain in a
+# band.
+proc flow_scan_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return free
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set input ""
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal]} {
+        set input $term
+        break
+      }
+    }
+    if {$input eq ""} {
+      return free
+    }
+    set net [$input getNet]
+  }
+  return free
+}
+
 proc flow_scan_stitch {in_prefix out_prefix} {
   set block [ord::get_db_block]
   set inputs [lsort -dictionary [lmap term [$block getBTerms] {
@@ -32,19 +73,34 @@ proc flow_scan_stitch {in_prefix out_prefix} {
   for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$count * $chain / $chains}]
     set last [expr {$count * ($chain + 1) / $chains - 1}]
-    set band [lsort -integer -index 1 [lrange $flops $first $last]]
-
-    # Walk the band in columns of about the square root of its count
-    set column_size [expr {max(1, int(sqrt([llength $band])))}]
-    set order {}
-    set upward 1
-    for {set start 0} {$start < [llength $band]} {incr start $column_size} {
-      set column [lsort -integer -index 2 [lrange $band $start [expr {$start + $column_size - 1}]]]
-      if {!$upward} {
-        set column [lreverse $column]
+    # Split the band by gating domain, domains in order of their mean x
+    set domains {}
+    foreach item [lrange $flops $first $last] {
+      dict lappend domains [flow_scan_domain [lindex $item 0]] $item
+    }
+    set ranked {}
+    dict for {domain members} $domains {
+      set sum 0
+      foreach item $members {
+        incr sum [lindex $item 1]
       }
-      lappend order {*}$column
-      set upward [expr {!$upward}]
+      lappend ranked [list $domain [expr {double($sum) / [llength $members]}]]
+    }
+
+    # Walk each domain in columns of about the square root of its count
+    set order {}
+    foreach entry [lsort -real -index 1 $ranked] {
+      set band [lsort -integer -index 1 [dict get $domains [lindex $entry 0]]]
+      set column_size [expr {max(1, int(sqrt([llength $band])))}]
+      set upward 1
+      for {set start 0} {$start < [llength $band]} {incr start $column_size} {
+        set column [lsort -integer -index 2 [lrange $band $start [expr {$start + $column_size - 1}]]]
+        if {!$upward} {
+          set column [lreverse $column]
+        }
+        lappend order {*}$column
+        set upward [expr {!$upward}]
+      }
     }
 
     # Join each scan input to the output before it
@@ -72,7 +128,7 @@ proc flow_scan_stitch {in_prefix out_prefix} {
       flow_remove_unread $old
     }
     $port connect $source
-    puts "scan stitch: chain $chain has [llength $order] flops"
+    puts "scan stitch: chain $chain has [llength $order] flops in [dict size $domains] gating domains"
   }
 }
 

@@ -5,8 +5,12 @@
 # crosses a clock domain. Every chain starts and ends on the south edge,
 # where its ports are: the clk flops are cut into eight strips of equal
 # count from west to east, and each strip is walked north along its west
-# half and back south along its east half. The chains invert at every flop,
-# since SDFH has only QN.
+# half and back south along its east half. Each half is taken one clock
+# gating domain at a time, the domains in order of their mean height, so
+# that few hops join flops on different branches of the tree: on the routed
+# top of release 1.0.1 (run rel9), 3,615 of its 3,672 hops between gating
+# domains needed hold buffers, against 16 of 7,205 hops on one leaf. The
+# chains invert at every flop, since SDFH has only QN.
 
 # Name the clock port that reaches a flop, through clock gates and buffers
 proc spine_clock_port {inst} {
@@ -109,12 +113,34 @@ proc flow_stitch_spine {} {
     set last [expr {$count * ($strip + 1) / $strips - 1}]
     set members [lrange $flops $first $last]
     set middle [expr {[llength $members] / 2}]
-    set north [lsort -integer -index 2 [lrange $members 0 [expr {$middle - 1}]]]
-    set south [lsort -integer -decreasing -index 2 [lrange $members $middle end]]
+    set north [spine_by_domain [lrange $members 0 [expr {$middle - 1}]] 0]
+    set south [spine_by_domain [lrange $members $middle end] 1]
     spine_stitch_chain $block [expr {39 - $strip}] [concat $north $south]
   }
 
   # The reg_clk flops sit together in the south cluster: walk them by rows
-  set register_flops [lsort -integer -index 2 [dict get $domains reg_clk]]
-  spine_stitch_chain $block 40 $register_flops
+  spine_stitch_chain $block 40 [spine_by_domain [dict get $domains reg_clk] 0]
+}
+
+# Order flops by gating domain, the domains by their mean height, and the
+# flops of a domain by height: northwards, or southwards if asked
+proc spine_by_domain {flops southward} {
+  set groups {}
+  foreach item $flops {
+    dict lappend groups [flow_scan_domain [lindex $item 0]] $item
+  }
+  set ranked {}
+  dict for {domain members} $groups {
+    set sum 0
+    foreach item $members {
+      incr sum [lindex $item 2]
+    }
+    lappend ranked [list $domain [expr {double($sum) / [llength $members]}]]
+  }
+  set direction [expr {$southward ? "-decreasing" : "-increasing"}]
+  set order {}
+  foreach entry [lsort -real $direction -index 1 $ranked] {
+    lappend order {*}[lsort -integer $direction -index 2 [dict get $groups [lindex $entry 0]]]
+  }
+  return $order
 }
