@@ -14,10 +14,29 @@ proc flow_eco_open_rows {} {
 }
 
 # Legalise the new cells around those that stand, fill the rows again and
-# route the changed nets on the guides
-proc flow_eco_close_rows {standing} {
+# route the changed nets on the guides. A padding of one or more sites keeps
+# that room free beside each new cell, as the top's placement does for
+# every cell: without it, a trial of the top's ECO (run dev-top-2) left
+# three pins among the dense ingress cells that the router could not reach
+# through any seed.
+proc flow_eco_close_rows {standing {padding 0}} {
   foreach inst $standing {
     $inst setPlacementStatus LOCKED
+  }
+  if {$padding} {
+    set locked [dict create]
+    foreach inst $standing {
+      dict set locked [$inst getName] 1
+    }
+    set new_cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $locked [$inst getName]]} {
+        lappend new_cells [$inst getName]
+      }
+    }
+    if {[llength $new_cells]} {
+      set_placement_padding -instances [get_cells $new_cells] -left $padding -right $padding
+    }
   }
   detailed_placement
   foreach inst $standing {
@@ -48,4 +67,62 @@ proc flow_eco_write {violations} {
   if {$violations || $antennas} {
     error "eco: the layout is written, but $violations router and $antennas antenna violations are left"
   }
+}
+
+# Take out the hold buffers that the routed layout does not need
+# Hold is repaired at the tree and global-route stages on estimated wires
+# and clock arrivals, with margins for the extraction to come, and a buffer
+# put in there may stand on a path that the extracted layout holds anyway.
+# Each hold buffer (hold<N>) is taken out if the worst hold slack through
+# its output, less its own delay and an allowance for the joined wire,
+# stays at keep or more. The buffers with the most to spare go first, and
+# the timer reads the slack again before each removal, so a buffer ahead of
+# a fork answers for every endpoint behind it, and the second buffer of a
+# chain for the first one taken. Ports' nets are kept. Needs the extracted
+# parasitics. Returns the number of buffers taken out.
+proc flow_trim_hold_buffers {keep allowance} {
+  proc hold_surplus {name} {
+    set input [get_pins $name/A]
+    set output [get_pins $name/Y]
+    set delay 0.0
+    foreach edge {rise fall} {
+      set delay [expr {max($delay, [get_property $output arrival_min_$edge] - [get_property $input arrival_min_$edge])}]
+    }
+    return [expr {[get_property $output slack_min] - $delay}]
+  }
+  set ranked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![regexp {^hold[0-9]+$} $name]} {
+      continue
+    }
+    set ports 0
+    foreach term [$inst getITerms] {
+      if {[$term getSigType] in {POWER GROUND} || [$term getNet] eq "NULL"} {
+        continue
+      }
+      if {[llength [[$term getNet] getBTerms]]} {
+        set ports 1
+      }
+    }
+    if {!$ports} {
+      lappend ranked [list $name [hold_surplus $name]]
+    }
+  }
+  set taken 0
+  foreach item [lsort -real -decreasing -index 1 $ranked] {
+    set name [lindex $item 0]
+    if {[hold_surplus $name] - $allowance < $keep} {
+      continue
+    }
+    # remove_buffers with no instance takes every buffer out, so it is
+    # called with one name that resolved above
+    remove_buffers $name
+    if {[llength [get_cells -quiet $name]]} {
+      error "hold trim: $name was not taken out"
+    }
+    incr taken
+  }
+  puts "eco: $taken of [llength $ranked] hold buffers taken out, each leaving $keep ps of hold with $allowance ps for its wire"
+  return $taken
 }

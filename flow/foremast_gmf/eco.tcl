@@ -15,6 +15,7 @@ set_propagated_clock [all_clocks]
 # Leave out the router's crosstalk cures
 flow_hook_noise_cures_off
 
+
 # Time the routed layout with its extracted wires
 # The wires were extracted at the end of the detailed route, since an
 # extraction here would drop the router's patches from this database. The
@@ -27,6 +28,23 @@ flow_report 5_4_eco_before
 # Cells that stand keep their places, so that only the new buffers move.
 set standing [flow_eco_open_rows]
 repair_design
+
+# Take out the hold buffers that the extracted layout does not need
+# The tree and global-route stages repair hold on estimates with margins,
+# and on the routed top of release 1.0.1 (run rel9) most of their 19,500
+# hold buffers stood on paths that kept several times their margin. Each
+# path keeps the 8 ps that the repair below asks, the port inputs against
+# the flat reference as there, and 2 ps more for the joined wire.
+set clock_inputs [concat $::array_inputs $::descriptor_inputs $::dispatch_inputs]
+set_input_delay {*}$::outside_early -min -8 $clock_inputs
+flow_trim_hold_buffers 8 2
+set_input_delay {*}$::outside_early -min 0 $clock_inputs
+set standing [lmap inst $standing {
+  if {[catch {$inst getName}]} {
+    continue
+  }
+  set inst
+}]
 
 # Repair the paths inside the block to 20 ps first
 # The reroute below took 6 ps from a partition's response path, and
@@ -53,7 +71,6 @@ repair_timing -setup -skip_pin_swap -setup_margin 10
 # inputs' hold 5.7 ps short at FF where this view read them 7.8 ps over
 # (run top-flat-1). Their minimum delay is taken 8 ps early for the repair
 # alone.
-set clock_inputs [concat $::array_inputs $::descriptor_inputs $::dispatch_inputs]
 set_input_delay {*}$::outside_early -min -8 $clock_inputs
 repair_timing -hold -hold_margin 8
 set_input_delay {*}$::outside_early -min 0 $clock_inputs
@@ -69,7 +86,7 @@ repair_timing -hold -hold_margin 4
 puts "eco: [top_buffer_ports] port buffers put back"
 
 # Legalise the new cells around those that stand and fill the rows again
-flow_eco_close_rows $standing
+flow_eco_close_rows $standing 1
 
 # Route the data nets again from their guides
 # An incremental detailed route around the resized cells and new buffers
@@ -144,7 +161,7 @@ foreach round {1 2 3 4} {
   if {$over} {
     repair_design
   }
-  flow_eco_close_rows $standing
+  flow_eco_close_rows $standing 1
   if {$round == 1 || $over} {
     flow_eco_route M7 $::flow_pin_access
     set violations [top_route_knots $flow_reports/5_4_eco_drc.rpt]

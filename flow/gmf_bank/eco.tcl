@@ -16,11 +16,20 @@ write_spef $flow_dir/5_4_eco_before.spef
 read_spef $flow_dir/5_4_eco_before.spef
 read_sdc $::env(FLOW_SDC)
 
-# Free the rows and repair hold at both corners
+# Free the rows, take out the hold buffers that the extracted layout does
+# not need, and repair hold at both corners
 # The margin is 7 ps, since rerouting takes about 1 ps back and the top's
-# flat timing needs 6 ps in hand. Cells that stand keep their places, so
-# that only the new buffers move.
+# flat timing needs 6 ps in hand; the trim leaves each path that much and
+# 2 ps more for the wire that joins the buffer's two nets. Cells that stand
+# keep their places, so that only the new buffers move.
 set standing [flow_eco_open_rows]
+flow_trim_hold_buffers 7 2
+set standing [lmap inst $standing {
+  if {[catch {$inst getName}]} {
+    continue
+  }
+  set inst
+}]
 repair_timing -hold -hold_margin 7
 flow_eco_close_rows $standing
 
