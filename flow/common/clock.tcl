@@ -116,3 +116,68 @@ proc flow_attach_macro_clocks {pins port buffer cts_args} {
   return [$branch getName]
 }
 
+# Report how far the macros' clock leads the registers that drive their
+# inputs: the mean and range of the latest clock arrival (slow corner) and of
+# the earliest (fast corner) at the macros' clock pins and at the clock pins
+# of the registers in their input fan-in. Needs propagated clocks and
+# parasitics.
+proc flow_report_macro_lead {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend names [$inst getName]
+    }
+  }
+  if {![llength $names]} {
+    return
+  }
+  set macros [get_cells $names]
+  set macro_clocks [get_pins -of_objects $macros -filter "is_clock == 1"]
+
+  # Walk back from the macros' signal inputs through the logic to the
+  # registers, which are the cells with a CLK pin
+  set block [ord::get_db_block]
+  set pending {}
+  foreach name $names {
+    foreach term [[$block findInst $name] getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        lappend pending [$term getNet]
+      }
+    }
+  }
+  set seen {}
+  set registers {}
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      if {[$inst findITerm CLK] ne "NULL"} {
+        dict set registers [$inst getName] 1
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend pending [$input getNet]
+        }
+      }
+    }
+  }
+  set driver_clocks [lmap name [dict keys $registers] {get_pins $name/CLK}]
+  foreach {edge property} {late arrival_max_rise early arrival_min_rise} {
+    foreach name {macros drivers} pins [list $macro_clocks $driver_clocks] {
+      set values [lmap pin $pins {get_property $pin $property}]
+      set $name [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+    }
+    puts [format "clock lead, %s arrival: macro clocks %.1f ps (%.1f to %.1f, %d pins), their input registers %.1f ps (%.1f to %.1f, %d pins), lead %.1f ps" \
+      $edge {*}$macros {*}$drivers [expr {[lindex $drivers 0] - [lindex $macros 0]}]]
+  }
+}

@@ -45,6 +45,7 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
+flow_report_macro_lead
 set late_pins [clock_insertion_report clk 250 $flow_reports/5_1_cts_insertion.rpt SS]
 if {$late_pins} {
   puts "cts: $late_pins clock pins over the 250 ps insertion budget"
