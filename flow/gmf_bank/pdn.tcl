@@ -11,6 +11,35 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Set the M5 straps out from the east data column
+# The SRAM columns are placed from the east edge inwards, so with the
+# straps counted from the west edge a narrower outline slid every channel
+# against them. At 138.672 um (run narrow-3, rebuilt as run n3-ir) the
+# ground strap at the east end of the second channel fell 0.2 um past the
+# end of the channel's rows and lost its 311 via stacks to the rails, so
+# that channel's cells, which drew 2.03 mW against 1.63 mW at 139.536 um,
+# reached ground through three straps instead of four, and the drop at its
+# clock buffer read 0.515% against the 0.5% share. Measured from the
+# column, each channel keeps four of each.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set east_column ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set x [lindex [$inst getLocation] 0]
+    if {$east_column eq "" || $x > $east_column} {
+      set east_column $x
+    }
+  }
+}
+if {$east_column eq ""} {
+  error "pdn: no SRAM placed to set the straps out from"
+}
+set core_x [[$block getCoreArea] xMin]
+set strap_m5_offset [format %.3f [expr {fmod(double($east_column - $core_x) / $dbu - $strap_m5_lead, $strap_m5_pitch)}]]
+puts [format "pdn: M5 straps set out from the east data column at %.3f um, offset %s um" \
+  [expr {double($east_column) / $dbu}] $strap_m5_offset]
+
 # Cell grid
 # Rails on M1 and M2 follow the rows, M5 straps cross them, and M6 straps
 # carry the partition's supply pins, which the top joins from M7.
@@ -45,7 +74,6 @@ pdngen
 # 36 nm from the wires at the pins, where the deck asks 40 nm end to end and
 # the router sees no fault. Vias with an M4 pad within one M4 pitch of the
 # signal pins are removed, and every bar keeps its vias to the other straps.
-set block [ord::get_db_block]
 set clearance [expr {round(0.048 * [$block getDbUnitsPerMicron])}]
 set pin_edges {}
 foreach inst [$block getInsts] {
