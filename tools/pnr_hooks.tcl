@@ -31,3 +31,19 @@ proc flow_hook_spend_area {} {
 proc flow_hook_tree_bounds {} {
   return {-max_skew 30 -max_slew 60}
 }
+
+# Repair hold to a margin, and to no more (both levels, every repair stage)
+# With a margin of 0 or more, the router's repair_timing -hold also pads
+# every endpoint that meets hold narrowly, for coupling and variation
+# (RSZ-9495), which no limit of the project asks for and which the
+# extracted layout does not show: after the partition's ECO had taken out
+# 574 hold buffers that the routed layout did not need, that padding put
+# 546 back (run dev-bank-5). A margin just under 0 leaves it out, so the
+# margin asked is added to the clocks' hold uncertainty for the repair and
+# taken off again after it. The base is the SDCs' hold uncertainty.
+proc flow_hook_repair_hold {margin} {
+  set base $::flow_hold_uncertainty
+  set_clock_uncertainty -hold [expr {$base + $margin}] [all_clocks]
+  repair_timing -hold -hold_margin -0.01
+  set_clock_uncertainty -hold $base [all_clocks]
+}
