@@ -18,6 +18,10 @@ puts "setup: $flow_level, corners $flow_corners"
 
 set_thread_count $::env(FLOW_THREADS)
 
+# The hold uncertainty that every SDC of the project sets, in ps, which
+# hold repair raises by its margin for the repair alone
+set flow_hold_uncertainty 8
+
 # Read the router's own settings, which define procedures only
 if {[info exists ::env(FLOW_HOOKS)]} {
   foreach hook $::env(FLOW_HOOKS) {

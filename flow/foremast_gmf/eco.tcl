@@ -72,13 +72,13 @@ repair_timing -setup -skip_pin_swap -setup_margin 10
 # (run top-flat-1). Their minimum delay is taken 8 ps early for the repair
 # alone.
 set_input_delay {*}$::outside_early -min -8 $clock_inputs
-repair_timing -hold -hold_margin 8
+flow_hook_repair_hold 8
 set_input_delay {*}$::outside_early -min 0 $clock_inputs
 
 # Repair hold again against the block's own reference
 # The repair above passes by an input that the flat reference leaves no
 # room for, which then keeps sign-off's hold with 4 ps in hand.
-repair_timing -hold -hold_margin 4
+flow_hook_repair_hold 4
 
 # Buffer the ports again
 # The repairs after placement rebuilt the logic at a few ports, the kept

@@ -27,7 +27,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin 10
 repair_timing -setup
-repair_timing -hold -hold_margin 12
+flow_hook_repair_hold 12
 detailed_placement
 check_placement -verbose
 

@@ -40,7 +40,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 6
+flow_hook_repair_hold 6
 detailed_placement
 check_placement -verbose
 

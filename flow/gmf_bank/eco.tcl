@@ -30,7 +30,7 @@ set standing [lmap inst $standing {
   }
   set inst
 }]
-repair_timing -hold -hold_margin 7
+flow_hook_repair_hold 7
 flow_eco_close_rows $standing
 
 # Route the new and changed nets

@@ -19,7 +19,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 10
+flow_hook_repair_hold 10
 detailed_placement
 check_placement -verbose
 
