@@ -7,6 +7,6 @@
 CENSUS_STAGE ?= 6_final
 
 .PHONY: census-gmf_bank census-foremast_gmf
-census-%:
+census-gmf_bank census-foremast_gmf: census-%:
 	$(call flow_env,$*) FLOW_CORNERS="SS FF" FLOW_MODE=flow CENSUS_STAGE=$(CENSUS_STAGE) CENSUS_SPEF='$(CENSUS_SPEF_$*)' \
 	  $(PNR_RUN) scripts/hold_census.tcl 2>&1 | grep -E '^(census|Error)' ; exit $${PIPESTATUS[0]}

@@ -23,6 +23,12 @@
 # for the corner), CENSUS_OUT (report file).
 
 source flow/common/setup.tcl
+# A level's SDC times its ports against the registers' mean clock arrival
+# once the tree is built, by the level's own procedures where it has them
+if {[file exists flow/$flow_level/references.tcl]} {
+  source flow/$flow_level/references.tcl
+}
+set ::clock_tree_built 1
 set stage 6_final
 if {[info exists ::env(CENSUS_STAGE)] && $::env(CENSUS_STAGE) ne ""} {
   set stage $::env(CENSUS_STAGE)
@@ -40,6 +46,7 @@ if {[info exists ::env(CENSUS_SPEF)] && $::env(CENSUS_SPEF) ne ""} {
 } else {
   estimate_parasitics -placement
 }
+read_sdc $::env(FLOW_SDC)
 
 set block [ord::get_db_block]
 proc census_is_hold {inst} {
@@ -224,12 +231,13 @@ foreach class $classes {
     if {$path eq "" || ![$path is_check]} {
       continue
     }
-    set start [[$path startpoint] pin]
-    set clock_pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects $start] -filter "name == CLK"]
-    if {[get_property $start direction] eq "output" && [llength $clock_pin]} {
-      set start $clock_pin
+    # A port launches at its data arrival, a register at its clock pin
+    set first [lindex [$path points] 0]
+    set launch [expr {[$first arrival] * 1e12}]
+    set clock_pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects [$first pin]] -filter "name == CLK"]
+    if {[llength $clock_pin]} {
+      set launch [get_property $clock_pin arrival_min_rise]
     }
-    set launch [get_property $start arrival_min_rise]
     set capture [expr {([$path target_clk_delay] - [$path check_crpr]) * 1e12}]
     set arrival [expr {[$path data_arrival_time] * 1e12}]
     lappend skew($class) [expr {$capture - $launch}]
