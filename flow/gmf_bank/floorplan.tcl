@@ -23,12 +23,17 @@ flow_read_stage synth
 #
 # Port budgets with their derived minimum delays took 1,700 cells out, and
 # the core fell to 60.9%, so the width was narrowed by six steps of the
-# 0.432 um macro grid to 139.536 um.
+# 0.432 um macro grid to 139.536 um. With the hold buffers that the routed
+# layout does not need taken out again (eco.tcl) and the supply straps set
+# out from the SRAM columns (pdn.tcl), four more steps to 137.808 um give
+# 61.8% by the project's check (run dev-bank-6); five steps gave 62.1% by
+# the flow's count but left hold at FF 3 ps short of the repair's margin
+# (run trial-w5).
 #
 # The height holds two 84 um SRAMs with about 2 um at each end. The core
 # stands one row inside the die at the bottom and the top, so that the
 # supply rails on the row edges stay within the outline.
-set die_width 139.536
+set die_width 137.808
 set die_height 172.8
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
