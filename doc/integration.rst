@@ -16,7 +16,7 @@ Outline and layers
 Level              Outline (um)           Layers
 ================== ====================== ===================================================
 ``foremast_gmf``   442.8 x 708.48         Signals up to M7, supply on M1, M2 and M5 to M9
-``gmf_bank``       139.536 x 172.8        Signals up to M6, supply on M1, M2, M5 and M6
+``gmf_bank``       137.808 x 172.8        Signals up to M6, supply on M1, M2, M5 and M6
 ================== ====================== ===================================================
 
 The block uses every layer up to M9, so no wire of yours can pass over

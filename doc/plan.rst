@@ -372,10 +372,13 @@ Core at 62%                                                     24,477
 With the height set by two 84 um SRAMs and about 2 um at each end
 (172.8 um), the width was 142.128 um on the 0.432 um macro grid. The
 derived port budgets (see ``doc/integration.rst``) took 1,700 cells out,
-so the width is now 139.536 um, six steps of that grid narrower. The ten
+so the width became 139.536 um, six steps of that grid narrower. With
+the hold buffers that the routed layout does not need taken out and the
+supply straps set out from the SRAM columns (see Clock arrivals and hold,
+and Power), four more steps give 137.808 um at 61.8%. The ten
 SRAMs stand in five columns two high, four columns of two
 ``fakeram_256x128`` and one of the two ``fakeram_256x64``. From the spine
-edge, a logic strip of about 28.5 um comes first, then the check column,
+edge, a logic strip of about 26.8 um comes first, then the check column,
 the first data column, a 12.96 um channel, two data columns, a second
 channel and the last data column. Each channel is faced by the pin edges
 of the columns on both sides, and the raw data registers sit in it. The
@@ -389,7 +392,11 @@ and M6, in the same order for all eight placements, with the clock pin at the
 middle of the edge. The partition has about 1,060 signal pins against
 about 6,300 tracks of M4 and M6 along its 172 um edge. Partition signals
 use M1 to M6, and its supply straps run on M5 and M6 with the supply pins
-on M6.
+on M6. The M5 pairs are set out from the east data column, whose place the
+grid script finds by query, so that each SRAM channel's rows meet four
+ground and four supply straps at any width: counted from the die's west
+edge, a narrower outline once left the second channel's rows one ground
+strap short.
 
 Block
 ~~~~~
@@ -449,6 +456,46 @@ edge, and they must also arrive within the 250 ps. Write the partition's timing 
 without ``set_driving_cell`` on ``clk``, because the view would otherwise
 count that driving cell into each arc and show the top a boundary hold
 that flat timing does not.
+
+Clock arrivals and hold
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold is met by clock arrivals first and by delay cells only where the
+arrivals cannot give it. ``make census-LEVEL`` counts a layout's hold
+buffers by the class of endpoint that they hold and gives, for each class,
+the capture clock's arrival less the launch at FF, with the derate and the
+common-path credit. The plan for each class, with the figures of release
+1.0.1 (run rel9) that it answers:
+
+=============================== ========================================= =============================================
+Class                           Cause (run rel9)                          Plan
+=============================== ========================================= =============================================
+Scan shift, both levels         Chains stitched by place crossed clock    Each chain band is walked one gating domain
+                                gating domains: 254 of 311 such hops      at a time (``flow/common/scan_stitch.tcl``,
+                                held in the partition, 3,615 of 3,672 at  ``flow/foremast_gmf/scan_chains.tcl``), the
+                                the top, capture 26 ps (median, FF) after domains found by query from each flop's clock
+                                launch; hops on one leaf needed none      net
+Over-repair, both levels        The tree and global-route stages repair   The ECO trims every hold buffer whose path
+                                on estimates with margins, and the        keeps the ECO's margin and 2 ps for the joined
+                                router also pads every endpoint that      wire on the extracted layout
+                                meets hold narrowly: 615 of the           (``flow_trim_hold_buffers``), and every stage
+                                partition's 805 buffers stood on paths    repairs to its margin alone
+                                that kept their own delay and 9 ps more   (``flow_hook_repair_hold``)
+SRAM inputs, partition          The SRAMs ask 50 ps of hold. Their        The SRAM clock pins hang on a branch from the
+                                branch leads the registers that drive     earliest free net of the tree
+                                them by 17 ps at FF (49 ps at SS), so     (``flow_attach_macro_clocks``), and the tree
+                                the capture clock comes 7 ps after the    stage prints the lead (``flow_report_macro_lead``).
+                                launch with the derate                    The tree builder balances any branch against
+                                                                          the registers, so the SRAMs' need is met by
+                                                                          buffers at their inputs
+Input ports, top                The budgets count from the mean register; Kept: the window is the budget's, less the
+                                the capture registers' clock path shares  derate on the whole uncommon clock path (about
+                                only the root with it, so the 5% derate   55 ps at SS and 35 ps at FF), and the flat
+                                falls on the whole of both paths          reference asks 16 ps more hold
+Partition responses, top        Response stations are balanced to the     Kept: the buffers hold paths with over 400 ps
+                                partitions' mean arrival and capture      of setup; the trim takes those that the
+                                18 ps after a partition's output at FF    extracted layout does not need
+=============================== ========================================= =============================================
 
 Power
 -----
@@ -533,7 +580,7 @@ Floorplan, and are the ones that the routed layouts use.
 ================== =================== ================ ====================================
 Level              Outline (um)        Die area (um2)   Figures at the routed layout
 ================== =================== ================ ====================================
-``gmf_bank``       139.536 x 172.8     24,112           Utilisation 61.5% (cells, taps and
+``gmf_bank``       137.808 x 172.8     23,813           Utilisation 61.8% (cells, taps and
                                                         SRAMs over the core)
 ``foremast_gmf``   442.8 x 708.48      313,715          Aspect 1.60:1, channels 4.99 um
 ================== =================== ================ ====================================
