@@ -9,19 +9,19 @@ foremast_gmf,bench_random64_beats_per_cycle,1
 foremast_gmf,bench_random64_padded_beats,44544
 foremast_gmf,bench_random64_slices_per_cycle,0.2689
 foremast_gmf,bench_slices_per_cycle,1
-foremast_gmf,cell_area_um2,10726.3
+foremast_gmf,cell_area_um2,10744.4
 foremast_gmf,core_area_um2,106986
 foremast_gmf,die_area_um2,313715
 foremast_gmf,excepted_endpoints,220
 foremast_gmf,exceptions,28
-foremast_gmf,hold_slack_ns,0.009291
+foremast_gmf,hold_slack_ns,0.00648
 foremast_gmf,max_delays_ns,8.571
 foremast_gmf,period_ns,0.714
-foremast_gmf,power_mw,954.169
-foremast_gmf,setup_slack_ns,-0.00303
-foremast_gmf,synth_cells,35457
+foremast_gmf,power_mw,949.062
+foremast_gmf,setup_slack_ns,0.009001
+foremast_gmf,synth_cells,35953
 foremast_gmf,timed_endpoints,62958
-foremast_gmf,wire_length_um,2.07843e+06
+foremast_gmf,wire_length_um,2.09672e+06
 gmf_bank,cell_area_um2,1940.7
 gmf_bank,core_area_um2,20873.8
 gmf_bank,die_area_um2,24111.8
