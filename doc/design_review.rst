@@ -6,7 +6,7 @@ working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across the boundaries and corners, the clock and
 power plans, and the hazards of the design. Rows R1 to R12 are faults that
 a failing case showed in that first pass, and R13 to R15 came from a second
-reading of the plan. ``plan.rst`` carries the fix of each. Rows R16 to R30
+reading of the plan. ``plan.rst`` carries the fix of each. Rows R16 to R33
 are faults that the flow and sign-off runs found later.
 
 The last two columns name the test or run that covers each row and its
@@ -431,6 +431,52 @@ recorded run shows its fix.
      - the mutant check of run rel7
      - Closed. Caught by the latency run in rel7's mutant check: control
        19 of 20, all 28 of 30.
+   * - R31
+     - Hold buffers stood far beyond their cause: the scan chains crossed
+       clock gating domains at most of their hops, the tree and
+       global-route stages repaired hold on estimates with margins, and
+       the router's repair padded every endpoint that met hold narrowly.
+       Release 1.0.1 (run rel9) held 805 hold buffers in each partition
+       and 19,554 at the top, 615 of the partition's on paths that kept
+       their own delay and 9 ps more once extracted.
+     - Medium
+     - Chains walk one gating domain at a time; each ECO trims the hold
+       buffers that the extracted layout does not need; every hold
+       repair asks its margin through the hold uncertainty with the
+       repair's own margin just under zero (``doc/plan.rst``, Clock
+       arrivals and hold).
+     - ``make census-LEVEL`` and sign-off's slack check on the layouts of
+       release 1.1 (runs record-10-bank, record-10-top and rel10)
+     - Closed. 240 hold buffers in each partition and 3,948 at the top
+       (runs dev-bank-6 and dev-top-4, whose layouts are release 1.1's);
+       both levels signed off with the release bars (rel10), top setup
+       +8.7 ps and hold +7.6 ps.
+   * - R32
+     - The partition's M5 straps were counted from the die's west edge
+       while its SRAM columns stand from the east edge, so a narrower
+       outline slid the channels against them: at 138.672 um the second
+       channel's rows lost one of their four ground straps and the drop
+       read 0.515% of the 0.5% share (runs rel8 and n3-ir).
+     - Medium
+     - The grid sets its M5 straps out from the east data column, found
+       by query, so every channel keeps four ground and four supply
+       straps at any width.
+     - sign-off's ir check at 137.808 um (runs record-10-bank and rel10)
+     - Closed. Four of each in both channels at 137.808 um; drop 0.34%
+       VDD and 0.31% VSS (record-10-bank), and the ir check passes in
+       rel10.
+   * - R33
+     - The SRAMs' 50 ps hold is met by buffers at their inputs: their
+       branch leads the registers that drive them by about 17 ps at FF,
+       and five trials to clock it earlier (runs tap-1 to tap-5) came
+       out no earlier, because the tree builder balances every branch
+       against the registers.
+     - Low
+     - Kept; the census gives the class's count and the lead at each
+       build (``flow_report_macro_lead``).
+     - ``make census-gmf_bank``
+     - Open as a cost, not a fault: 200 buffers at the SRAM inputs of
+       each partition in release 1.1.
 
 The first pass also held these points on paper, and the runs have since
 checked them. The bank map is free of conflicts at eight, six and four

@@ -76,6 +76,29 @@ narrow-3                  gmf_bank    final     +3.9   0      +11.9  \-       \-
 bank-record-6             gmf_bank    sign-off  +36.6  0      +11.7  0        \-    1,987 um2
 top-record-1              top         sign-off  +9.8   0      +9.8   0        \-    10,323 um2
 rel8 (partition)          gmf_bank    sign-off  +36.6  0      +11.7  0        0     1,987 um2
+rel9 (partition)          gmf_bank    sign-off  +43.8  0      +11.9  0        0     1,941 um2
+rel9 (top)                top         sign-off  +9.0   0      +6.5   0        0     10,744 um2
+rel9 (flat)               flat        final     +14.0  0      +0.4   \-       \-    \-
+record-9-bank             gmf_bank    sign-off  +43.8  0      +11.9  0        0     1,941 um2
+record-9-top              top         sign-off  +9.0   0      +6.5   0        0     10,744 um2
+n3-ir                     gmf_bank    ir        \-     \-     \-     \-       \-    2,103 um2
+tap-1                     gmf_bank    final     +32.0  0      +12.4  \-       \-    2,084 um2
+dev-bank-2                gmf_bank    final     +24.7  0      +12.2  \-       \-    2,025 um2
+dev-top-1                 top         final     +11.1  0      +11.1  \-       \-    10,229 um2
+trial-w4                  gmf_bank    final     +20.9  0      +11.9  \-       \-    2,059 um2
+trial-w5                  gmf_bank    final     +23.7  0      +3.0   \-       \-    2,057 um2
+dev-top-3                 top         final     -0.6   -0.6   +3.1   \-       0     10,514 um2
+dev-top-3 (sign-off)      top         slack     +2.3   0      +3.1   \-       \-    \-
+dev-top-5                 top         final     +11.4  0      +10.8  \-       0     10,228 um2
+dev-bank-6                gmf_bank    final     +26.2  0      +9.4   \-       0     2,022 um2
+dev-top-4                 top         final     +5.1   0      +9.7   \-       0     9,669 um2
+dev-top-4 (sign-off)      top         slack     +8.7   0      +7.6   \-       \-    \-
+dev-top-4 (flat)          flat        final     +19.4  0      +9.4   \-       \-    \-
+record-10-bank            gmf_bank    sign-off  +40.3  0      +8.1   0        0     1,906 um2
+record-10-top             top         sign-off  +8.7   0      +7.6   0        0     9,271 um2
+rel10 (partition)         gmf_bank    sign-off  +40.3  0      +8.1   0        0     1,906 um2
+rel10 (top)               top         sign-off  +8.7   0      +7.6   0        0     9,271 um2
+rel10 (flat)              flat        final     +20.8  0      +4.9   \-       \-    \-
 ========================= =========== ========= ====== ====== ====== ======== ===== ===========
 
 The runs from top-checks-3 to top-checks-4 are no whole ``make
@@ -166,6 +189,44 @@ closure-2. The partition gave SIGNOFF PASS with 29 checks. The top gave
 SIGNOFF FAIL with 29 checks passed and drc failed on the same four
 V0.M1.AUX.3 markers, since a release admits no open item.
 
+Run rel9 is release 1.0.1: ``make signoff SIGNOFF_RELEASE=1`` on a clean
+checkout of commit c591607, whose flow files equal those of rel7, so its
+layouts are rel7's byte for byte. Both levels were signed off with the
+release bars in that run (gmf_bank SIGNOFF PASS, 29 checks; foremast_gmf
+SIGNOFF PASS, 30 checks), and every project check passed. Runs
+record-9-bank and record-9-top are ``signoff run --record`` at each level
+on the same build, each with its own out folder, and wrote
+``runs/signoff.csv``.
+
+The runs from n3-ir to dev-top-4 belong to ``recovery.rst`` and were built
+in scratch trees. Run n3-ir is run narrow-3 built again (c591607 at
+138.672 um) with sign-off's power and ir checks alone, which failed
+drop/VSS at 0.515% as rel8 did. Runs tap-1 to tap-5 are the SRAM branch
+trials (tap-1 in the table; tap-2 to tap-5 read only their clock lead).
+Run dev-bank-2 is the domain-wise chains and the trim, 139.536 um; dev-top-1
+the top on it. Runs trial-w4 and trial-w5 are the partition four and five
+steps narrower, with the trim and the strap offset; trial-w4's ir check
+read 0.34% VDD and 0.31% VSS. Run dev-top-2 is the top on trial-w4, whose
+ECO stopped on three unreached pins (no row); dev-top-3 is the same with a
+free site beside each new cell, its sign-off row is ``--only
+slack,electrical,clocks``. Run dev-top-5 is dev-top-3's flow on the
+139.536 um partition. Run dev-bank-5 is trial-w4's ECO run again, whose repair put 546 of
+the 574 trimmed buffers back (no row). Run dev-bank-6 adds the repair hook (commit 5bb73c4)
+and dev-top-4 is the top on it, with sign-off's slack check and the
+project's flat timing on the flow's extraction. Their layouts are those
+of release 1.1 byte for byte (a CI build of 07dc6c1 gave the same DEFs).
+
+Runs record-10-bank and record-10-top are ``signoff run --record`` at each
+level on a clean-checkout build of commit 07dc6c1 (both SIGNOFF PASS); their
+figures, which moved by more than the record check's 2%, were committed as
+1fac405. Run rel10 is release 1.1: ``make signoff SIGNOFF_RELEASE=1`` on a
+clean checkout of 1fac405, whose flows make had built in the same checkout
+before the run (the commit after 07dc6c1 changes only ``runs/signoff.csv``,
+and the DEFs equal those of the record runs and of dev-bank-6 and
+dev-top-4). Both levels were signed off with the release bars (gmf_bank
+29 checks, foremast_gmf 30, record included), and every project check
+passed.
+
 Records
 -------
 
@@ -173,3 +234,5 @@ Records
 - ``full_pass.rst``: the whole sign-off of both levels and flat timing
 - ``closure.rst``: each class of miss left by the whole sign-off, its
   cause, fix and the runs that decided it
+- ``recovery.rst``: the hold buffers at their cause and the partition at
+  62%, from release 1.0.1 to release 1.1
