@@ -23,6 +23,7 @@
 # for the corner), CENSUS_OUT (report file).
 
 source flow/common/setup.tcl
+source flow/common/scan_stitch.tcl
 # A level's SDC times its ports against the registers' mean clock arrival
 # once the tree is built, by the level's own procedures where it has them
 if {[file exists flow/$flow_level/references.tcl]} {
@@ -108,13 +109,7 @@ proc census_source {inst} {
         return [list port [$bterm getName] {}]
       }
     }
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver [$term getInst]
-        break
-      }
-    }
+    set driver [flow_net_driver $net]
     if {$driver eq ""} {
       return [list none {} {}]
     }

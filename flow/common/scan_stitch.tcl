@@ -17,13 +17,7 @@
 proc flow_scan_domain {inst} {
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL"} {
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver [$term getInst]
-        break
-      }
-    }
+    set driver [flow_net_driver $net]
     if {$driver eq ""} {
       return free
     }
@@ -43,6 +37,36 @@ proc flow_scan_domain {inst} {
     set net [$input getNet]
   }
   return free
+}
+
+# The cell that drives a net, or nothing for a port or an undriven net
+proc flow_net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
+# Group flops {inst x y} by gating domain, and give the groups in order of
+# the mean of one coordinate (index 1 for x, 2 for y)
+proc flow_domains_in_order {flops index {direction -increasing}} {
+  set groups {}
+  foreach item $flops {
+    dict lappend groups [flow_scan_domain [lindex $item 0]] $item
+  }
+  set ranked {}
+  dict for {domain members} $groups {
+    set sum 0
+    foreach item $members {
+      incr sum [lindex $item $index]
+    }
+    lappend ranked [list $domain [expr {double($sum) / [llength $members]}]]
+  }
+  lmap entry [lsort -real $direction -index 1 $ranked] {
+    dict get $groups [lindex $entry 0]
+  }
 }
 
 proc flow_scan_stitch {in_prefix out_prefix} {
@@ -74,23 +98,12 @@ proc flow_scan_stitch {in_prefix out_prefix} {
     set first [expr {$count * $chain / $chains}]
     set last [expr {$count * ($chain + 1) / $chains - 1}]
     # Split the band by gating domain, domains in order of their mean x
-    set domains {}
-    foreach item [lrange $flops $first $last] {
-      dict lappend domains [flow_scan_domain [lindex $item 0]] $item
-    }
-    set ranked {}
-    dict for {domain members} $domains {
-      set sum 0
-      foreach item $members {
-        incr sum [lindex $item 1]
-      }
-      lappend ranked [list $domain [expr {double($sum) / [llength $members]}]]
-    }
+    set domains [flow_domains_in_order [lrange $flops $first $last] 1]
 
     # Walk each domain in columns of about the square root of its count
     set order {}
-    foreach entry [lsort -real -index 1 $ranked] {
-      set band [lsort -integer -index 1 [dict get $domains [lindex $entry 0]]]
+    foreach members $domains {
+      set band [lsort -integer -index 1 $members]
       set column_size [expr {max(1, int(sqrt([llength $band])))}]
       set upward 1
       for {set start 0} {$start < [llength $band]} {incr start $column_size} {
@@ -128,7 +141,7 @@ proc flow_scan_stitch {in_prefix out_prefix} {
       flow_remove_unread $old
     }
     $port connect $source
-    puts "scan stitch: chain $chain has [llength $order] flops in [dict size $domains] gating domains"
+    puts "scan stitch: chain $chain has [llength $order] flops in [llength $domains] gating domains"
   }
 }
 

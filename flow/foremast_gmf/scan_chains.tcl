@@ -125,22 +125,10 @@ proc flow_stitch_spine {} {
 # Order flops by gating domain, the domains by their mean height, and the
 # flops of a domain by height: northwards, or southwards if asked
 proc spine_by_domain {flops southward} {
-  set groups {}
-  foreach item $flops {
-    dict lappend groups [flow_scan_domain [lindex $item 0]] $item
-  }
-  set ranked {}
-  dict for {domain members} $groups {
-    set sum 0
-    foreach item $members {
-      incr sum [lindex $item 2]
-    }
-    lappend ranked [list $domain [expr {double($sum) / [llength $members]}]]
-  }
   set direction [expr {$southward ? "-decreasing" : "-increasing"}]
   set order {}
-  foreach entry [lsort -real $direction -index 1 $ranked] {
-    lappend order {*}[lsort -integer $direction -index 2 [dict get $groups [lindex $entry 0]]]
+  foreach members [flow_domains_in_order $flops 2 $direction] {
+    lappend order {*}[lsort -integer $direction -index 2 $members]
   }
   return $order
 }
