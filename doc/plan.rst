@@ -497,6 +497,90 @@ Partition responses, top        Response stations are balanced to the     Kept: 
                                 18 ps after a partition's output at FF    extracted layout does not need
 =============================== ========================================= =============================================
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late functional fix can be made
+in the metal layers alone. The cells come in groups, and a group holds
+these, all LVT like the registers:
+
+=========================== ============================== =====
+Kind                        Cells                          Count
+=========================== ============================== =====
+Inverters                   INVx1, INVx2                   2, 1
+Buffers                     BUFx2, BUFx4                   1, 1
+NAND and NOR                NAND2x1, NOR2x1                2, 2
+Three-input NAND and NOR    NAND3x1, NOR3x1                1, 1
+AOI and OAI                 AOI21x1, OAI21x1, AOI22x1,     1 each
+                            OAI22x1
+Multiplexer                 AO22x1                         1
+Exclusive OR                XOR2x1                         1
+Tie cells                   TIEHIx1 (spare), TIELOx1       1, 2
+Scan flops                  SDFHx1                         2
+=========================== ============================== =====
+
+The kit has no two-input multiplexer, so an AO22x1 with a spare inverter on
+the select stands in for one. Every gate input and each flop's D is tied
+low through the group's two TIELOx1 cells, so that a reused cell needs new
+wires only, and the outputs are left open. Gates and tie cells are
+dont_touch, so no repair sizes or removes them. The flops stay free for
+the tools, stand beside the nearest ungated register of ``clk``, share its
+clock leaf and scan enable net, and follow it in its scan chain. A flop
+taken by a fix is then already clocked through the tree and scanned.
+
+The reach of a group follows from the wire that a fix can afford. At SS a
+x1 gate drives 5.1 ps/fF (NAND2x1, LVT) and a signal wire has 0.173 fF and
+32 ohm per um, so a wire of length L costs about 0.88 L + 0.0021 L\ :sup:`2`
+ps. A fix goes from a register to the group and back, which at 100 um
+costs about 220 ps. That leaves about 380 ps of the 714 ps, after 20 ps of
+uncertainty, 60 ps from clock to output and 30 ps of setup, for the logic
+already on the path and up to three spare gates. Every register that a
+group serves therefore lies within 100 um of it (Manhattan), and its
+buffers carry a fix further.
+
+Groups are placed by query. Each region gets one group for every 350 of
+its registers, at the median place of bands of equal count cut by height,
+and one more beside any register still out of reach:
+
+- In the partition, the regions are the logic strip between the spine
+  edge and the first SRAM column, and the two channels between SRAM
+  columns whose pins face them. Every register in the channels is behind
+  a clock gate, so the channels' groups carry no flops.
+- At the top, the regions are the registers of the spine's control units:
+  the register front end and file, the ingress, the tile mapper, the
+  gather, the metadata loader, the descriptor sequencer and the egress.
+  The data stations and response lanes are left out. Each group moves to
+  the freest 10 um bin within 20 um of its place, since the ingress's rows
+  are full at its registers' medians.
+
+The groups go in at a stage of their own (``5_5_spares``), on the layout
+that the repair on the extracted routes left, so that the placement and
+the clock tree stand as they were built. The top is built up to that
+stage against the partition's base views, which are written from the
+partition's layout before its spare cells (``6_base``), and it is repaired
+from that stage on, and signed off, against the partition's final views.
+The spare flops moved the partition's latest clock arrival by 1.4 ps at
+SS, but any change of the views changes the top's synthesis and every
+stage after it.
+
+The figures of release 1.2's layouts, by the final stage's report
+(``reports/spares.rpt``, run spares-4; leakage and clock power at SS with
+the timer's default activity):
+
+================ ================================ ============ ======== ===== ======= ==========
+Level            Groups                           Cells        Farthest Area  Leakage Flops'
+                                                               register (um2) (uW)    clock (uW)
+================ ================================ ============ ======== ===== ======= ==========
+``gmf_bank``     8: 5 in the strip, 3 in channels 170, 1.4% of 92.9 um  19.3  1.34    16.2
+                 (10 flops)                       11,991
+``foremast_gmf`` 26, one for reach alone          572, 1.0% of 80.4 um  69.8  4.82    105.8
+                 (52 flops)                       59,870
+================ ================================ ============ ======== ===== ======= ==========
+
+The partition's share is higher because its strip holds most of its
+registers in a small area, and its groups follow the register count
+there.
+
 Power
 -----
 

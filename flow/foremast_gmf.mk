@@ -9,10 +9,20 @@ FOREMAST_GMF := $(BUILD)/foremast_gmf
 FOREMAST_GMF_STAMPS := $(FOREMAST_GMF)/stamps
 
 # The partition enters as its abstract and its timing views
+# Synthesis and the stages up to the repair on the extracted routes read its
+# base views, written from its layout before the spare cells, and the spare
+# cells' stage, the finish and the hand-off its final views. The spare flops
+# moved the partition's latest clock arrival at SS by 1.4 ps, and as sinks
+# of their own by 8 ps, which changed every stage of the top after
+# synthesis (run spares-3).
 foremast_gmf_BLOCK_LEFS := $(BUILD)/gmf_bank/views/gmf_bank.lef
 foremast_gmf_BLOCK_LIBS := $(BUILD)/gmf_bank/views/gmf_bank_CORNER.lib
-FOREMAST_GMF_BANK_VIEWS := $(BUILD)/gmf_bank/views/gmf_bank.lef $(BUILD)/gmf_bank/views/gmf_bank_SS.lib
-FOREMAST_GMF_BANK_CORNERS := $(foreach corner,$(FLOW_REPAIR_CORNERS),$(BUILD)/gmf_bank/views/gmf_bank_$(corner).lib)
+FOREMAST_GMF_BASE_LEFS := $(BUILD)/gmf_bank/views/base/gmf_bank.lef
+FOREMAST_GMF_BASE_LIBS := $(BUILD)/gmf_bank/views/base/gmf_bank_CORNER.lib
+FOREMAST_GMF_BANK_VIEWS := $(FOREMAST_GMF_BASE_LEFS) $(BUILD)/gmf_bank/views/base/gmf_bank_SS.lib
+FOREMAST_GMF_BANK_CORNERS := $(foreach corner,$(FLOW_REPAIR_CORNERS),$(BUILD)/gmf_bank/views/base/gmf_bank_$(corner).lib)
+FOREMAST_GMF_FINAL_VIEWS := $(foremast_gmf_BLOCK_LEFS) \
+  $(foreach corner,$(FLOW_REPAIR_CORNERS),$(BUILD)/gmf_bank/views/gmf_bank_$(corner).lib)
 foremast_gmf_BLOCK_GDS := $(BUILD)/gmf_bank/6_final.gds
 
 # The spine's RTL, package first; gmf_bank is taken from its view
@@ -25,7 +35,8 @@ FOREMAST_GMF_RTL := rtl/gmf_pkg.sv rtl/gmf_clock_gate.sv rtl/gmf_sync.sv rtl/gmf
 FOREMAST_GMF_PNR_SETTINGS = $(PNR_RUN) $(foremast_gmf_SIGNAL_LAYERS) $(foremast_gmf_CLOCK_LAYERS)
 
 .PHONY: synth-foremast_gmf floorplan-foremast_gmf pdn-foremast_gmf place-foremast_gmf cts-foremast_gmf \
-  grt-foremast_gmf route-foremast_gmf eco-foremast_gmf finish-foremast_gmf gds-foremast_gmf bumps-foremast_gmf
+  grt-foremast_gmf route-foremast_gmf eco-foremast_gmf spares-foremast_gmf finish-foremast_gmf gds-foremast_gmf \
+  bumps-foremast_gmf
 synth-foremast_gmf: $(FOREMAST_GMF)/1_synth.v
 floorplan-foremast_gmf: $(FOREMAST_GMF)/2_floorplan.odb
 pdn-foremast_gmf: $(FOREMAST_GMF)/3_pdn.odb
@@ -34,19 +45,20 @@ cts-foremast_gmf: $(FOREMAST_GMF)/5_1_cts.odb
 grt-foremast_gmf: $(FOREMAST_GMF)/5_2_grt.odb
 route-foremast_gmf: $(FOREMAST_GMF)/5_3_route.odb
 eco-foremast_gmf: $(FOREMAST_GMF)/5_4_eco.odb
+spares-foremast_gmf: $(FOREMAST_GMF)/5_5_spares.odb
 finish-foremast_gmf: $(FOREMAST_GMF)/6_final.odb
 gds-foremast_gmf: $(FOREMAST_GMF)/6_final.gds
 bumps-foremast_gmf: signoff/foremast_gmf_bumps.toml
 
 # Synthesis
-$(FOREMAST_GMF_STAMPS)/synth: FORCE $(FOREMAST_GMF_RTL) $(foremast_gmf_SDC) $(BUILD)/gmf_bank/views/gmf_bank_SS.lib \
+$(FOREMAST_GMF_STAMPS)/synth: FORCE $(FOREMAST_GMF_RTL) $(foremast_gmf_SDC) $(BUILD)/gmf_bank/views/base/gmf_bank_SS.lib \
     $(TOOL_FILES)
 	@$(call flow_stamp,$@,$(SYNTH_RUN) $(foremast_gmf_MACROS),$(filter-out FORCE,$^))
 
 $(FOREMAST_GMF)/1_synth.v: $(FOREMAST_GMF_STAMPS)/synth
 	set -o pipefail; mkdir -p $(FOREMAST_GMF)/logs && \
 	$(SYNTH_RUN) -top foremast_gmf -sdc $(foremast_gmf_SDC) -out $@ -report $(FOREMAST_GMF)/reports \
-	  -macros '$(foremast_gmf_MACROS)' -extra_libs $(BUILD)/gmf_bank/views/gmf_bank_SS.lib \
+	  -macros '$(foremast_gmf_MACROS)' -extra_libs $(BUILD)/gmf_bank/views/base/gmf_bank_SS.lib \
 	  -rtl '$(FOREMAST_GMF_RTL)' 2>&1 | tee $(FOREMAST_GMF)/logs/1_synth.log
 
 # Floorplan, macros, pins, taps, scan flops and the port region
@@ -120,14 +132,29 @@ $(FOREMAST_GMF_STAMPS)/eco: FORCE $(FOREMAST_GMF)/5_3_route.odb $(FOREMAST_GMF)/
 $(FOREMAST_GMF)/5_4_eco.odb: $(FOREMAST_GMF_STAMPS)/eco
 	$(foremast_gmf_repair_env); $(call flow_pnr,foremast_gmf,flow/foremast_gmf/eco.tcl,5_4_eco)
 
+# Spare cells on the repaired layout
+$(FOREMAST_GMF_STAMPS)/spares: FORCE $(FOREMAST_GMF)/5_4_eco.odb $(FOREMAST_GMF_REPAIR_INPUTS) $(FOREMAST_GMF_FINAL_VIEWS) \
+    flow/common/route.tcl flow/common/eco.tcl flow/foremast_gmf/knots.tcl flow/common/scan_stitch.tcl \
+    flow/common/spares.tcl flow/foremast_gmf/spares.tcl flow/foremast_gmf/add_spares.tcl
+	@$(call flow_stamp,$@,$(FOREMAST_GMF_REPAIR_SETTINGS),$(filter-out FORCE,$^))
+
+$(FOREMAST_GMF)/5_5_spares.odb: $(FOREMAST_GMF_STAMPS)/spares
+	$(foremast_gmf_repair_env); $(call flow_pnr,foremast_gmf,flow/foremast_gmf/add_spares.tcl,5_5_spares)
+
 # Final layout, netlist and parasitics
-$(FOREMAST_GMF_STAMPS)/finish: FORCE $(FOREMAST_GMF)/5_4_eco.odb $(FOREMAST_GMF_REPAIR_INPUTS) flow/common/route.tcl \
-    flow/common/finish.tcl flow/foremast_gmf/finish.tcl
+$(FOREMAST_GMF_STAMPS)/finish: FORCE $(FOREMAST_GMF)/5_5_spares.odb $(FOREMAST_GMF_REPAIR_INPUTS) $(FOREMAST_GMF_FINAL_VIEWS) \
+    flow/common/route.tcl flow/common/finish.tcl flow/common/spares.tcl flow/foremast_gmf/finish.tcl
 	@$(call flow_stamp,$@,$(FOREMAST_GMF_REPAIR_SETTINGS),$(filter-out FORCE,$^))
 
 $(FOREMAST_GMF)/6_final.odb $(FOREMAST_GMF)/6_final.def $(FOREMAST_GMF)/6_final.v $(FOREMAST_GMF)/6_final.spef &: \
     $(FOREMAST_GMF_STAMPS)/finish
 	$(foremast_gmf_repair_env); $(call flow_pnr,foremast_gmf,flow/foremast_gmf/finish.tcl,6_final)
+
+# The stages up to the repair read the partition's base views
+$(addprefix $(FOREMAST_GMF)/,2_floorplan.odb 3_pdn.odb 4_place.odb 5_1_cts.odb 5_2_grt.odb 5_3_route.odb 5_4_eco.odb): \
+  foremast_gmf_BLOCK_LEFS = $(FOREMAST_GMF_BASE_LEFS)
+$(addprefix $(FOREMAST_GMF)/,2_floorplan.odb 3_pdn.odb 4_place.odb 5_1_cts.odb 5_2_grt.odb 5_3_route.odb 5_4_eco.odb): \
+  foremast_gmf_BLOCK_LIBS = $(FOREMAST_GMF_BASE_LIBS)
 
 # GDS with the kit's cells and the partition's layout
 $(FOREMAST_GMF_STAMPS)/gds: FORCE $(FOREMAST_GMF)/6_final.def $(foremast_gmf_BLOCK_GDS) $(foremast_gmf_BLOCK_LEFS) \

@@ -15,11 +15,13 @@ GMF_BANK_RTL := rtl/gmf_pkg.sv rtl/gmf_clock_gate.sv rtl/gmf_sram_256x128.sv rtl
   rtl/gmf_ecc_encode.sv rtl/gmf_ecc_decode.sv rtl/gmf_bank_queue.sv rtl/gmf_bank.sv
 
 GMF_BANK_VIEWS := $(GMF_BANK)/views/gmf_bank.lef $(foreach corner,SS TT FF,$(GMF_BANK)/views/gmf_bank_$(corner).lib)
+GMF_BANK_BASE_VIEWS := $(GMF_BANK)/views/base/gmf_bank.lef $(foreach corner,SS TT FF,$(GMF_BANK)/views/base/gmf_bank_$(corner).lib)
 
 GMF_BANK_PNR_SETTINGS = $(PNR_RUN) $(gmf_bank_SIGNAL_LAYERS) $(gmf_bank_CLOCK_LAYERS)
 
 .PHONY: synth-gmf_bank floorplan-gmf_bank pdn-gmf_bank place-gmf_bank cts-gmf_bank grt-gmf_bank \
-  route-gmf_bank eco-gmf_bank finish-gmf_bank gds-gmf_bank views-gmf_bank insertion-gmf_bank
+  route-gmf_bank eco-gmf_bank spares-gmf_bank finish-gmf_bank gds-gmf_bank views-gmf_bank base-views-gmf_bank \
+  insertion-gmf_bank
 synth-gmf_bank: $(GMF_BANK)/1_synth.v
 floorplan-gmf_bank: $(GMF_BANK)/2_floorplan.odb
 pdn-gmf_bank: $(GMF_BANK)/3_pdn.odb
@@ -28,9 +30,11 @@ cts-gmf_bank: $(GMF_BANK)/5_1_cts.odb
 grt-gmf_bank: $(GMF_BANK)/5_2_grt.odb
 route-gmf_bank: $(GMF_BANK)/5_3_route.odb
 eco-gmf_bank: $(GMF_BANK)/5_4_eco.odb
+spares-gmf_bank: $(GMF_BANK)/5_5_spares.odb
 finish-gmf_bank: $(GMF_BANK)/6_final.odb
 gds-gmf_bank: $(GMF_BANK)/6_final.gds
 views-gmf_bank: $(GMF_BANK_VIEWS)
+base-views-gmf_bank: $(GMF_BANK_BASE_VIEWS)
 
 # Synthesis
 $(GMF_BANK_STAMPS)/synth: FORCE $(GMF_BANK_RTL) $(gmf_bank_SDC_FILES) $(TOOL_FILES)
@@ -98,13 +102,32 @@ $(GMF_BANK_STAMPS)/eco: FORCE $(GMF_BANK)/5_3_route.odb $(gmf_bank_SDC_FILES) $(
 $(GMF_BANK)/5_4_eco.odb: $(GMF_BANK_STAMPS)/eco
 	export FLOW_CORNERS='$(FLOW_REPAIR_CORNERS)'; $(call flow_pnr,gmf_bank,flow/gmf_bank/eco.tcl,5_4_eco)
 
+# Spare cells on the repaired layout
+$(GMF_BANK_STAMPS)/spares: FORCE $(GMF_BANK)/5_4_eco.odb $(gmf_bank_SDC_FILES) $(FLOW_COMMON_TCL) \
+    flow/common/route.tcl flow/common/eco.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl \
+    flow/gmf_bank/spares.tcl flow/gmf_bank/add_spares.tcl $(TOOL_FILES)
+	@$(call flow_stamp,$@,$(GMF_BANK_PNR_SETTINGS) $(FLOW_REPAIR_CORNERS),$(filter-out FORCE,$^))
+
+$(GMF_BANK)/5_5_spares.odb: $(GMF_BANK_STAMPS)/spares
+	export FLOW_CORNERS='$(FLOW_REPAIR_CORNERS)'; $(call flow_pnr,gmf_bank,flow/gmf_bank/add_spares.tcl,5_5_spares)
+
 # Final layout, netlist and parasitics
-$(GMF_BANK_STAMPS)/finish: FORCE $(GMF_BANK)/5_4_eco.odb $(gmf_bank_SDC_FILES) $(FLOW_COMMON_TCL) \
-    flow/common/route.tcl flow/common/finish.tcl scripts/clock_insertion.tcl flow/gmf_bank/finish.tcl $(TOOL_FILES)
+GMF_BANK_FINISH_FILES := $(gmf_bank_SDC_FILES) $(FLOW_COMMON_TCL) flow/common/route.tcl flow/common/finish.tcl \
+  flow/common/spares.tcl scripts/clock_insertion.tcl flow/gmf_bank/finish.tcl $(TOOL_FILES)
+$(GMF_BANK_STAMPS)/finish: FORCE $(GMF_BANK)/5_5_spares.odb $(GMF_BANK_FINISH_FILES)
 	@$(call flow_stamp,$@,$(GMF_BANK_PNR_SETTINGS) $(FLOW_REPAIR_CORNERS),$(filter-out FORCE,$^))
 
 $(GMF_BANK)/6_final.odb $(GMF_BANK)/6_final.def $(GMF_BANK)/6_final.v $(GMF_BANK)/6_final.spef &: $(GMF_BANK_STAMPS)/finish
 	export FLOW_CORNERS='$(FLOW_REPAIR_CORNERS)'; $(call flow_pnr,gmf_bank,flow/gmf_bank/finish.tcl,6_final)
+
+# The layout before the spare cells, finished alike, whose views the top is
+# built against
+$(GMF_BANK_STAMPS)/base: FORCE $(GMF_BANK)/5_4_eco.odb $(GMF_BANK_FINISH_FILES)
+	@$(call flow_stamp,$@,$(GMF_BANK_PNR_SETTINGS) $(FLOW_REPAIR_CORNERS),$(filter-out FORCE,$^))
+
+$(GMF_BANK)/6_base.odb $(GMF_BANK)/6_base.spef &: $(GMF_BANK_STAMPS)/base
+	export FLOW_CORNERS='$(FLOW_REPAIR_CORNERS)' FLOW_FINISH_FROM=5_4_eco FLOW_FINISH_TO=6_base; \
+	$(call flow_pnr,gmf_bank,flow/gmf_bank/finish.tcl,6_base)
 
 # GDS with the kit's cells
 $(GMF_BANK_STAMPS)/gds: FORCE $(GMF_BANK)/6_final.def flow/common/stream.py
@@ -120,7 +143,8 @@ insertion-gmf_bank: $(GMF_BANK)/6_final.odb
 	$(call flow_pnr,gmf_bank,scripts/clock_insertion.tcl,insertion)
 
 # Views for the top, one session for each corner
-# They are written from the newest layout, the final one once it exists.
+# They are written from the newest layout, the final one once it exists,
+# and the base views from the layout before the spare cells.
 GMF_BANK_VIEW_STAGE ?= 6_final
 $(GMF_BANK_STAMPS)/views: FORCE $(GMF_BANK)/$(GMF_BANK_VIEW_STAGE).odb $(gmf_bank_SDC_FILES) $(FLOW_COMMON_TCL) \
     flow/gmf_bank/views.tcl $(TOOL_FILES)
@@ -128,6 +152,16 @@ $(GMF_BANK_STAMPS)/views: FORCE $(GMF_BANK)/$(GMF_BANK_VIEW_STAGE).odb $(gmf_ban
 
 $(GMF_BANK_VIEWS) &: $(GMF_BANK_STAMPS)/views
 	set -e; for corner in SS TT FF; do \
-	  export FLOW_CORNERS=$$corner FLOW_VIEW_STAGE=$(GMF_BANK_VIEW_STAGE); \
+	  export FLOW_CORNERS=$$corner FLOW_VIEW_STAGE=$(GMF_BANK_VIEW_STAGE) FLOW_VIEW_DIR=$(GMF_BANK)/views; \
 	  $(call flow_pnr,gmf_bank,flow/gmf_bank/views.tcl,views_$$corner); \
+	done
+
+$(GMF_BANK_STAMPS)/base_views: FORCE $(GMF_BANK)/6_base.odb $(gmf_bank_SDC_FILES) $(FLOW_COMMON_TCL) \
+    flow/gmf_bank/views.tcl $(TOOL_FILES)
+	@$(call flow_stamp,$@,$(GMF_BANK_PNR_SETTINGS) 6_base,$(filter-out FORCE,$^))
+
+$(GMF_BANK_BASE_VIEWS) &: $(GMF_BANK_STAMPS)/base_views
+	set -e; for corner in SS TT FF; do \
+	  export FLOW_CORNERS=$$corner FLOW_VIEW_STAGE=6_base FLOW_VIEW_DIR=$(GMF_BANK)/views/base; \
+	  $(call flow_pnr,gmf_bank,flow/gmf_bank/views.tcl,base_views_$$corner); \
 	done

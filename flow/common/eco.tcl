@@ -48,22 +48,23 @@ proc flow_eco_close_rows {standing {padding 0}} {
 }
 
 # Route on the tracks with the route stage's seed and rounds, and with the
-# level's own pin access options, if any
-proc flow_eco_route {top_layer {pin_access {}}} {
+# level's own pin access options, if any, reporting under the stage's name
+proc flow_eco_route {top_layer {pin_access {}} {stage 5_4_eco}} {
   global flow_reports
-  detailed_route -output_drc $flow_reports/5_4_eco_drc.rpt \
+  detailed_route -output_drc $flow_reports/${stage}_drc.rpt \
     -bottom_routing_layer M1 -top_routing_layer $top_layer {*}$pin_access \
     -droute_end_iter 64 -or_seed 1 -verbose 1
 }
 
-# Check the antennas, write the layout, and stop on any violation left
-proc flow_eco_write {violations} {
+# Check the antennas, write the stage's layout, and stop on any violation
+# left
+proc flow_eco_write {violations {stage 5_4_eco}} {
   global flow_dir flow_reports
-  set antennas [check_antennas -report_file $flow_reports/5_4_eco_antenna.rpt]
+  set antennas [check_antennas -report_file $flow_reports/${stage}_antenna.rpt]
   puts "eco: $violations router violations, $antennas antenna violations"
-  flow_report 5_4_eco
-  write_db $flow_dir/5_4_eco.odb
-  write_def $flow_dir/5_4_eco.def
+  flow_report $stage
+  write_db $flow_dir/$stage.odb
+  write_def $flow_dir/$stage.def
   if {$violations || $antennas} {
     error "eco: the layout is written, but $violations router and $antennas antenna violations are left"
   }

@@ -15,7 +15,7 @@ if {$stage ni {2_floorplan 3_pdn 4_place}} {
   set ::clock_tree_built 1
 }
 flow_read_stage $stage
-set views $flow_dir/views
+set views $::env(FLOW_VIEW_DIR)
 file mkdir $views
 
 # Time the layout
