@@ -47,9 +47,12 @@ ci:
 
 # Build, sign off, check and hand off both levels
 # SIGNOFF_SKIP_RUNS=1 leaves out the two sign-off runs, which then fail.
-# SIGNOFF_RELEASE=1 runs both levels with the release bars (--release).
+# SIGNOFF_RELEASE=1 runs both levels with the release bars (--release), and
+# SIGNOFF_RECORD=1 has them write their figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_SKIP_RUNS ?= 0
 SIGNOFF_RELEASE ?= 0
+SIGNOFF_RECORD ?= 0
 signoff:
-	BUILD='$(BUILD)' SIGNOFF_JOBS='$(SIGNOFF_JOBS)' SIGNOFF_SKIP_RUNS='$(SIGNOFF_SKIP_RUNS)' SIGNOFF_RELEASE='$(SIGNOFF_RELEASE)' MAKE='$(MAKE)' scripts/signoff.sh
+	BUILD='$(BUILD)' SIGNOFF_JOBS='$(SIGNOFF_JOBS)' SIGNOFF_SKIP_RUNS='$(SIGNOFF_SKIP_RUNS)' SIGNOFF_RELEASE='$(SIGNOFF_RELEASE)' \
+	  SIGNOFF_RECORD='$(SIGNOFF_RECORD)' MAKE='$(MAKE)' scripts/signoff.sh

@@ -8,6 +8,7 @@ build=${BUILD:-build}
 jobs=${SIGNOFF_JOBS:-8}
 skip_runs=${SIGNOFF_SKIP_RUNS:-0}
 release=${SIGNOFF_RELEASE:-0}
+record=${SIGNOFF_RECORD:-0}
 make=${MAKE:-make}
 logs=$build/signoff_logs
 mkdir -p "$logs"
@@ -53,7 +54,8 @@ signoff_run() {
   local log=$logs/signoff_$level.log
   echo "signoff: start sign-off of $level at $(now), log $log"
   local bars=()
-  [ "$release" = 1 ] && bars=(--release)
+  [ "$release" = 1 ] && bars+=(--release)
+  [ "$record" = 1 ] && bars+=(--record)
   signoff run "$config/$level.toml" --out "$build/signoff/$level" -j "$jobs" "${bars[@]}" > "$log" 2>&1
   local last
   last=$(grep '^SIGNOFF ' "$log" | tail -n 1)
@@ -84,8 +86,9 @@ if [ "$(realpath -m "$build")" = "$(realpath -m build)" ]; then
 else
   config=$build/signoff_config
   mkdir -p "$config"
-  for level in gmf_bank foremast_gmf; do
-    sed "s|\"build/|\"$build/|g" "signoff/$level.toml" > "$config/$level.toml"
+  for file in gmf_bank foremast_gmf foremast_gmf_common; do
+    sed -e "s|\"build/|\"$build/|g" -e "s|\"signoff/foremast_gmf_common.toml\"|\"$config/foremast_gmf_common.toml\"|" \
+      "signoff/$file.toml" > "$config/$file.toml"
   done
   case $build in
     /*) [[ $build/ == "$(pwd -P)"/* ]] || echo "signoff: note: $build lies outside the project, where the top's levels check cannot match the partition's run" ;;
@@ -93,6 +96,7 @@ else
 fi
 echo "signoff: build folder $build, sign-off with -j $jobs, configurations in $config"
 [ "$release" = 1 ] && echo "signoff: both levels run with the release bars (--release)"
+[ "$record" = 1 ] && echo "signoff: both levels write their figures to runs/signoff.csv (--record)"
 
 # Build the partition, then sign it off while the top is built
 rm -f "$logs"/verdict_*
