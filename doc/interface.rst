@@ -222,6 +222,12 @@ new request may start once ``reg_ack`` is low. ``reg_ack`` is low while
 
 An access completes only while the ``clk`` domain is out of reset.
 
+When ``reg_req`` rises at least four ``reg_clk`` cycles after ``reg_ack``
+fell, the request is taken on the first rising edge of ``reg_clk`` at
+which ``reg_req`` is high. A write is then made on the fourth rising edge
+of ``clk`` strictly after that edge, and a read samples the registers on
+the same edge.
+
 Register map
 ~~~~~~~~~~~~
 
@@ -231,7 +237,7 @@ saturate at all ones, and clear on any write.
 ======= ================== ====== ========== ===========================================
 Offset  Name               Access Reset      Fields
 ======= ================== ====== ========== ===========================================
-0x000   ID                 RO     0x474D0108 [31:16] 0x474D, [15:8] version 1, [7:0] NUM_BANKS
+0x000   ID                 RO     0x474D0n08 [31:16] 0x474D, [15:8] version n (see Revisions), [7:0] NUM_BANKS
 0x004   CONTROL            RW     0          [0] PAUSE: no panel starts and no beat issues
 0x008   STATUS             RO     \-         [0] link up, [1] gather busy, [3:2] buffers in use, [15:8] credits
 0x00C   ECC_INJECT         RW     0          [1:0] MODE, applied to the next accepted dispatch beat, then 0
@@ -254,6 +260,23 @@ uncorrectable word (``MODE`` 2, data returned as stored, ``arr_error``
 high) in each of its eight words. ``ECC_LAST_ERROR`` takes the most recent
 bank read with an error. The outcome of a register write that meets a beat
 or an event is given under Meeting requests.
+
+Revisions
+~~~~~~~~~
+
+Two revisions of the feeder share one layout below the metal layers.
+Software tells them apart by the version field of ``ID``.
+
+======== ============ =============== ==========================================================
+Revision ID[15:8]     ID              Difference
+======== ============ =============== ==========================================================
+1        1            0x474D0108      Release 1.2
+2        2            0x474D0208      Release 1.3: an ``ECC_INJECT`` write made on the edge that
+                                      accepts a beat while a mode is pending is kept (see
+                                      Meeting requests)
+======== ============ =============== ==========================================================
+
+Every other behaviour in this document holds for both revisions.
 
 Meeting requests
 ----------------
@@ -349,13 +372,19 @@ feeder does not check for it.
    * - Corrected and uncorrectable words in one bank read
      - The read counts in both ``ECC_CORRECTED`` and
        ``ECC_UNCORRECTABLE``, and ``ECC_LAST_ERROR`` bit 12 is set.
-   * - ``ECC_INJECT`` write in the cycle of an accepted dispatch beat
+   * - ``ECC_INJECT`` write made on the edge that accepts a dispatch beat
      - With no mode pending, that beat takes none and the new mode goes
        with the next accepted beat. With a mode still pending, that beat
-       takes the old mode and the new one is lost, so ``ECC_INJECT`` reads
-       0 afterwards. A write one cycle after a beat took the old mode stays
-       pending for the next beat. To avoid the loss, write ``ECC_INJECT``
-       only while it reads 0. A mode travels with its beat, also while the
+       takes the old mode. In revision 1 the new mode is then lost, so
+       ``ECC_INJECT`` reads 0 afterwards, and software must write
+       ``ECC_INJECT`` only while it reads 0. In revision 2 the new mode
+       stays pending and goes with the next accepted beat, which may be
+       the one accepted on the next edge.
+   * - ``ECC_INJECT`` write one edge before or after a beat's acceptance
+     - A write on the edge before the acceptance, with no beat accepted on
+       that edge, gives the beat the new mode. A write on the edge after a beat took the old mode stays
+       pending for the next beat accepted after the write. Both revisions
+       behave alike here, and a mode travels with its beat, also while the
        beat is held at the dispatch port.
    * - ``ECC_INJECT`` write while a mode is pending and no beat arrives
      - The new mode replaces the old one.
