@@ -26,19 +26,28 @@ foremast_gmf_EQUIV_CLOCKS := clk reg_clk
 foremast_gmf_EQUIV_CONSTANTS := scan_en test_mode
 EQUIV_REMOVED := scan_out
 
+# The ECO's layout is compared with the patched RTL, with release 1.2's
+# synthesis stages as hints, since its netlist is release 1.2's with the
+# spare cells connected
+foremast_gmf_eco_EQUIV_RTL = $(ECO_RTL)
+foremast_gmf_eco_EQUIV_STAGES = $(BUILD)/foremast_gmf/1_synth_stages
+foremast_gmf_eco_EQUIV_BLOCK_LIBS = $(foremast_gmf_EQUIV_BLOCK_LIBS)
+foremast_gmf_eco_EQUIV_CLOCKS := $(foremast_gmf_EQUIV_CLOCKS)
+foremast_gmf_eco_EQUIV_CONSTANTS := $(foremast_gmf_EQUIV_CONSTANTS)
+
 # $(call equiv_env,LEVEL,NAME,NETLIST)
 equiv_env = EQUIV_NAME=$(2) EQUIV_TOP=$($(1)_TOP) EQUIV_NETLIST=$(3) \
-  EQUIV_STAGES=$(BUILD)/$(1)/1_synth_stages EQUIV_RTL='$($(1)_EQUIV_RTL)' EQUIV_LIBS='$(call equiv_libs,$(1))' \
+  EQUIV_STAGES=$(or $($(1)_EQUIV_STAGES),$(BUILD)/$(1)/1_synth_stages) EQUIV_RTL='$($(1)_EQUIV_RTL)' EQUIV_LIBS='$(call equiv_libs,$(1))' \
   EQUIV_CLOCKS='$($(1)_EQUIV_CLOCKS)' \
   EQUIV_CONSTANTS='$($(1)_EQUIV_CONSTANTS)' EQUIV_REMOVED='$(EQUIV_REMOVED)' \
   EQUIV_WORK=$(EQUIV_DIR)/$(2) EQUIV_WALL=$(EQUIV_WALL) EQUIV_THREADS=$(FLOW_THREADS) \
   EQUIV_SYNTH=$(SYNTH) EQUIV_CHECKER=$(EQUIV)
 
-.PHONY: equiv equiv-gmf_bank equiv-foremast_gmf equiv-selftest
+.PHONY: equiv equiv-gmf_bank equiv-foremast_gmf equiv-foremast_gmf_eco equiv-selftest
 
 equiv: equiv-gmf_bank equiv-foremast_gmf
 
-equiv-gmf_bank equiv-foremast_gmf: equiv-%:
+equiv-gmf_bank equiv-foremast_gmf equiv-foremast_gmf_eco: equiv-%:
 	@$(call equiv_env,$*,$*,$(BUILD)/$*/$(EQUIV_STAGE).v) $(EQUIV_RUN)
 
 # Show that the check fails on a damaged partition
