@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/common.mk
 include flow/gmf_bank.mk
 include flow/foremast_gmf.mk
+include flow/foremast_gmf_eco.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include scripts/floorplan_selftest.mk
@@ -48,7 +49,8 @@ ci:
 # Build, sign off, check and hand off both levels
 # SIGNOFF_SKIP_RUNS=1 leaves out the two sign-off runs, which then fail.
 # SIGNOFF_RELEASE=1 runs both levels with the release bars (--release), and
-# SIGNOFF_RECORD=1 has them write their figures to runs/signoff.csv.
+# SIGNOFF_RECORD=1, in a run that is not a release, has them write their
+# figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_SKIP_RUNS ?= 0
 SIGNOFF_RELEASE ?= 0

@@ -7,24 +7,28 @@ CHECKS_LEVELS := gmf_bank foremast_gmf
 # Each level is read at the newest stage that its flow has written, unless
 # CHECKS_STAGE (both levels) or CHECKS_STAGE_LEVEL (one level) names one.
 CHECKS_STAGES := 4_place 5_1_cts 5_2_grt 5_3_route 6_final
-checks_newest = $(or $(lastword $(foreach stage,$(CHECKS_STAGES),$(if $(wildcard $(BUILD)/$(1)/$(stage).def),$(stage)))),4_place)
+# Each level's folder; CHECKS_DIR_foremast_gmf may name another top's, such
+# as the ECO's
+CHECKS_DIR_gmf_bank ?= $(BUILD)/gmf_bank
+CHECKS_DIR_foremast_gmf ?= $(BUILD)/foremast_gmf
+checks_newest = $(or $(lastword $(foreach stage,$(CHECKS_STAGES),$(if $(wildcard $(CHECKS_DIR_$(1))/$(stage).def),$(stage)))),4_place)
 CHECKS_STAGE_gmf_bank ?= $(or $(CHECKS_STAGE),$(call checks_newest,gmf_bank))
 CHECKS_STAGE_foremast_gmf ?= $(or $(CHECKS_STAGE),$(call checks_newest,foremast_gmf))
-CHECKS_DEF_gmf_bank ?= $(BUILD)/gmf_bank/$(CHECKS_STAGE_gmf_bank).def
-CHECKS_DEF_foremast_gmf ?= $(BUILD)/foremast_gmf/$(CHECKS_STAGE_foremast_gmf).def
+CHECKS_DEF_gmf_bank ?= $(CHECKS_DIR_gmf_bank)/$(CHECKS_STAGE_gmf_bank).def
+CHECKS_DEF_foremast_gmf ?= $(CHECKS_DIR_foremast_gmf)/$(CHECKS_STAGE_foremast_gmf).def
 
 # Netlists
 # A level's own netlist of the stage is taken where the flow wrote one, and
 # otherwise one is written from the layout.
 checks_written = $(CHECKS)/$(1)/$(CHECKS_STAGE_$(1)).v
-checks_netlist = $(or $(wildcard $(BUILD)/$(1)/$(CHECKS_STAGE_$(1)).v),$(call checks_written,$(1)))
+checks_netlist = $(or $(wildcard $(CHECKS_DIR_$(1))/$(CHECKS_STAGE_$(1)).v),$(call checks_written,$(1)))
 checks_estimate = $(CHECKS)/$(1)/$(CHECKS_STAGE_$(1))_estimated.spef
 
 # Parasitics
 # CHECKS_SPEF_LEVEL names an extraction (CORNER stands for SS or FF), such as
 # the one that sign-off writes into its out folder. The flow's extraction of
 # the stage comes next, and the placement's estimate last.
-checks_spef = $(or $(CHECKS_SPEF_$(1)),$(wildcard $(BUILD)/$(1)/$(CHECKS_STAGE_$(1)).spef),$(call checks_estimate,$(1)))
+checks_spef = $(or $(CHECKS_SPEF_$(1)),$(wildcard $(CHECKS_DIR_$(1))/$(CHECKS_STAGE_$(1)).spef),$(call checks_estimate,$(1)))
 checks_parasitics = $(if $(filter $(call checks_estimate,$(1)),$(call checks_spef,$(1))),estimated,extracted)
 
 # Settings of the flat sessions

@@ -24,15 +24,37 @@ step() {
   grep -E '^(SIGNOFF|floorplan: [0-9]+ checks|equiv: |FAIL|PASS  |BENCH)' "build/ci/$name.log" | tail -n 12 | sed 's/^/    /'
 }
 
+# Run a step whose failure is a listed miss: a row of signoff/pending under
+# its key lets it fail without failing CI, and a pass with the row left
+# fails, since the row must then go
+listed_step() {
+  local name=$1 key=$2
+  shift 2
+  if grep -q "^$key " signoff/pending; then
+    echo "ci: start $name (listed in signoff/pending)"
+    if "$@" > "build/ci/$name.log" 2>&1; then
+      failed=$((failed + 1))
+      echo "ci: FAIL  $name passes, so its row in signoff/pending must go"
+    else
+      passed=$((passed + 1))
+      echo "ci: miss  $name fails as listed in signoff/pending"
+      tail -n 3 "build/ci/$name.log" | sed 's/^/    /'
+    fi
+  else
+    step "$name" "$@"
+  fi
+}
+
 mkdir -p build/ci
 
 # Check the locked limits, design descriptions and benches
-for level in gmf_bank foremast_gmf; do
+step eco_source make eco-source
+for level in gmf_bank foremast_gmf foremast_gmf_eco; do
   step "bench_$level" signoff run "signoff/$level.toml" --only lock,design,bench -j "$jobs" --out "build/ci/signoff_bench_$level"
 done
 
 # Check coverage and mutants
-for level in gmf_bank foremast_gmf; do
+for level in gmf_bank foremast_gmf foremast_gmf_eco; do
   step "mutants_$level" signoff run "signoff/$level.toml" --only coverage,mutants -j "$jobs" --out "build/ci/signoff_mutants_$level"
 done
 
@@ -40,9 +62,14 @@ done
 step flow_gmf_bank make gds-gmf_bank views-gmf_bank
 step flow_foremast_gmf make gds-foremast_gmf
 
+# Make the change of eco/ on the top's final layout, which first holds the
+# rebuilt layouts to release 1.2's digests
+step flow_foremast_gmf_eco make eco-source synth-foremast_gmf_eco gds-foremast_gmf_eco
+
 # Prove the final netlists equal to the RTL
 step equiv make equiv
 step equiv_selftest make equiv-selftest
+listed_step equiv_foremast_gmf_eco equiv-foremast_gmf_eco make equiv-foremast_gmf_eco
 
 # Hold the routed layouts to the floorplan targets
 step floorplan_gmf_bank make check-floorplan-gmf_bank CHECK_STAGE=6_final
@@ -52,6 +79,9 @@ step floorplan_selftest make check-floorplan-selftest
 # Judge constraints and taps before routing
 step early_gmf_bank signoff run signoff/gmf_bank.toml --early build/gmf_bank/4_place.def -j "$jobs" --out build/ci/early_gmf_bank
 step early_foremast_gmf signoff run signoff/foremast_gmf.toml --early build/foremast_gmf/4_place.def -j "$jobs" --out build/ci/early_foremast_gmf
+# The ECO places nothing: its early check takes the top's placed layout,
+# which is its own below the metal
+step early_foremast_gmf_eco signoff run signoff/foremast_gmf_eco.toml --early build/foremast_gmf/4_place.def -j "$jobs" --out build/ci/early_foremast_gmf_eco
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

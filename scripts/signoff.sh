@@ -86,7 +86,7 @@ if [ "$(realpath -m "$build")" = "$(realpath -m build)" ]; then
 else
   config=$build/signoff_config
   mkdir -p "$config"
-  for file in gmf_bank foremast_gmf foremast_gmf_common; do
+  for file in gmf_bank foremast_gmf foremast_gmf_eco foremast_gmf_common; do
     sed -e "s|\"build/|\"$build/|g" -e "s|\"signoff/foremast_gmf_common.toml\"|\"$config/foremast_gmf_common.toml\"|" \
       "signoff/$file.toml" > "$config/$file.toml"
   done
@@ -94,8 +94,12 @@ else
     /*) [[ $build/ == "$(pwd -P)"/* ]] || echo "signoff: note: $build lies outside the project, where the top's levels check cannot match the partition's run" ;;
   esac
 fi
+if [ "$release" = 1 ] && [ "$record" = 1 ]; then
+  echo "signoff: FAIL  a release run compares with the record and cannot write it: record in a run of its own"
+  exit 1
+fi
 echo "signoff: build folder $build, sign-off with -j $jobs, configurations in $config"
-[ "$release" = 1 ] && echo "signoff: both levels run with the release bars (--release)"
+[ "$release" = 1 ] && echo "signoff: every level runs with the release bars (--release)"
 [ "$record" = 1 ] && echo "signoff: both levels write their figures to runs/signoff.csv (--record)"
 
 # Build the partition, then sign it off while the top is built
@@ -154,6 +158,37 @@ for level in gmf_bank foremast_gmf; do
     missing "check-floorplan-$level" "its layout was not built"
   else
     step "check-floorplan-$level" "$make" --no-print-directory BUILD="$build" CHECK_STAGE=6_final "check-floorplan-$level"
+  fi
+done
+
+# Make the change of eco/ on the top's final layout and sign it off
+# The ECO stage first holds the rebuilt layouts to release 1.2's digests.
+if [ "${verdict[flow-foremast_gmf]}" != PASS ]; then
+  missing flow-foremast_gmf_eco "the top's layout was not built"
+else
+  step flow-foremast_gmf_eco "$make" --no-print-directory BUILD="$build" eco-source synth-foremast_gmf_eco gds-foremast_gmf_eco
+fi
+if [ "$skip_runs" = 1 ]; then
+  missing foremast_gmf_eco "SIGNOFF_SKIP_RUNS=1 left its sign-off run out"
+elif [ "${verdict[flow-foremast_gmf_eco]}" != PASS ]; then
+  missing foremast_gmf_eco "its layout was not built"
+else
+  signoff_run foremast_gmf_eco
+  signoff_collect foremast_gmf_eco
+fi
+
+# Run the project's checks on the patched layout
+eco_checks=("$make" --no-print-directory BUILD="$build" CHECKS="$build/checks_eco" CHECKS_STAGE=6_final
+  "CHECKS_DIR_foremast_gmf=$build/foremast_gmf_eco"
+  "CHECKS_SPEF_gmf_bank=$build/signoff/gmf_bank/parasitics/CORNER.spef"
+  "CHECKS_SPEF_foremast_gmf=$build/signoff/foremast_gmf_eco/parasitics/CORNER.spef")
+for check in check-insertion check-timing check-scan check-reset check-latency; do
+  if [ "${verdict[flow-foremast_gmf_eco]}" != PASS ]; then
+    missing "eco-$check" "the patched layout was not built"
+  elif [[ $check =~ ^check-(insertion|timing)$ ]] && [ ! -s "$build/signoff/foremast_gmf_eco/parasitics/SS.spef" ]; then
+    missing "eco-$check" "no sign-off parasitics of the patched layout"
+  else
+    step "eco-$check" "${eco_checks[@]}" "$check"
   fi
 done
 
