@@ -76,6 +76,10 @@ $(FOREMAST_GMF_ECO)/6_final.def $(FOREMAST_GMF_ECO)/6_final.v $(FOREMAST_GMF_ECO
 
 # GDS with the kit's cells and the partition's layout
 foremast_gmf_eco_TOP := foremast_gmf
+foremast_gmf_eco_SDC := $(foremast_gmf_SDC)
+foremast_gmf_eco_SIGNAL_LAYERS := $(foremast_gmf_SIGNAL_LAYERS)
+foremast_gmf_eco_CLOCK_LAYERS := $(foremast_gmf_CLOCK_LAYERS)
+foremast_gmf_eco_BLOCK_LIBS = $(foremast_gmf_BLOCK_LIBS)
 foremast_gmf_eco_MACROS := $(foremast_gmf_MACROS)
 foremast_gmf_eco_BLOCK_LEFS = $(foremast_gmf_BLOCK_LEFS)
 foremast_gmf_eco_BLOCK_GDS = $(foremast_gmf_BLOCK_GDS)

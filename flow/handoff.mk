@@ -1,7 +1,7 @@
-# Hand-off views of both levels
+# Hand-off views of both levels and of the ECO's top
 
 HANDOFF := $(BUILD)/handoff
-HANDOFF_LEVELS := gmf_bank foremast_gmf
+HANDOFF_LEVELS := gmf_bank foremast_gmf foremast_gmf_eco
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_SCRIPTS := $(FLOW_COMMON_TCL) flow/common/route.tcl flow/common/handoff.tcl $(TOOL_FILES)
@@ -11,6 +11,8 @@ gmf_bank_HANDOFF_SDC_func := constraints/gmf_bank.sdc
 gmf_bank_HANDOFF_SDC_shift := constraints/gmf_bank.sdc
 foremast_gmf_HANDOFF_SDC_func := constraints/foremast_gmf_func.sdc
 foremast_gmf_HANDOFF_SDC_shift := constraints/foremast_gmf_shift.sdc
+foremast_gmf_eco_HANDOFF_SDC_func := constraints/foremast_gmf_func.sdc
+foremast_gmf_eco_HANDOFF_SDC_shift := constraints/foremast_gmf_shift.sdc
 
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))

@@ -55,7 +55,7 @@ if {$task eq "corner"} {
   close $channel
   read_sdc $view_sdc
   set_propagated_clock [all_clocks]
-  write_timing_model -library_name ${name}_$corner -cell_name $name $handoff_dir/${name}_$corner.lib
+  write_timing_model -library_name ${name}_$corner -cell_name $::env(FLOW_TOP) $handoff_dir/${name}_$corner.lib
   puts "handoff: ${name}_$corner.lib"
 }
 
