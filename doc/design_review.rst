@@ -7,7 +7,9 @@ floorplan, timing budgets across the boundaries and corners, the clock and
 power plans, and the hazards of the design. Rows R1 to R12 are faults that
 a failing case showed in that first pass, and R13 to R15 came from a second
 reading of the plan. ``plan.rst`` carries the fix of each. Rows R16 to R33
-are faults that the flow and sign-off runs found later.
+are faults that the flow and sign-off runs found later. Rows E1 to E5 are
+faults found in the plan of releases 1.2 and 1.3 (spare cells and a
+change in metal alone), whose fixes the plan took before the work.
 
 The last two columns name the test or run that covers each row and its
 result as recorded in ``runs/``. The testbench runs (workload, hazards,
@@ -477,6 +479,64 @@ recorded run shows its fix.
      - ``make census-gmf_bank``
      - Open as a cost, not a fault: 200 buffers at the SRAM inputs of
        each partition in release 1.1.
+
+   * - E1
+     - The RTL was to change in the tree and the base to be taken from
+       the repository's history, so a clean checkout without history
+       could not rebuild the base, and the latest commit could no longer
+       sign off release 1.2.
+     - High
+     - Release 1.2's RTL, bench and scripts stay in the tree. The change
+       is a patch in ``eco/``, applied to a copy under the build folder,
+       and the ECO has its own configuration, ``foremast_gmf_eco``, with
+       the same locked limits, a ``[frozen]`` table and its own targets.
+     - ``make signoff`` runs ``gmf_bank``, ``foremast_gmf`` and
+       ``foremast_gmf_eco``; the ECO's sign-off run (``eco.rst``)
+     - Open until release 1.3's own ``make signoff``; the ECO level's
+       sign-off is in ``eco.rst``.
+   * - E2
+     - The bench was to be unlocked and changed with the RTL, so the
+       tests of the patch would come from its author, and a new run would
+       exceed the twelve that sign-off allows.
+     - High
+     - The tree's bench stays locked. The interface states both
+       revisions first (commit eed84c0), and the model and test change
+       (``eco/bench.patch``) was written from it without the RTL patch;
+       the new cases go into the ``ecc`` run.
+     - ``foremast_gmf_eco``'s bench and gate-level runs
+     - Closed. The new cases fail on release 1.2's RTL and pass on the
+       patched RTL; bench, gatesim, coverage and mutants pass
+       (``eco.rst``).
+   * - E3
+     - "62% within 0.3 points" let 62.2% through, which the project's
+       floorplan check fails at more than 62.0%.
+     - Medium
+     - Utilisation at or below 62.0% and above 61.7%, in whole 0.432 um
+       steps.
+     - the floorplan check on the routed partition
+     - Closed. 61.8% with the spare cells at 137.808 um (rel12).
+   * - E4
+     - The router moves neighbours and clock trunks in an ECO, so "only
+       the touched nets" would have been claimed with nothing behind it,
+       and the clock wiring behind the flat hold margin could change.
+     - Medium
+     - Every wire but the patch's is held as special wiring in a scratch
+       session, and the patch's wiring is spliced in; a goal on
+       ``nets_rerouted`` at the patch's 14 nets.
+     - ``foremast_gmf_eco``'s frozen check and its ``nets_rerouted`` goal
+     - Closed. 14 nets rerouted, clock tree and base layers unchanged,
+       every other net's DEF entry equal to release 1.2's (``eco.rst``).
+   * - E5
+     - ``[frozen]`` compares the patch with whatever base is rebuilt, so
+       a changed tool or setting could rebuild a base that is not the
+       signed-off release 1.2, and frozen would still pass.
+     - Medium
+     - Release 1.2's record keeps the SHA-256 digests of each level's
+       final DEF, netlist and GDS (``runs/release_1.2.sha256``), and the
+       ECO stage stops when the rebuilt base differs.
+     - the ECO stage's digest check; sign-off's fault ``changed_base``
+     - Closed. The check stopped on an altered digest, and rel12's clean
+       build equals the digests byte for byte.
 
 The first pass also held these points on paper, and the runs have since
 checked them. The bank map is free of conflicts at eight, six and four

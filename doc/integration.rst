@@ -407,3 +407,15 @@ What the views leave out
   die was not checked.
 - The netlists leave out taps, fillers and decaps, which only the GDS and
   the DEF contain.
+
+Revisions and spare cells
+-------------------------
+
+Two revisions share one layout below the metal: release 1.2 (revision 1)
+and release 1.3 (revision 2), which differ in the ``ECC_INJECT`` meeting
+case and in the ID's version field (``interface.rst``, Revisions).
+Release 1.3's hand-off views are those of the ECO's top
+(``build/foremast_gmf_eco``), whose partition views are release 1.2's.
+Both levels carry spare cell groups (``plan.rst``, Spare cells) for later
+changes in metal: after release 1.3 the top keeps 567 of its 572 spare
+cells and the partition all 170.

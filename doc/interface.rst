@@ -240,7 +240,7 @@ Offset  Name               Access Reset      Fields
 0x000   ID                 RO     0x474D0n08 [31:16] 0x474D, [15:8] version n (see Revisions), [7:0] NUM_BANKS
 0x004   CONTROL            RW     0          [0] PAUSE: no panel starts and no beat issues
 0x008   STATUS             RO     \-         [0] link up, [1] gather busy, [3:2] buffers in use, [15:8] credits
-0x00C   ECC_INJECT         RW     0          [1:0] MODE, applied to the next accepted dispatch beat, then 0
+0x00C   ECC_INJECT         RW     0          [1:0] MODE, applied to the next accepted dispatch beat (see Meeting requests)
 0x010   ECC_CORRECTED      RC     0          Bank reads with at least one corrected word
 0x014   ECC_UNCORRECTABLE  RC     0          Bank reads with at least one uncorrectable word
 0x018   ECC_LAST_ERROR     RC     0          [8:0] row, [11:9] bank, [12] uncorrectable, [31] valid

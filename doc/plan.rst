@@ -581,6 +581,30 @@ The partition's share is higher because its strip holds most of its
 registers in a small area, and its groups follow the register count
 there.
 
+Metal-only changes
+------------------
+
+A change after release is made in the metal layers of the top alone, as
+release 1.3 does. Its RTL and bench changes are patches in ``eco/`` that
+make applies to a copy of the tree, so that the tree itself still builds
+and signs off the release it changes. The copy's synthesis is the
+reference for equivalence. The ECO stage (``flow/foremast_gmf_eco/``)
+works on the released top database:
+
+#. It compares the rebuilt base with the release's digests and stops if
+   any differs.
+#. It finds the nets of the change and the nearest unused spare cells by
+   query, and connects them. No cell is added, moved or removed.
+#. In a scratch session it makes the wiring of every other net special
+   wiring, which the router never moves, and routes the changed nets
+   alone, since the router otherwise moves neighbours and clock trunks.
+#. It splices the new wiring into the edited layout, checks it for rule,
+   wiring and antenna faults, and writes the netlist and parasitics.
+
+Its own sign-off configuration (``signoff/foremast_gmf_eco.toml``) holds
+the released top as its frozen start, with a goal on the count of
+rerouted nets.
+
 Power
 -----
 

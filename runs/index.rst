@@ -99,6 +99,20 @@ record-10-top             top         sign-off  +8.7   0      +7.6   0        0 
 rel10 (partition)         gmf_bank    sign-off  +40.3  0      +8.1   0        0     1,906 um2
 rel10 (top)               top         sign-off  +8.7   0      +7.6   0        0     9,271 um2
 rel10 (flat)              flat        final     +20.8  0      +4.9   \-       \-    \-
+spares-1                  gmf_bank    final     +2.4   0      +0.8   0        0     2,096 um2
+spares-2                  gmf_bank    final     -25.2  -78.6  -10.9  0        0     2,035 um2
+spares-3                  top         route     -1.7   -1.7   -2.4   0        \-    10,618 um2
+spares-4 (partition)      gmf_bank    final     +26.2  0      +9.4   0        0     2,041 um2
+spares-4 (top)            top         final     +6.4   0      +8.0   0        0     9,739 um2
+rel12 (partition)         gmf_bank    sign-off  +40.3  0      +8.7   0        0     1,925 um2
+rel12 (top)               top         sign-off  +8.9   0      +7.6   0        0     9,341 um2
+rel12 (flat)              flat        final     +21.9  0      +5.8   \-       \-    \-
+eco-1                     ECO top     final     +5.6   0      +8.0   0        0     9,739 um2
+eco-signoff-1             ECO top     sign-off  +7.6   0      +7.6   0        0     9,341 um2
+eco-signoff-2             ECO top     sign-off  +7.6   0      +7.6   0        0     9,341 um2
+eco-checks-1              flat (ECO)  final     +20.6  0      +5.9   \-       \-    \-
+record-12-bank            gmf_bank    sign-off  +40.3  0      +8.7   0        0     1,925 um2
+record-12-top             top         sign-off  +8.9   0      +7.6   \-       \-    9,341 um2
 ========================= =========== ========= ====== ====== ====== ======== ===== ===========
 
 The runs from top-checks-3 to top-checks-4 are no whole ``make
@@ -227,6 +241,29 @@ dev-top-4). Both levels were signed off with the release bars (gmf_bank
 29 checks, foremast_gmf 30, record included), and every project check
 passed.
 
+Runs spares-1 to spares-4 are builds of the working tree between commits
+58e2876 and 30e1bfb (``spares.rst``): spare groups at placement with the
+spare flops as tree sinks (spares-1), on the routed layout with the
+flops on unsuitable clock nets (spares-2, its worst of several trials),
+the top rebuilt on the changed partition views (spares-3, stopped at its
+repair stage), and the stage of its own with the base views (spares-4,
+commit 30e1bfb). Run rel12 is release 1.2: ``make signoff
+SIGNOFF_RELEASE=1`` on a clean checkout of commit eed84c0 (``gmf_bank``
+SIGNOFF PASS, 29 checks, ``foremast_gmf`` SIGNOFF PASS, 30 checks), and
+every project check passed. Run eco-1 is the ECO stage on rel12's
+layouts (``eco.rst``), eco-signoff-1 and eco-signoff-2
+are the ECO level's whole sign-off runs on the working build of commit
+b642fa0 (the first failed its levels check alone, the second gave
+SIGNOFF PASS, 31 checks, and wrote the ECO's figures to ``signoff.csv``);
+eco-checks-1 is the project's checks on the patched layout. Runs
+record-12-bank and record-12-top are the ``--record`` runs of release
+1.2's figures on the same build: the partition's whole run (SIGNOFF
+PASS, 28 checks), and the top's placement, routing, power, slack, size,
+constrained and exceptions checks, whose routing check was killed for
+memory while eco-signoff-2 ran beside it (rel12's routing check passed
+on the same layout), so that run's verdict is FAIL; the other checks
+passed and wrote the figures.
+
 Records
 -------
 
@@ -236,3 +273,5 @@ Records
   cause, fix and the runs that decided it
 - ``recovery.rst``: the hold buffers at their cause and the partition at
   62%, from release 1.0.1 to release 1.1
+- ``spares.rst``: spare cells at both levels, release 1.2
+- ``eco.rst``: the change in metal alone, release 1.3

@@ -1,0 +1,160 @@
+Metal-only change, release 1.3
+==============================
+
+Release 1.3 makes one functional change on release 1.2's top in the
+metal layers alone, with the spare cells of release 1.2. The partition is
+untouched.
+
+The change
+----------
+
+The change request comes from the interface specification's table of
+meeting requests (``doc/interface.rst``, Meeting requests and Revisions):
+
+- An ``ECC_INJECT`` write made on the clk edge that accepts a dispatch
+  beat while another mode is pending was lost, since the beat's taken flag
+  cleared the register one cycle later. In revision 2 the new mode stays
+  pending and goes with the next accepted beat, which may be the one
+  accepted on the next edge.
+- The ``ID`` version field [15:8] goes from 1 to 2.
+
+``eco/rtl.patch`` adds a mark register (``u_reg_file.inject_written``)
+that is high for one cycle after an ``ECC_INJECT`` write, and the taken
+flag's clear in the register file and its mask in the ingress act only
+while the mark is low. ``eco/bench.patch`` was written from the
+specification alone, without the RTL patch: it expects version 2 and adds
+16 meeting cases to the ``ecc`` run (write one edge before, on and one
+edge after the acceptance, beat held at the port and not, mode pending
+and not, and the next beat on the very next edge). On release 1.2's RTL
+the ``ecc`` run fails with 17 errors, all in the four on-edge cases with a
+mode pending, and ``regs``, ``reset_clk`` and ``reset_reg`` fail on the
+ID; on the patched RTL all twelve runs pass, in 2.8 s in Verilator.
+
+The patch in metal
+------------------
+
+``flow/foremast_gmf_eco/edit.tcl`` finds by query, on release 1.2's final
+top database:
+
+- the taken flag ``u_ingress.ecc_inject_taken`` and its three functional
+  readers (the register file's hold term and the ingress's two mask
+  gates),
+- the ``ECC_INJECT`` write enable, as the input behind the inverter on
+  that hold term (net ``net15825``),
+- bit 8's read AND, and on it the one input whose fan-in holds the access
+  address alone (the inverted ID select, net ``_18074_``), and bit 9's
+  read AND and multiplexer.
+
+It then connects five spare cells:
+
+===================================== =========== ============================== =========================================
+Spare cell                            Kind        Distance from its place        Use
+===================================== =========== ============================== =========================================
+``spare_loader_0_flop0``              SDFHx1      35.9 um                        mark register, D on the write enable
+``spare_loader_0_inv10``              INVx1       14.4 um                        taken flag from the flag's QN
+``spare_loader_0_nand21``             NAND2x1     24.0 um                        taken and not marked, inverted, in place
+                                                                                 of the flag's QN at its three readers
+``spare_reg_frontend_0_tiehi0``       TIEHIx1     22.5 um                        bit 8's ID input tied high
+``spare_reg_frontend_0_nand21``       NAND2x1     12.9 um                        bit 9 set by the inverted ID select
+===================================== =========== ============================== =========================================
+
+The mark flop is already clocked from ``clk`` through the tree and stands
+in its scan chain, so it needed neither. The inverter that drove bit 9's
+multiplexer stays in place with its output open.
+
+Fourteen nets changed: the five new outputs, the taken flag's QN, the write
+enable, the mark flop's QN, bit 9's AND output and the old inverter's
+output, the inverted ID select, and the four tie nets that lost pins. In
+a scratch session started from the edited DEF, the wiring of every other
+net (64,261 nets, 1,531,675 shapes, clock nets included) was made special
+wiring, which the router never moves, and only the 14 nets were routed
+(0 violations, 9 s). Their wiring was spliced into the edited layout, and
+every other net's DEF entry stays byte for byte release 1.2's. The
+changed wiring lies on M1 to M7 and their vias; M8, M9 and the base
+layers are unchanged. No cell was added, moved or removed.
+
+Before the edit, the stage compares the rebuilt base with release 1.2's
+digests (``release_1.2.sha256``) and stops when they differ: with one
+digest altered it stopped with "the base differs from release 1.2's
+digests", and sign-off's fault ``changed_base`` plants the same damage.
+
+Spares left at the top: 51 of 52 flops, 51 of 52 INVx1, 50 of 52 NAND2x1,
+25 of 26 TIEHIx1, and every other kind whole. The partition keeps all 170.
+
+Timing of the patched paths
+---------------------------
+
+By the ECO stage's extraction (``reports/6_final_patch.rpt``), the
+worst paths through the five spare cells:
+
+=============================== ====================================== ============ ==========
+Spare cell                      Worst endpoint                         Setup, SS    Hold, FF
+=============================== ====================================== ============ ==========
+mark flop                       ``u_ingress.in_inject[1]`` /           +378.4 ps    +20.8 ps
+                                ``u_ingress.beats[21]/SI`` (scan)
+inverter and NAND2 (taken)      ``u_ingress.in_inject[0]``             +128.2 ps    +56.5 ps
+NAND2 (bit 9)                   ``u_reg_file.read_data[9]``            +149.2 ps    +70.8 ps
+=============================== ====================================== ============ ==========
+
+Sign-off
+--------
+
+Run eco-signoff-2 is ``signoff run signoff/foremast_gmf_eco.toml
+--record`` on the working build of commit b642fa0, whose base layouts
+equal release 1.2's digests: SIGNOFF PASS, 31 checks passed (antenna,
+rebuilt and record not applicable). Its first run, eco-signoff-1, failed
+only its levels check, since the partition had no sign-off run of its own
+in that build, and it counted no partition power (73.5 mW); the record
+run record-12-bank then gave the partition its run. The project's checks
+on the patched layout (``make checks`` with ``CHECKS_DIR_foremast_gmf`` on
+the ECO's folder and sign-off's parasitics, run eco-checks-1) all passed.
+
+=================================== ================== ==================
+Figure                              Release 1.2 top    Release 1.3 ECO
+                                    (rel12)            (eco-signoff-2)
+=================================== ================== ==================
+Setup at SS / hold at FF            +8.9 / +7.6 ps     +7.6 / +7.6 ps
+Flat func SS setup / hold           +21.9 / +14.6 ps   +20.6 / +14.6 ps
+Flat func FF hold                   +5.8 ps            +5.9 ps
+Flat shift SS setup / FF hold       +407.8 / +7.6 ps   +407.8 / +7.6 ps
+Insertion, spine flops              536 to 597 ps      536 to 597 ps
+Cell area, power                    9,340.5 um2,       9,340.5 um2,
+                                    947.65 mW          947.65 mW
+IR drop VDD / VSS                   0.98% / 1.77%      0.98% / 1.77%
+Frozen items (base layers,          \-                 0 changes each
+placement, pins, pin order,
+outline, clock tree, V7 to M9)
+Rerouted nets (goal 14)             \-                 14
+Equivalence                         with the RTL       with the patched
+                                                       RTL's synthesis
+                                                       (13,016 registers)
+Scan chains, reset, bank latency    pass               pass
+=================================== ================== ==================
+
+The top's setup margin falls by 1.3 ps. Its worst path is the one of
+release 1.2, from ``dsp_valid`` to the enable of the ingress's clock
+gate, which passes through none of the five spare cells (their paths
+keep 128 ps of setup or more); the cause of the 1.3 ps, such as a new
+wire beside that path, was not traced. Sign-off's
+fault ``changed_base`` passed: with one byte added to the top's DEF in a
+copy of the project, ``make eco-check-base`` exited 2 and printed that
+the base differs from release 1.2.
+
+Misses and weak points
+----------------------
+
+- The equivalence checker's own proof of the ECO netlist against the
+  patched RTL gives no answer (exit 2): it pairs no register with the new
+  mark register, with the patched synthesis's or release 1.2's stages as
+  hints (83 s and 74 s), nor with both resets named (30 min). Sign-off's
+  equiv check proves the netlist equal to the patched RTL's synthesis.
+  The row stands in ``signoff/pending``, and CI reports it as a listed
+  miss.
+- Sign-off's frozen check gives ``cells_added`` as 1 while its
+  base-layer, placement and clock-tree items find no change; the cell
+  that it counts was not identified.
+- Release 1.3's own ``make signoff`` on a clean checkout of its commit,
+  which runs the three levels and the checks together, was not run in
+  this stop.
+- The new bench cases hold a beat only by a missing header, not by a
+  full dispatch FIFO, and always write mode 2 over a pending mode 1.

@@ -26,6 +26,22 @@ own out folder; `runs/signoff.csv` holds their figures.
 | 1.0 | 7dd8411 (tag `v1.0`) | closure-2 | SIGNOFF PASS | SIGNOFF OPEN (4 V0.M1.AUX.3 markers) | SIGNOFF PASS (release-1) | SIGNOFF FAIL (release-1, the same markers) | budget check FAIL, the rest pass | none | no |
 | 1.0.1 | c591607 | rel9 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS (rel9) | SIGNOFF PASS (rel9) | all pass | record-9-bank, record-9-top (SIGNOFF PASS) | yes |
 | 1.1 | 1fac405 | rel10 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS (rel10) | SIGNOFF PASS (rel10) | all pass | record-10-bank, record-10-top (SIGNOFF PASS, on the build of 07dc6c1, whose layouts equal 1fac405's) | yes |
+| 1.2 | eed84c0 | rel12 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS (rel12) | SIGNOFF PASS (rel12) | all pass | record-12-bank (SIGNOFF PASS), record-12-top (placement, routing, power, slack, size, constrained and exceptions; its routing check was killed for memory, see `runs/index.rst`) | yes |
+| 1.3 | the commit that adds this row's results | not run | as 1.2 | as 1.2 | \- | \- | ECO level SIGNOFF PASS, 31 checks (eco-signoff-2, not with the release bars); checks on the patched layout all pass (eco-checks-1) | eco-signoff-2 wrote the ECO level's figures | no: its own `make signoff` is still to run |
+
+Release 1.2 adds spare cell groups to both levels (`runs/spares.rst`),
+and release 1.3 makes one functional change in metal alone on release
+1.2's top with them (`runs/eco.rst`): an `ECC_INJECT` write on the edge
+that accepts a beat while another mode is pending is kept, and the ID's
+version field reads 2 (`doc/interface.rst`, Revisions). Release 1.3's
+change is a patch in `eco/` on a copy of the RTL and bench, and its
+layout comes from an ECO stage on release 1.2's database, so the tree
+still builds and signs off release 1.2. The ECO's level,
+`foremast_gmf_eco`, has its own sign-off run (eco-signoff-2, SIGNOFF PASS), but release
+1.3's own `make signoff`, which runs all three levels, was not run, so
+release 1.3 is not signed off as a release. The digests of release
+1.2's final layouts are in `runs/release_1.2.sha256`, and rel12's clean
+build equals them.
 
 Release 1.0.1 has the layouts of runs rel6 and rel7 byte for byte.
 Release 1.1 takes area and power back from it (`runs/recovery.rst`):
@@ -39,13 +55,15 @@ locked copies (7 files).
 
 Weak points that pass but are recorded:
 
-- The top's setup margin at SS is +8.7 ps in sign-off (release 1.1),
-  against an aim of 10 ps that the partition (+40.3 ps) and flat timing
-  (+20.8 ps) reach. The derate on the uncommon clock paths of the
-  input budgets limits it (`runs/recovery.rst`).
-- The partition's hold margin at FF is +8.1 ps in sign-off (1.0.1:
-  +11.9 ps), and flat hold at FF is +4.9 ps (rel10; 1.0.1: +0.4 ps), at
-  `dsp_data[150]` into `u_ingress.in_data[150]`, 0.1 ps under the 5 ps aim.
+- The top's setup margin at SS is +8.9 ps in sign-off (release 1.2;
+  1.1: +8.7 ps), against an aim of 10 ps that the partition (+40.3 ps)
+  and flat timing (+21.9 ps) reach. The derate on the uncommon clock
+  paths of the input budgets limits it (`runs/recovery.rst`).
+- The partition's hold margin at FF is +8.7 ps in sign-off (release 1.2;
+  1.0.1: +11.9 ps), and flat hold at FF is +5.8 ps (rel12; 1.1: +4.9 ps).
+- The equivalence checker gives no answer on the ECO's netlist against
+  the patched RTL (listed in `signoff/pending`); sign-off's equiv check
+  proves it against the patched RTL's synthesis (`runs/eco.rst`).
 - Each partition keeps 200 hold buffers at its SRAM inputs for their
   50 ps hold: the tree builder balances the SRAMs' branch against the
   registers, and five trials to clock it earlier did not (review row R33).
@@ -74,24 +92,26 @@ layout did not need were taken out (`runs/recovery.rst`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput, data beats per cycle | at least 0.9 | 1.00 (workload run, full tiles, 6 panels); sign-off's goal check passes | rel10, 1fac405 |
-| Main clock, SS 0.63 V 100 C, 5% OCV | 714 ps | partition +40.3 ps setup at SS, +8.1 ps hold at FF; top +8.7 ps setup at SS, +7.6 ps hold at FF (sign-off, with the release bars) | rel10, 1fac405 |
-| Flat timing, both levels with each copy's parasitics | no negative slack | func SS setup +20.8 ps, hold +14.5 ps; func FF hold +4.9 ps; shift SS setup +407.7 ps; shift FF hold +7.6 ps, every register clocked | rel10, 1fac405 |
-| Partition port budgets delivered by the top | every group | all 72 groups in both modes at SS and FF | rel10, 1fac405 |
-| Insertion delay, both levels | at most 650 ps | 477 to 556 ps at partition flops and SRAMs, 536 to 597 ps at spine flops; partition share 161 to 230 ps (250), top to partition pins 312 to 332 ps (360) | rel10, 1fac405 |
-| Partition utilisation | 62% | 61.8% routed (own check, fill and decap left out), 137.808 um wide; 61.1% at 139.536 um in 1.0.1 | rel10, 1fac405 |
-| Channels between partitions | at most 10 um | 4.99 um (routed) | rel10, 1fac405 |
-| Block aspect | about 1.6:1, taller than wide | 442.8 x 708.5 um, 1.60 | rel10, 1fac405 |
-| Layers | partition M1-M6, spine to M7, M8 and M9 supply only | 0 signal nets above M6 in the partition and above M7 at the top (own check, routed); sign-off's routing check passes at both levels | rel10, 1fac405 |
-| SLVT share | at most 32% per level | partition 8.8%, top 14.4% | rel10, 1fac405 |
-| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.31% on VSS, 0.34% on VDD (with every SRAM busy, 109.2 mW); top 1.77% on VSS, 0.98% on VDD | record-10-bank, record-10-top (layouts of 1fac405) |
-| Every bank's read at the array port | 9 cycles after issue | 9 cycles, all eight banks, flat routed netlist | rel10, 1fac405 |
-| Scan shift | every chain | all 41 chains shift with their traced length, flat routed netlist | rel10, 1fac405 |
-| Four-state reset | no unknown control output | none, RTL and flat routed netlist | rel10, 1fac405 |
-| Equivalence with the RTL | both final netlists | proved at both levels by sign-off's equiv check | rel10, 1fac405 |
-| Coverage, 90% of lines and branches | both levels, each by its design bench | partition 100% lines, 100% branches (its own bench); top 99.8% lines, 98.6% branches | rel10, 1fac405 |
-| Mutants | 85% | partition 30 of 30, control 20 of 20; top 28 of 30, control 19 of 20 | rel10, 1fac405 |
-| DRC | no marker | none judged at either level: partition in 51 of its 252 windows, top in 639 of its 3,195 (sign-off's sample) | rel10, 1fac405 |
+| Sustained throughput, data beats per cycle | at least 0.9 | 1.00 (workload run, full tiles, 6 panels); sign-off's goal check passes | rel12, eed84c0 |
+| Main clock, SS 0.63 V 100 C, 5% OCV | 714 ps | partition +40.3 ps setup at SS, +8.7 ps hold at FF; top +8.9 ps setup at SS, +7.6 ps hold at FF (sign-off, with the release bars); the ECO's top +7.6 ps setup, +7.6 ps hold (eco-signoff-2) | rel12, eed84c0 |
+| Flat timing, both levels with each copy's parasitics | no negative slack | func SS setup +21.9 ps, hold +14.6 ps; func FF hold +5.8 ps; shift SS setup +407.8 ps; shift FF hold +7.6 ps, every register clocked; the ECO's layout func SS +20.6 / +14.6 ps, FF hold +5.9 ps (eco-checks-1) | rel12, eed84c0 |
+| Partition port budgets delivered by the top | every group | all 72 groups in both modes at SS and FF | rel12, eed84c0 |
+| Insertion delay, both levels | at most 650 ps | 477 to 556 ps at partition flops and SRAMs, 536 to 597 ps at spine flops; partition share 161 to 230 ps (250), top to partition pins 312 to 332 ps (360) | rel12, eed84c0 |
+| Partition utilisation | 62% (at most 62.0%, above 61.7%) | 61.8% routed with the spare cells (own check, fill and decap left out), 137.808 um wide | rel12, eed84c0 |
+| Channels between partitions | at most 10 um | 4.99 um (routed) | rel12, eed84c0 |
+| Block aspect | about 1.6:1, taller than wide | 442.8 x 708.5 um, 1.60 | rel12, eed84c0 |
+| Layers | partition M1-M6, spine to M7, M8 and M9 supply only | 0 signal nets above M6 in the partition and above M7 at the top (own check, routed); sign-off's routing check passes at both levels | rel12, eed84c0 |
+| SLVT share | at most 32% per level | partition 8.6%, top 14.3% | rel12, eed84c0 |
+| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.31% on VSS, 0.34% on VDD (with every SRAM busy, 109.3 mW); top 1.77% on VSS, 0.98% on VDD | rel12, eed84c0 |
+| Every bank's read at the array port | 9 cycles after issue | 9 cycles, all eight banks, flat routed netlist | rel12, eed84c0 |
+| Scan shift | every chain | all 41 chains shift with their traced length, flat routed netlist | rel12, eed84c0 |
+| Four-state reset | no unknown control output | none, RTL and flat routed netlist | rel12, eed84c0 |
+| Equivalence with the RTL | every final netlist | proved at both levels by sign-off's equiv check, and the ECO's netlist against the patched RTL's synthesis; the equivalence checker gives no answer on the ECO's netlist (listed) | rel12, eed84c0 |
+| Coverage, 90% of lines and branches | both levels, each by its design bench | partition 100% lines, 100% branches (its own bench); top 99.8% lines, 98.6% branches | rel12, eed84c0 |
+| Mutants | 85% | partition 30 of 30, control 20 of 20; top 28 of 30, control 19 of 20; ECO level 28 of 30, control 19 of 20 (eco-signoff-2) | rel12, eed84c0 |
+| DRC | no marker | none at either level (258 rules of the deck, sign-off's drc check) | rel12, eed84c0 |
+| Spare cells | about 1 to 2% of each level's cells, every served register within reach | partition 170 (1.4%), every register within 92.9 um; top 572 (1.0%), every control-unit register within 80.4 um (reach 100 um) | rel12, eed84c0 |
+| Metal-only change | cells, places, base layers and clock tree unchanged; only the patch's nets rerouted | 5 spare cells, 14 nets rerouted, M8, M9 and base layers unchanged (sign-off's frozen check) | eco-signoff-2 |
 
 Cell counts came out well below the plan's estimates: 8,890 cells per
 partition and 35,681 in the spine at synthesis, about 107,000 in all
@@ -107,7 +127,7 @@ The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's bench, coverage and mutant checks at both levels, the flow of both levels to GDS, equivalence of both final netlists with the RTL and its selftest, the floorplan checks on the routed layouts with their selftest, and the early sign-off |
+| `make ci` | The test command: sign-off's bench, coverage and mutant checks at each level (the ECO's on the patched copy), the flow of both levels and the ECO to GDS, equivalence of the final netlists with the RTL and its selftest, the floorplan checks on the routed layouts with their selftest, and the early sign-off |
 | `make gds-gmf_bank views-gmf_bank` | The partition from RTL to GDS and its views for the top |
 | `make gds-foremast_gmf` | The top from RTL to the merged GDS |
 | `make equiv` | Equivalence of each level's final netlist with its RTL |
@@ -115,7 +135,9 @@ The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make pin-order-LEVEL`, `make pin-order-release` | A level's pin order from its layout, and the release's copies in `doc/pins/` |
 | `make checks-selftest` | Each of those checks seen to fail on a damaged input |
 | `signoff run signoff/LEVEL.toml` | A whole sign-off of one level |
-| `make signoff`, `make handoff` | Both levels from RTL through their whole sign-off runs and the checks above to the hand-off views in `build/handoff/`, with a verdict for each; `SIGNOFF_RELEASE=1` runs both levels with the release bars. `make handoff` writes the views alone. |
+| `make signoff`, `make handoff` | Both levels from RTL through their whole sign-off runs and the checks above, then the ECO of release 1.3 on the top, its sign-off run and the checks on the patched layout, and the hand-off views in `build/handoff/`, with a verdict for each; `SIGNOFF_RELEASE=1` runs every level with the release bars, and `SIGNOFF_RECORD=1` (not with it) has each level's run write `runs/signoff.csv`. `make handoff` writes the views alone. |
+| `make eco-source synth-foremast_gmf_eco gds-foremast_gmf_eco` | Release 1.3: the patched copy of the RTL and bench, its reference netlist, and the change made in metal on release 1.2's top, checked first against `runs/release_1.2.sha256` (`make eco-check-base`) |
+| `make release-digests` | Release 1.2's digests from the current build |
 | `make census-LEVEL` | The level's hold buffers by the class of endpoint that they hold, with their area, power share and the clock arrival difference behind each class |
 
 Stages rerun when the content of their inputs changes. Build output goes
@@ -129,4 +151,5 @@ to `build/`.
 - `doc/integration.rst`: placement, clocks, resets, power, port budgets and the hand-off views
 - `doc/pins/`: the pin order of each level, written by `scripts/pin_order.tcl`
 - `doc/design_review.rst`: the review table
-- `runs/index.rst`: the runs and their records
+- `runs/index.rst`: the runs and their records, `runs/spares.rst` (release 1.2) and `runs/eco.rst` (release 1.3)
+- `eco/`: release 1.3's change, as patches of the RTL and the bench
