@@ -41,7 +41,14 @@ still builds and signs off release 1.2. The ECO's level,
 1.3's own `make signoff`, which runs all three levels, was not run, so
 release 1.3 is not signed off as a release. The digests of release
 1.2's final layouts are in `runs/release_1.2.sha256`, and rel12's clean
-build equals them.
+build equals them. A run of `.ci/run` on a clean checkout of commit
+9d8fdbe with an empty HOME passed 19 of 19 steps in 29 minutes, the
+equivalence checker's no-answer on the ECO netlist counted as the miss
+that `signoff/pending` lists; its clean build also equals release 1.2's
+digests. `duplicates --change --base 1c0f933` lists the new stage
+scripts' preambles beside the older ones, and one repeated block each in
+`scripts/signoff.sh` (the two sets of project checks) and `scripts/ci.sh`
+(the listed step beside the plain one); they were left as they are.
 
 Release 1.0.1 has the layouts of runs rel6 and rel7 byte for byte.
 Release 1.1 takes area and power back from it (`runs/recovery.rst`):
