@@ -8,38 +8,47 @@ passed=0
 failed=0
 jobs=${CI_JOBS:-8}
 
-step() {
-  local name=$1
-  shift
-  echo "ci: start $name"
-  local start=$SECONDS
-  if "$@" > "build/ci/$name.log" 2>&1; then
+# Run one step into its log and count it. A step that must pass is 'pass';
+# one that is 'miss' is listed in signoff/pending, so its failure counts as
+# a listed miss, and a pass with the row left fails, since the row must go.
+run_step() {
+  local name=$1 want=$2
+  shift 2
+  local start=$SECONDS status=0
+  "$@" > "build/ci/$name.log" 2>&1 || status=$?
+  local took="($((SECONDS - start)) s)"
+  if [ "$want" = miss ] && [ $status -ne 0 ]; then
     passed=$((passed + 1))
-    echo "ci: pass  $name ($((SECONDS - start)) s)"
+    echo "ci: miss  $name fails as listed in signoff/pending $took"
+    tail -n 3 "build/ci/$name.log" | sed 's/^/    /'
+  elif [ "$want" = miss ]; then
+    failed=$((failed + 1))
+    echo "ci: FAIL  $name passes, so its row in signoff/pending must go $took"
+  elif [ $status -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "ci: pass  $name $took"
   else
     failed=$((failed + 1))
-    echo "ci: FAIL  $name ($((SECONDS - start)) s)"
+    echo "ci: FAIL  $name $took"
     tail -n 30 "build/ci/$name.log" | sed 's/^/    /'
   fi
   grep -E '^(SIGNOFF|floorplan: [0-9]+ checks|equiv: |FAIL|PASS  |BENCH)' "build/ci/$name.log" | tail -n 12 | sed 's/^/    /'
 }
 
-# Run a step whose failure is a listed miss: a row of signoff/pending under
-# its key lets it fail without failing CI, and a pass with the row left
-# fails, since the row must then go
+# Run a step that must pass
+step() {
+  echo "ci: start $1"
+  run_step "$1" pass "${@:2}"
+}
+
+# Run a step whose failure is a listed miss, while its row stands in
+# signoff/pending
 listed_step() {
   local name=$1 key=$2
   shift 2
   if grep -q "^$key " signoff/pending; then
     echo "ci: start $name (listed in signoff/pending)"
-    if "$@" > "build/ci/$name.log" 2>&1; then
-      failed=$((failed + 1))
-      echo "ci: FAIL  $name passes, so its row in signoff/pending must go"
-    else
-      passed=$((passed + 1))
-      echo "ci: miss  $name fails as listed in signoff/pending"
-      tail -n 3 "build/ci/$name.log" | sed 's/^/    /'
-    fi
+    run_step "$name" miss "$@"
   else
     step "$name" "$@"
   fi

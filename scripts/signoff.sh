@@ -76,6 +76,19 @@ signoff_collect() {
   record "$1" "$word"
 }
 
+# Sign off one level once its flow step has passed
+signoff_level() {
+  local level=$1 unbuilt=$2
+  if [ "$skip_runs" = 1 ]; then
+    missing "$level" "SIGNOFF_SKIP_RUNS=1 left its sign-off run out"
+  elif [ "${verdict[flow-$level]}" != PASS ]; then
+    missing "$level" "$unbuilt"
+  else
+    signoff_run "$level"
+    signoff_collect "$level"
+  fi
+}
+
 # Sign-off configurations
 # The project's configurations name the files under build/. For another
 # build folder a copy with that folder's paths is written into it. Sign-off
@@ -121,14 +134,7 @@ if [ -n "$partition_run" ]; then
 fi
 
 # Sign off the top, which reads the partition's run
-if [ "$skip_runs" = 1 ]; then
-  missing foremast_gmf "SIGNOFF_SKIP_RUNS=1 left its sign-off run out"
-elif [ "${verdict[flow-foremast_gmf]}" != PASS ]; then
-  missing foremast_gmf "its layout was not built"
-else
-  signoff_run foremast_gmf
-  signoff_collect foremast_gmf
-fi
+signoff_level foremast_gmf "its layout was not built"
 
 # Run the project's checks on the routed layouts
 checks=("$make" --no-print-directory BUILD="$build" CHECKS="$build/checks_signoff" CHECKS_STAGE=6_final
@@ -168,14 +174,7 @@ if [ "${verdict[flow-foremast_gmf]}" != PASS ]; then
 else
   step flow-foremast_gmf_eco "$make" --no-print-directory BUILD="$build" eco-source synth-foremast_gmf_eco gds-foremast_gmf_eco
 fi
-if [ "$skip_runs" = 1 ]; then
-  missing foremast_gmf_eco "SIGNOFF_SKIP_RUNS=1 left its sign-off run out"
-elif [ "${verdict[flow-foremast_gmf_eco]}" != PASS ]; then
-  missing foremast_gmf_eco "its layout was not built"
-else
-  signoff_run foremast_gmf_eco
-  signoff_collect foremast_gmf_eco
-fi
+signoff_level foremast_gmf_eco "its layout was not built"
 
 # Run the project's checks on the patched layout
 eco_checks=("$make" --no-print-directory BUILD="$build" CHECKS="$build/checks_eco" CHECKS_STAGE=6_final
