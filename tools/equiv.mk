@@ -26,11 +26,13 @@ foremast_gmf_EQUIV_CLOCKS := clk reg_clk
 foremast_gmf_EQUIV_CONSTANTS := scan_en test_mode
 EQUIV_REMOVED := scan_out
 
-# The ECO's layout is compared with the patched RTL, with release 1.2's
-# synthesis stages as hints, since its netlist is release 1.2's with the
-# spare cells connected
+# The ECO's layout is compared with the patched RTL, with the patched
+# RTL's synthesis stages as hints. The spare flop that the ECO takes for
+# the new register gets that register's name in the compared copy, since
+# the checker pairs registers by name.
 foremast_gmf_eco_EQUIV_RTL = $(ECO_RTL)
-foremast_gmf_eco_EQUIV_STAGES = $(BUILD)/foremast_gmf/1_synth_stages
+foremast_gmf_eco_EQUIV_STAGES = $(BUILD)/foremast_gmf_eco/1_synth_stages
+foremast_gmf_eco_EQUIV_RENAMED := spare_loader_0_flop0=u_reg_file.inject_written$$_DFF_P_
 foremast_gmf_eco_EQUIV_BLOCK_LIBS = $(foremast_gmf_EQUIV_BLOCK_LIBS)
 foremast_gmf_eco_EQUIV_CLOCKS := $(foremast_gmf_EQUIV_CLOCKS)
 foremast_gmf_eco_EQUIV_CONSTANTS := $(foremast_gmf_EQUIV_CONSTANTS)
@@ -39,7 +41,7 @@ foremast_gmf_eco_EQUIV_CONSTANTS := $(foremast_gmf_EQUIV_CONSTANTS)
 equiv_env = EQUIV_NAME=$(2) EQUIV_TOP=$($(1)_TOP) EQUIV_NETLIST=$(3) \
   EQUIV_STAGES=$(or $($(1)_EQUIV_STAGES),$(BUILD)/$(1)/1_synth_stages) EQUIV_RTL='$($(1)_EQUIV_RTL)' EQUIV_LIBS='$(call equiv_libs,$(1))' \
   EQUIV_CLOCKS='$($(1)_EQUIV_CLOCKS)' \
-  EQUIV_CONSTANTS='$($(1)_EQUIV_CONSTANTS)' EQUIV_REMOVED='$(EQUIV_REMOVED)' \
+  EQUIV_CONSTANTS='$($(1)_EQUIV_CONSTANTS)' EQUIV_REMOVED='$(EQUIV_REMOVED)' EQUIV_RENAMED='$($(1)_EQUIV_RENAMED)' \
   EQUIV_WORK=$(EQUIV_DIR)/$(2) EQUIV_WALL=$(EQUIV_WALL) EQUIV_THREADS=$(FLOW_THREADS) \
   EQUIV_SYNTH=$(SYNTH) EQUIV_CHECKER=$(EQUIV)
 

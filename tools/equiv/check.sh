@@ -64,6 +64,16 @@ else
   cp "$EQUIV_NETLIST" "$work/in/net.v"
 fi
 
+# Give instances of the copy the names of the registers that they stand for
+# A spare flop that an ECO connected keeps its spare's name, which pairs it
+# with no register of the reference. Names carry no logic, so the renamed
+# copy is equal to the netlist.
+if [ -n "${EQUIV_RENAMED:-}" ]; then
+  python3 "$(dirname "$0")/rename_instances.py" "$work/in/net.v" "$work/in/net_renamed.v" $EQUIV_RENAMED \
+    || fail "cannot rename $EQUIV_RENAMED in the netlist"
+  mv "$work/in/net_renamed.v" "$work/in/net.v"
+fi
+
 # Copy the synthesis stages as hints, which the checker never takes on trust
 hints=
 if [ -d "$EQUIV_STAGES" ]; then
