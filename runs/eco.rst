@@ -144,12 +144,15 @@ Misses and weak points
 ----------------------
 
 - The equivalence checker's own proof of the ECO netlist against the
-  patched RTL gives no answer (exit 2): it pairs no register with the new
-  mark register, with the patched synthesis's or release 1.2's stages as
-  hints (83 s and 74 s), nor with both resets named (30 min). Sign-off's
-  equiv check proves the netlist equal to the patched RTL's synthesis.
-  The row stands in ``signoff/pending``, and CI reports it as a listed
-  miss.
+  patched RTL gave no answer (exit 2) while the taken spare flop kept its
+  spare's name: it pairs registers by name, and found no partner for the
+  new mark register with the patched synthesis's or release 1.2's stages
+  as hints (83 s and 74 s), nor with both resets named (30 min). The
+  check now names that one instance after the register in the copy that
+  it compares, and with the patched synthesis's stages as hints the
+  checker proves the netlist equal (run eqx-2, exit 0); release 1.2's
+  stages with the renamed copy (eqx-1) and the patched stages without it
+  (eqx-3) still give exit 2. The netlist itself keeps the spare's name.
 - Sign-off's frozen check gives ``cells_added`` as 1 while its
   base-layer, placement and clock-tree items find no change; the cell
   that it counts was not identified.

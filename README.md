@@ -68,9 +68,10 @@ Weak points that pass but are recorded:
   paths of the input budgets limits it (`runs/recovery.rst`).
 - The partition's hold margin at FF is +8.7 ps in sign-off (release 1.2;
   1.0.1: +11.9 ps), and flat hold at FF is +5.8 ps (rel12; 1.1: +4.9 ps).
-- The equivalence checker gives no answer on the ECO's netlist against
-  the patched RTL (listed in `signoff/pending`); sign-off's equiv check
-  proves it against the patched RTL's synthesis (`runs/eco.rst`).
+- The equivalence checker proves the ECO's netlist equal to the patched
+  RTL only once the taken spare flop bears the new register's name in
+  the compared copy, since it pairs registers by name (`tools/README.rst`,
+  runs eqx-1 to eqx-3).
 - Each partition keeps 200 hold buffers at its SRAM inputs for their
   50 ps hold: the tree builder balances the SRAMs' branch against the
   registers, and five trials to clock it earlier did not (review row R33).
@@ -113,7 +114,7 @@ layout did not need were taken out (`runs/recovery.rst`).
 | Every bank's read at the array port | 9 cycles after issue | 9 cycles, all eight banks, flat routed netlist | rel12, eed84c0 |
 | Scan shift | every chain | all 41 chains shift with their traced length, flat routed netlist | rel12, eed84c0 |
 | Four-state reset | no unknown control output | none, RTL and flat routed netlist | rel12, eed84c0 |
-| Equivalence with the RTL | every final netlist | proved at both levels by sign-off's equiv check, and the ECO's netlist against the patched RTL's synthesis; the equivalence checker gives no answer on the ECO's netlist (listed) | rel12, eed84c0 |
+| Equivalence with the RTL | every final netlist | proved at both levels by sign-off's equiv check, and the ECO's netlist against the patched RTL's synthesis; the equivalence checker proves all three final netlists against their RTL (the ECO's with its taken spare flop renamed in the compared copy, run eqx-2) | rel12, eed84c0 |
 | Coverage, 90% of lines and branches | both levels, each by its design bench | partition 100% lines, 100% branches (its own bench); top 99.8% lines, 98.6% branches | rel12, eed84c0 |
 | Mutants | 85% | partition 30 of 30, control 20 of 20; top 28 of 30, control 19 of 20; ECO level 28 of 30, control 19 of 20 (eco-signoff-2) | rel12, eed84c0 |
 | DRC | no marker | none at either level (258 rules of the deck, sign-off's drc check) | rel12, eed84c0 |
