@@ -134,8 +134,21 @@ Scan chains, reset, bank latency    pass               pass
 The top's setup margin falls by 1.3 ps. Its worst path is the one of
 release 1.2, from ``dsp_valid`` to the enable of the ingress's clock
 gate, which passes through none of the five spare cells (their paths
-keep 128 ps of setup or more); the cause of the 1.3 ps, such as a new
-wire beside that path, was not traced. Sign-off's
+keep 128 ps of setup or more). Every gate delay on it is the same in
+both sign-off reports; the 1.3 ps is in its input delay. The port
+budgets count from the register whose clock arrival, midway between
+early and late, lies nearest the mean of all clk registers, and sign-off
+took ``u_ingress.g_entry[2].stored_data[206]`` (late arrival 555.5 ps)
+for release 1.2 and ``g_lane[1].u_lane.row0_data[298]`` (556.9 ps) for
+the ECO. The ECO's wiring changed the extracted capacitance of 689 nets
+(the 14 rerouted and their neighbours; by the two SS SPEF files, at most
+12.5 fF on a rerouted net and 0.43 fF on a clock net). A stand-alone
+timing run of both layouts at SS with the same SDC (runs arr-base and
+arr-eco, OpenSTA, not sign-off) shows the mechanism: the mean moves by
+0.0004 ps, the two registers above lie 0.0002 ps apart by that midway
+arrival, and the chosen register changes, which moves every clk port
+budget by the late arrivals' difference (0.13 ps in that run, 1.4 ps in
+sign-off's). Sign-off's
 fault ``changed_base`` passed: with one byte added to the top's DEF in a
 copy of the project, ``make eco-check-base`` exited 2 and printed that
 the base differs from release 1.2.
@@ -154,8 +167,17 @@ Misses and weak points
   stages with the renamed copy (eqx-1) and the patched stages without it
   (eqx-3) still give exit 2. The netlist itself keeps the spare's name.
 - Sign-off's frozen check gives ``cells_added`` as 1 while its
-  base-layer, placement and clock-tree items find no change; the cell
-  that it counts was not identified.
+  base-layer, placement and clock-tree items find no change. The two
+  final DEFs have the same 456,651 component lines, the two netlists the
+  same 59,881 instances, and the two GDS files the same cell instances
+  but for 16 more via instances in the ECO's (3 V1, 4 V2, 8 V3, 1 V4).
+  The one cell that changed role is the mark flop, whose D went from a
+  tie to logic; that this is what the figure counts was not confirmed,
+  since the check's method was not read.
+- The port budgets' reference register flips between registers whose
+  midway clock arrivals lie within a femtosecond of each other, so any
+  small change of extraction can move every clk port budget by a few ps
+  (1.4 ps in this ECO).
 - Release 1.3's own ``make signoff`` on a clean checkout of its commit,
   which runs the three levels and the checks together, was not run in
   this stop.

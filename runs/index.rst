@@ -264,6 +264,16 @@ memory while eco-signoff-2 ran beside it (rel12's routing check passed
 on the same layout), so that run's verdict is FAIL; the other checks
 passed and wrote the figures.
 
+Runs eqx-1 to eqx-3 are equivalence runs of the ECO's final netlist
+against the patched RTL, on four threads: the taken spare flop renamed
+with release 1.2's synthesis stages as hints (no answer), renamed with
+the patched synthesis's stages (equal), and the patched stages without
+the renaming (no answer); ``tools/README.rst`` gives their settings. Runs
+arr-base and arr-eco are stand-alone OpenSTA runs at SS of rel12's top
+and the ECO's with sign-off's SPEF and the func SDC, which print the
+mean clk arrival and the register that the port budgets count from
+(``eco.rst``, Sign-off); their slack is their own, not sign-off's.
+
 Records
 -------
 
