@@ -145,7 +145,7 @@ The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `signoff run signoff/LEVEL.toml` | A whole sign-off of one level |
 | `make signoff`, `make handoff` | Both levels from RTL through their whole sign-off runs and the checks above, then the ECO of release 1.3 on the top, its sign-off run and the checks on the patched layout, and the hand-off views in `build/handoff/`, with a verdict for each; `SIGNOFF_RELEASE=1` runs every level with the release bars, and `SIGNOFF_RECORD=1` (not with it) has each level's run write `runs/signoff.csv`. `make handoff` writes the views alone. |
 | `make eco-source synth-foremast_gmf_eco gds-foremast_gmf_eco` | Release 1.3: the patched copy of the RTL and bench, its reference netlist, and the change made in metal on release 1.2's top, checked first against `runs/release_1.2.sha256` (`make eco-check-base`) |
-| `make release-digests` | Release 1.2's digests from the current build |
+| `make release-digests RELEASE=1.2` or `RELEASE=1.3` | A release's digests from the current build: 1.2 both levels, 1.3 the partition (held to 1.2's) and the ECO's top |
 | `make census-LEVEL` | The level's hold buffers by the class of endpoint that they hold, with their area, power share and the clock arrival difference behind each class |
 
 Stages rerun when the content of their inputs changes. Build output goes
