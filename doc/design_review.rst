@@ -492,8 +492,10 @@ recorded run shows its fix.
        the same locked limits, a ``[frozen]`` table and its own targets.
      - ``make signoff`` runs ``gmf_bank``, ``foremast_gmf`` and
        ``foremast_gmf_eco``; the ECO's sign-off run (``eco.rst``)
-     - Open until release 1.3's own ``make signoff``; the ECO level's
-       sign-off is in ``eco.rst``.
+     - Closed. Run rel13, ``make signoff SIGNOFF_RELEASE=1`` on a clean
+       checkout of commit 6c69282, rebuilt release 1.2 equal to its
+       digests and signed off all three levels with every project check
+       passing (``eco.rst``).
    * - E2
      - The bench was to be unlocked and changed with the RTL, so the
        tests of the patch would come from its author, and a new run would

@@ -99,6 +99,24 @@ NAND2 (bit 9)                   ``u_reg_file.read_data[9]``            +149.2 ps
 Sign-off
 --------
 
+Run rel13 is release 1.3's ``make signoff SIGNOFF_RELEASE=1`` on a clean
+checkout of commit 6c69282 (2 h 42 min): ``gmf_bank`` SIGNOFF PASS (29
+checks), release 1.2's ``foremast_gmf`` SIGNOFF PASS (30 checks), the
+ECO stage (the rebuilt base equal to release 1.2's digests; 5 spare
+cells, 14 nets), ``foremast_gmf_eco`` SIGNOFF PASS with the release bars
+(32 checks: its record check now compares the 25 figures that
+eco-signoff-2 wrote), every project check on both tops, and the hand-off
+views. Its log ends::
+
+  signoff: done  foremast_gmf_eco (3612 s): SIGNOFF PASS foremast_gmf_eco: 32 passed; not applicable: antenna, rebuilt
+  timing: pass  func SS no negative slack (setup 20.6 ps, hold 14.6 ps)
+  timing: pass  func FF no negative slack (setup 159.3 ps, hold 5.9 ps)
+  signoff: PASS  every level and check at 13:54:06
+
+``runs/release_1.3.sha256`` (``make release-digests RELEASE=1.3`` on that
+build) holds the partition's final DEF, netlist and GDS, equal to release
+1.2's digests, and the ECO's, equal to those of the working build below.
+
 Run eco-signoff-2 is ``signoff run signoff/foremast_gmf_eco.toml
 --record`` on the working build of commit b642fa0, whose base layouts
 equal release 1.2's digests: SIGNOFF PASS, 31 checks passed (antenna,
@@ -111,7 +129,8 @@ the ECO's folder and sign-off's parasitics, run eco-checks-1) all passed.
 
 =================================== ================== ==================
 Figure                              Release 1.2 top    Release 1.3 ECO
-                                    (rel12)            (eco-signoff-2)
+                                    (rel12, rel13)     (eco-signoff-2,
+                                                       rel13)
 =================================== ================== ==================
 Setup at SS / hold at FF            +8.9 / +7.6 ps     +7.6 / +7.6 ps
 Flat func SS setup / hold           +21.9 / +14.6 ps   +20.6 / +14.6 ps
@@ -178,8 +197,10 @@ Misses and weak points
   midway clock arrivals lie within a femtosecond of each other, so any
   small change of extraction can move every clk port budget by a few ps
   (1.4 ps in this ECO).
-- Release 1.3's own ``make signoff`` on a clean checkout of its commit,
-  which runs the three levels and the checks together, was not run in
-  this stop.
+- Sign-off's drc check finds no violation, but of the markers in the 15
+  rules that it does not judge, because the kit's stock blocks break
+  them too, the ECO has one more than release 1.2 (V5.M6.AUX.2, 61,856
+  against 61,855; 607,110 in all): at (181.836, 47.120) um, the M5 to M6
+  via of the rerouted write-enable net ``net15825`` (run rel13).
 - The new bench cases hold a beat only by a missing header, not by a
   full dispatch FIFO, and always write mode 2 over a pending mode 1.

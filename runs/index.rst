@@ -113,6 +113,10 @@ eco-signoff-2             ECO top     sign-off  +7.6   0      +7.6   0        0 
 eco-checks-1              flat (ECO)  final     +20.6  0      +5.9   \-       \-    \-
 record-12-bank            gmf_bank    sign-off  +40.3  0      +8.7   0        0     1,925 um2
 record-12-top             top         sign-off  +8.9   0      +7.6   \-       \-    9,341 um2
+rel13 (partition)         gmf_bank    sign-off  +40.3  0      +8.7   0        0     1,925 um2
+rel13 (top)               top         sign-off  +8.9   0      +7.6   0        0     9,341 um2
+rel13 (ECO top)           ECO top     sign-off  +7.6   0      +7.6   0        0     9,341 um2
+rel13 (flat, ECO)         flat (ECO)  final     +20.6  0      +5.9   \-       \-    \-
 ========================= =========== ========= ====== ====== ====== ======== ===== ===========
 
 The runs from top-checks-3 to top-checks-4 are no whole ``make
@@ -263,6 +267,13 @@ constrained and exceptions checks, whose routing check was killed for
 memory while eco-signoff-2 ran beside it (rel12's routing check passed
 on the same layout), so that run's verdict is FAIL; the other checks
 passed and wrote the figures.
+
+Run rel13 is release 1.3: ``make signoff SIGNOFF_RELEASE=1`` on a clean
+checkout of commit 6c69282, which rebuilt release 1.2's layouts equal to
+their digests, made the ECO and signed off all three levels with the
+release bars (``gmf_bank`` 29 checks, ``foremast_gmf`` 30,
+``foremast_gmf_eco`` 32), and every project check passed on both tops
+(``eco.rst``, Sign-off).
 
 Runs eqx-1 to eqx-3 are equivalence runs of the ECO's final netlist
 against the patched RTL, on four threads: the taken spare flop renamed

@@ -27,7 +27,7 @@ own out folder; `runs/signoff.csv` holds their figures.
 | 1.0.1 | c591607 | rel9 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS (rel9) | SIGNOFF PASS (rel9) | all pass | record-9-bank, record-9-top (SIGNOFF PASS) | yes |
 | 1.1 | 1fac405 | rel10 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS (rel10) | SIGNOFF PASS (rel10) | all pass | record-10-bank, record-10-top (SIGNOFF PASS, on the build of 07dc6c1, whose layouts equal 1fac405's) | yes |
 | 1.2 | eed84c0 | rel12 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS (rel12) | SIGNOFF PASS (rel12) | all pass | record-12-bank (SIGNOFF PASS), record-12-top (placement, routing, power, slack, size, constrained and exceptions; its routing check was killed for memory, see `runs/index.rst`) | yes |
-| 1.3 | the commit that adds this row's results | not run | as 1.2 | as 1.2 | \- | \- | ECO level SIGNOFF PASS, 31 checks (eco-signoff-2, not with the release bars); checks on the patched layout all pass (eco-checks-1) | eco-signoff-2 wrote the ECO level's figures | no: its own `make signoff` is still to run |
+| 1.3 (metal-only change of 1.2) | 6c69282 | rel13 | SIGNOFF PASS, 29 checks (release 1.2's layout) | release 1.2's top SIGNOFF PASS, 30 checks; the ECO's top `foremast_gmf_eco` SIGNOFF PASS, 32 checks | SIGNOFF PASS (rel13) | SIGNOFF PASS (rel13), both the base and the ECO's top | all pass, on release 1.2's layouts and on the patched top | eco-signoff-2 (the ECO level's figures, on a build whose ECO layout equals rel13's byte for byte); rel13's record checks compare with them | yes |
 
 Release 1.2 adds spare cell groups to both levels (`runs/spares.rst`),
 and release 1.3 makes one functional change in metal alone on release
@@ -36,19 +36,23 @@ that accepts a beat while another mode is pending is kept, and the ID's
 version field reads 2 (`doc/interface.rst`, Revisions). Release 1.3's
 change is a patch in `eco/` on a copy of the RTL and bench, and its
 layout comes from an ECO stage on release 1.2's database, so the tree
-still builds and signs off release 1.2. The ECO's level,
-`foremast_gmf_eco`, has its own sign-off run (eco-signoff-2, SIGNOFF PASS), but release
-1.3's own `make signoff`, which runs all three levels, was not run, so
-release 1.3 is not signed off as a release. The digests of release
-1.2's final layouts are in `runs/release_1.2.sha256`, and rel12's clean
-build equals them. A run of `.ci/run` on a clean checkout of commit
-9d8fdbe with an empty HOME passed 19 of 19 steps in 29 minutes, the
-equivalence checker's no-answer on the ECO netlist counted as the miss
-that `signoff/pending` lists; its clean build also equals release 1.2's
-digests. `duplicates --change --base 1c0f933` lists the new stage
-scripts' preambles beside the older ones, and one repeated block each in
-`scripts/signoff.sh` (the two sets of project checks) and `scripts/ci.sh`
-(the listed step beside the plain one); they were left as they are.
+still builds and signs off release 1.2.
+
+How each release and its hand-off views are built: on a clean checkout
+of the release's commit, `make signoff SIGNOFF_RELEASE=1` builds both
+levels from RTL, signs them off, runs the project's checks, makes the
+ECO of release 1.3 on the top (after holding the rebuilt layouts to
+`runs/release_1.2.sha256`), signs off the ECO's level
+`foremast_gmf_eco` and runs the checks on the patched top, and writes
+the hand-off views into `build/handoff/` (`doc/integration.rst`; for
+release 1.3 the top's views are the ECO's). Run rel13 did so on commit
+6c69282 in 2 h 42 min: every level SIGNOFF PASS with the release bars,
+every project check passing. `make release-digests RELEASE=1.3` wrote
+`runs/release_1.3.sha256` from that build: the partition's digests equal
+release 1.2's, and the ECO's final DEF, netlist and GDS equal those of
+the working build that eco-signoff-2 signed off. The commits after
+6c69282 change the equivalence check's settings, the pending list, the records and the
+digest target, and no input of a layout.
 
 Release 1.0.1 has the layouts of runs rel6 and rel7 byte for byte.
 Release 1.1 takes area and power back from it (`runs/recovery.rst`):
@@ -56,18 +60,21 @@ the hold buffers at their cause at both levels and the partition at its
 62% utilisation. The records are in `runs/closure.rst` (1.0.1) and
 `runs/recovery.rst` (1.1). A run of `.ci/run` on a clean checkout of
 commit 1fac405 with an empty HOME passed 13 of 13 steps in 16 minutes.
-The commits after 1fac405 change only documents, records and the layout
-pictures. `signoff lock` passes: the limits and the bench equal their
-locked copies (7 files).
+`signoff lock` passes: the limits and the bench equal their locked
+copies (8 files).
 
 Weak points that pass but are recorded:
 
-- The top's setup margin at SS is +8.9 ps in sign-off (release 1.2;
-  1.1: +8.7 ps), against an aim of 10 ps that the partition (+40.3 ps)
-  and flat timing (+21.9 ps) reach. The derate on the uncommon clock
-  paths of the input budgets limits it (`runs/recovery.rst`).
-- The partition's hold margin at FF is +8.7 ps in sign-off (release 1.2;
-  1.0.1: +11.9 ps), and flat hold at FF is +5.8 ps (rel12; 1.1: +4.9 ps).
+- The top's setup margin at SS is +7.6 ps in sign-off on release 1.3's
+  patched top and +8.9 ps on release 1.2's (rel13; 1.1: +8.7 ps),
+  against an aim of 10 ps that the partition (+40.3 ps) and flat timing
+  (+20.6 ps) reach. The derate on the uncommon clock paths of the input
+  budgets limits it (`runs/recovery.rst`). The ECO's 1.3 ps come from
+  the port budgets' reference register, which the ECO's extraction moved
+  to a register 1.4 ps later (`runs/eco.rst`, Sign-off).
+- The partition's hold margin at FF is +8.7 ps in sign-off (release 1.2
+  and 1.3; 1.0.1: +11.9 ps), and flat hold at FF is +5.9 ps on the
+  patched top and +5.8 ps on release 1.2's (rel13; 1.1: +4.9 ps).
 - The equivalence checker proves the ECO's netlist equal to the patched
   RTL only once the taken spare flop bears the new register's name in
   the compared copy, since it pairs registers by name (`tools/README.rst`,
@@ -100,26 +107,26 @@ layout did not need were taken out (`runs/recovery.rst`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput, data beats per cycle | at least 0.9 | 1.00 (workload run, full tiles, 6 panels); sign-off's goal check passes | rel12, eed84c0 |
-| Main clock, SS 0.63 V 100 C, 5% OCV | 714 ps | partition +40.3 ps setup at SS, +8.7 ps hold at FF; top +8.9 ps setup at SS, +7.6 ps hold at FF (sign-off, with the release bars); the ECO's top +7.6 ps setup, +7.6 ps hold (eco-signoff-2) | rel12, eed84c0 |
-| Flat timing, both levels with each copy's parasitics | no negative slack | func SS setup +21.9 ps, hold +14.6 ps; func FF hold +5.8 ps; shift SS setup +407.8 ps; shift FF hold +7.6 ps, every register clocked; the ECO's layout func SS +20.6 / +14.6 ps, FF hold +5.9 ps (eco-checks-1) | rel12, eed84c0 |
-| Partition port budgets delivered by the top | every group | all 72 groups in both modes at SS and FF | rel12, eed84c0 |
-| Insertion delay, both levels | at most 650 ps | 477 to 556 ps at partition flops and SRAMs, 536 to 597 ps at spine flops; partition share 161 to 230 ps (250), top to partition pins 312 to 332 ps (360) | rel12, eed84c0 |
-| Partition utilisation | 62% (at most 62.0%, above 61.7%) | 61.8% routed with the spare cells (own check, fill and decap left out), 137.808 um wide | rel12, eed84c0 |
-| Channels between partitions | at most 10 um | 4.99 um (routed) | rel12, eed84c0 |
-| Block aspect | about 1.6:1, taller than wide | 442.8 x 708.5 um, 1.60 | rel12, eed84c0 |
-| Layers | partition M1-M6, spine to M7, M8 and M9 supply only | 0 signal nets above M6 in the partition and above M7 at the top (own check, routed); sign-off's routing check passes at both levels | rel12, eed84c0 |
-| SLVT share | at most 32% per level | partition 8.6%, top 14.3% | rel12, eed84c0 |
-| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.31% on VSS, 0.34% on VDD (with every SRAM busy, 109.3 mW); top 1.77% on VSS, 0.98% on VDD | rel12, eed84c0 |
-| Every bank's read at the array port | 9 cycles after issue | 9 cycles, all eight banks, flat routed netlist | rel12, eed84c0 |
-| Scan shift | every chain | all 41 chains shift with their traced length, flat routed netlist | rel12, eed84c0 |
-| Four-state reset | no unknown control output | none, RTL and flat routed netlist | rel12, eed84c0 |
-| Equivalence with the RTL | every final netlist | proved at both levels by sign-off's equiv check, and the ECO's netlist against the patched RTL's synthesis; the equivalence checker proves all three final netlists against their RTL (the ECO's with its taken spare flop renamed in the compared copy, run eqx-2) | rel12, eed84c0 |
-| Coverage, 90% of lines and branches | both levels, each by its design bench | partition 100% lines, 100% branches (its own bench); top 99.8% lines, 98.6% branches | rel12, eed84c0 |
-| Mutants | 85% | partition 30 of 30, control 20 of 20; top 28 of 30, control 19 of 20; ECO level 28 of 30, control 19 of 20 (eco-signoff-2) | rel12, eed84c0 |
-| DRC | no marker | none at either level (258 rules of the deck, sign-off's drc check) | rel12, eed84c0 |
-| Spare cells | about 1 to 2% of each level's cells, every served register within reach | partition 170 (1.4%), every register within 92.9 um; top 572 (1.0%), every control-unit register within 80.4 um (reach 100 um) | rel12, eed84c0 |
-| Metal-only change | cells, places, base layers and clock tree unchanged; only the patch's nets rerouted | 5 spare cells, 14 nets rerouted, M8, M9 and base layers unchanged (sign-off's frozen check) | eco-signoff-2 |
+| Sustained throughput, data beats per cycle | at least 0.9 | 1.00 (workload run, full tiles, 6 panels); sign-off's goal check passes | rel13, 6c69282 |
+| Main clock, SS 0.63 V 100 C, 5% OCV | 714 ps | partition +40.3 ps setup at SS, +8.7 ps hold at FF; release 1.3's patched top +7.6 ps setup at SS, +7.6 ps hold at FF; release 1.2's top +8.9 ps, +7.6 ps (sign-off, with the release bars) | rel13, 6c69282 |
+| Flat timing, both levels with each copy's parasitics | no negative slack | patched top: func SS setup +20.6 ps, hold +14.6 ps; func FF hold +5.9 ps; shift SS setup +407.8 ps; shift FF hold +7.6 ps, every register clocked; release 1.2's top: func SS +21.9 / +14.6 ps, FF hold +5.8 ps, shift as above | rel13, 6c69282 |
+| Partition port budgets delivered by the top | every group | all 72 groups in both modes at SS and FF, on release 1.2's top (the check is not among those run on the patched top) | rel13, 6c69282 |
+| Insertion delay, both levels | at most 650 ps | 477 to 556 ps at partition flops and SRAMs, 536 to 597 ps at spine flops; partition share 161 to 230 ps (250), top to partition pins 312 to 332 ps (360); the same on the patched top | rel13, 6c69282 |
+| Partition utilisation | 62% (at most 62.0%, above 61.7%) | 61.8% routed with the spare cells (own check, fill and decap left out), 137.808 um wide | rel13, 6c69282 |
+| Channels between partitions | at most 10 um | 4.99 um (routed) | rel13, 6c69282 |
+| Block aspect | about 1.6:1, taller than wide | 442.8 x 708.5 um, 1.60 | rel13, 6c69282 |
+| Layers | partition M1-M6, spine to M7, M8 and M9 supply only | 0 signal nets above M6 in the partition and above M7 at the top (own check, routed, release 1.2's layouts); sign-off's routing check passes at all three levels, and its frozen check finds V7 to M9 unchanged on the patched top | rel13, 6c69282 |
+| SLVT share | at most 32% per level | partition 8.6%, top 14.3% | rel13, 6c69282 |
+| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.31% on VSS, 0.34% on VDD (with every SRAM busy, 109.3 mW); top 1.77% on VSS, 0.98% on VDD, the same on the patched top | rel13, 6c69282 |
+| Every bank's read at the array port | 9 cycles after issue | 9 cycles, all eight banks, flat routed netlist, both tops | rel13, 6c69282 |
+| Scan shift | every chain | all 41 chains shift with their traced length, flat routed netlist, both tops | rel13, 6c69282 |
+| Four-state reset | no unknown control output | none, RTL and flat routed netlist, both tops | rel13, 6c69282 |
+| Equivalence with the RTL | every final netlist | proved at all three levels by sign-off's equiv check, the ECO's netlist against the patched RTL's synthesis; the equivalence checker proves all three final netlists against their RTL (the ECO's with its taken spare flop renamed in the compared copy, run eqx-2 on 99bfebc) | rel13, 6c69282 |
+| Coverage, 90% of lines and branches | both levels, each by its design bench | partition 100% lines, 100% branches (its own bench); top 99.8% lines, 98.6% branches, on the patched RTL and bench too | rel13, 6c69282 |
+| Mutants | 85% | partition 30 of 30, control 20 of 20; top 28 of 30, control 19 of 20; ECO level 28 of 30, control 19 of 20 | rel13, 6c69282 |
+| DRC | no marker | none at any of the three levels (258 rules of the deck, sign-off's drc check) | rel13, 6c69282 |
+| Spare cells | about 1 to 2% of each level's cells, every served register within reach | partition 170 (1.4%), every register within 92.9 um; top 572 (1.0%), every control-unit register within 80.4 um (reach 100 um); 567 left at the top after release 1.3 | rel13, 6c69282 |
+| Metal-only change | cells, places, base layers and clock tree unchanged; only the patch's nets rerouted | 5 spare cells, 14 nets rerouted (goal 14), placement, pins, clock tree, V7 to M9 and base layers unchanged (sign-off's frozen check) | rel13, 6c69282 |
 
 Cell counts came out well below the plan's estimates: 8,890 cells per
 partition and 35,681 in the spine at synthesis, about 107,000 in all
