@@ -51,8 +51,15 @@ every project check passing. `make release-digests RELEASE=1.3` wrote
 `runs/release_1.3.sha256` from that build: the partition's digests equal
 release 1.2's, and the ECO's final DEF, netlist and GDS equal those of
 the working build that eco-signoff-2 signed off. The commits after
-6c69282 change the equivalence check's settings, the pending list, the records and the
-digest target, and no input of a layout.
+6c69282 change the equivalence check's settings, the pending list, the
+records and the digest target, and no input of a layout. A run of
+`.ci/run` on a clean checkout of commit d48bb19 with an empty HOME passed
+19 of 19 steps in 25 minutes, the equivalence of the ECO's netlist with
+the patched RTL among them; the ECO stage in its clean build found the
+base equal to release 1.2's digests. `duplicates --change --base
+1c0f933` still pairs the spare and repair stages' opening lines (reading
+the stage, extracting, reading the constraints) at each level; they were
+left, since a change there redoes every stage after them.
 
 Release 1.0.1 has the layouts of runs rel6 and rel7 byte for byte.
 Release 1.1 takes area and power back from it (`runs/recovery.rst`):
