@@ -275,6 +275,13 @@ release bars (``gmf_bank`` 29 checks, ``foremast_gmf`` 30,
 ``foremast_gmf_eco`` 32), and every project check passed on both tops
 (``eco.rst``, Sign-off).
 
+Run eco-budgets-1 is the project's budget check (``make check-budgets``)
+on the patched top of the working build, whose layouts equal rel13's,
+with sign-off's parasitics: every one of the 72 groups holds in both
+modes at SS and FF. Release 1.3's ``make signoff`` did not run that
+check on the patched top; ``scripts/signoff.sh`` runs it there in the
+commits after b2eef6a.
+
 Runs eqx-1 to eqx-3 are equivalence runs of the ECO's final netlist
 against the patched RTL, on four threads: the taken spare flop renamed
 with release 1.2's synthesis stages as hints (no answer), renamed with

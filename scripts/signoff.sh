@@ -181,10 +181,10 @@ eco_checks=("$make" --no-print-directory BUILD="$build" CHECKS="$build/checks_ec
   "CHECKS_DIR_foremast_gmf=$build/foremast_gmf_eco"
   "CHECKS_SPEF_gmf_bank=$build/signoff/gmf_bank/parasitics/CORNER.spef"
   "CHECKS_SPEF_foremast_gmf=$build/signoff/foremast_gmf_eco/parasitics/CORNER.spef")
-for check in check-insertion check-timing check-scan check-reset check-latency; do
+for check in check-insertion check-timing check-budgets check-scan check-reset check-latency; do
   if [ "${verdict[flow-foremast_gmf_eco]}" != PASS ]; then
     missing "eco-$check" "the patched layout was not built"
-  elif [[ $check =~ ^check-(insertion|timing)$ ]] && [ ! -s "$build/signoff/foremast_gmf_eco/parasitics/SS.spef" ]; then
+  elif [[ $check =~ ^check-(insertion|timing|budgets)$ ]] && [ ! -s "$build/signoff/foremast_gmf_eco/parasitics/SS.spef" ]; then
     missing "eco-$check" "no sign-off parasitics of the patched layout"
   else
     step "eco-$check" "${eco_checks[@]}" "$check"

@@ -117,7 +117,7 @@ layout did not need were taken out (`runs/recovery.rst`).
 | Sustained throughput, data beats per cycle | at least 0.9 | 1.00 (workload run, full tiles, 6 panels); sign-off's goal check passes | rel13, 6c69282 |
 | Main clock, SS 0.63 V 100 C, 5% OCV | 714 ps | partition +40.3 ps setup at SS, +8.7 ps hold at FF; release 1.3's patched top +7.6 ps setup at SS, +7.6 ps hold at FF; release 1.2's top +8.9 ps, +7.6 ps (sign-off, with the release bars) | rel13, 6c69282 |
 | Flat timing, both levels with each copy's parasitics | no negative slack | patched top: func SS setup +20.6 ps, hold +14.6 ps; func FF hold +5.9 ps; shift SS setup +407.8 ps; shift FF hold +7.6 ps, every register clocked; release 1.2's top: func SS +21.9 / +14.6 ps, FF hold +5.8 ps, shift as above | rel13, 6c69282 |
-| Partition port budgets delivered by the top | every group | all 72 groups in both modes at SS and FF, on release 1.2's top (the check is not among those run on the patched top) | rel13, 6c69282 |
+| Partition port budgets delivered by the top | every group | all 72 groups in both modes at SS and FF, on release 1.2's top (rel13) and on the patched top (run eco-budgets-1, which rel13's `make signoff` did not yet include) | rel13, 6c69282 |
 | Insertion delay, both levels | at most 650 ps | 477 to 556 ps at partition flops and SRAMs, 536 to 597 ps at spine flops; partition share 161 to 230 ps (250), top to partition pins 312 to 332 ps (360); the same on the patched top | rel13, 6c69282 |
 | Partition utilisation | 62% (at most 62.0%, above 61.7%) | 61.8% routed with the spare cells (own check, fill and decap left out), 137.808 um wide | rel13, 6c69282 |
 | Channels between partitions | at most 10 um | 4.99 um (routed) | rel13, 6c69282 |
