@@ -1,5 +1,18 @@
 # ECO procedures
 
+# Read a routed stage and time it with its own extracted wires
+# The constraints are read again, so that the port budgets follow the
+# extracted clock arrivals.
+proc flow_eco_read_extracted {stage spef} {
+  set ::clock_tree_built 1
+  flow_read_stage $stage
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  read_sdc $::env(FLOW_SDC)
+}
+
 # Free the rows of a routed layout for a repair
 # The fillers come out and the global route turns incremental. Returns the
 # cells placed so far, which keep their places while new ones are legalised.

@@ -9,19 +9,13 @@ source flow/foremast_gmf/knots.tcl
 source flow/common/scan_stitch.tcl
 source flow/common/spares.tcl
 source flow/foremast_gmf/spares.tcl
-set ::clock_tree_built 1
-flow_read_stage 5_4_eco
-set_propagated_clock [all_clocks]
-
-# Leave out the router's crosstalk cures
-flow_hook_noise_cures_off
 
 # Time the repaired layout with its extracted wires and the partition's
 # final views
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/5_5_spares_before.spef
-read_spef $flow_dir/5_5_spares_before.spef
-read_sdc $::env(FLOW_SDC)
+flow_eco_read_extracted 5_4_eco $flow_dir/5_5_spares_before.spef
+
+# Leave out the router's crosstalk cures
+flow_hook_noise_cures_off
 flow_report 5_5_spares_before
 
 # Add the spare groups among the control units' registers, on their clock

@@ -7,15 +7,9 @@ source flow/common/eco.tcl
 source flow/common/scan_stitch.tcl
 source flow/common/spares.tcl
 source flow/gmf_bank/spares.tcl
-set ::clock_tree_built 1
-flow_read_stage 5_4_eco
-set_propagated_clock [all_clocks]
 
 # Time the repaired layout with its extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/5_5_spares_before.spef
-read_spef $flow_dir/5_5_spares_before.spef
-read_sdc $::env(FLOW_SDC)
+flow_eco_read_extracted 5_4_eco $flow_dir/5_5_spares_before.spef
 
 # Add the spare groups among the registers, on their clock leaves and chains
 # They come in on the repaired, routed layout, so that the tree and the

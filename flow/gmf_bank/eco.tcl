@@ -4,17 +4,11 @@ source flow/common/setup.tcl
 source flow/common/report.tcl
 source flow/common/route.tcl
 source flow/common/eco.tcl
-set ::clock_tree_built 1
-flow_read_stage 5_3_route
-set_propagated_clock [all_clocks]
 
 # Time the routed layout with its extracted wires
 # The estimates at global route read hold up to 8 ps better than the
 # extracted wires, so the last hold repair is made here.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/5_4_eco_before.spef
-read_spef $flow_dir/5_4_eco_before.spef
-read_sdc $::env(FLOW_SDC)
+flow_eco_read_extracted 5_3_route $flow_dir/5_4_eco_before.spef
 
 # Free the rows, take out the hold buffers that the extracted layout does
 # not need, and repair hold at both corners
