@@ -275,6 +275,12 @@ release bars (``gmf_bank`` 29 checks, ``foremast_gmf`` 30,
 ``foremast_gmf_eco`` 32), and every project check passed on both tops
 (``eco.rst``, Sign-off).
 
+Run fold-1 is a clean build of both levels and the ECO in a scratch
+folder on commit 6cfc68e's scripts, in which the repair and spare stages
+read and extract their layout through one procedure: the ECO stage found
+the base equal to release 1.2's digests, and ``make release-digests
+RELEASE=1.3`` wrote ``release_1.3.sha256`` unchanged.
+
 Run eco-budgets-1 is the project's budget check (``make check-budgets``)
 on the patched top of the working build, whose layouts equal rel13's,
 with sign-off's parasitics: every one of the 72 groups holds in both

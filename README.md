@@ -56,10 +56,12 @@ records and the digest target, and no input of a layout. A run of
 `.ci/run` on a clean checkout of commit d48bb19 with an empty HOME passed
 19 of 19 steps in 25 minutes, the equivalence of the ECO's netlist with
 the patched RTL among them; the ECO stage in its clean build found the
-base equal to release 1.2's digests. `duplicates --change --base
-1c0f933` still pairs the spare and repair stages' opening lines (reading
-the stage, extracting, reading the constraints) at each level; they were
-left, since a change there redoes every stage after them.
+base equal to release 1.2's digests. The repair and spare stages
+read and extract their routed layout through one procedure; a clean
+build with it (run fold-1) equals both releases' digests. `duplicates
+--change --base 1c0f933` still pairs those stages' lists of sourced files
+and their common order of steps (free the rows, repair, close the rows,
+route), which were left as they are.
 
 Release 1.0.1 has the layouts of runs rel6 and rel7 byte for byte.
 Release 1.1 takes area and power back from it (`runs/recovery.rst`):
