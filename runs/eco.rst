@@ -29,6 +29,34 @@ and not, and the next beat on the very next edge). On release 1.2's RTL
 the ``ecc`` run fails with 17 errors, all in the four on-edge cases with a
 mode pending, and ``regs``, ``reset_clk`` and ``reset_reg`` fail on the
 ID; on the patched RTL all twelve runs pass, in 2.8 s in Verilator.
+Release 1.3 (run rel13) was signed off with these cases.
+
+After release 1.3 the bench patch gained 19 more cases, again written from
+the specification alone: a beat held by the port's own back-pressure
+(a reader panel stopped before its last read by credits held back, and
+five writes that fill the input register and the four FIFO entries,
+checked to be taken before the held beat), and other pairs of pending
+and written mode (1 over 2, 0 and 3 over a pending mode, 3 one edge
+before). The reference model needed no change.
+
+========================================= ======== ==================================
+Cases of the ``ecc`` run                  Number   On release 1.2's RTL
+========================================= ======== ==================================
+Held for the header or not, 2 written     16       4 fail (on the edge, 1 pending)
+Held by back-pressure, 2 written           6       1 fails (on the edge, 1 pending)
+Other pairs, held in any of the three     13       4 fail (1 written over a pending
+ways or not                                        2 on the edge)
+========================================= ======== ==================================
+
+On release 1.2's RTL the ``ecc`` run then fails with 31 errors in exactly
+those nine cases, for example::
+
+  write on the acceptance edge, beat held by a full port, mode 1 pending, mode 2 written:
+  ECC_INJECT after the meeting reads 00000000, expected 00000002
+
+and all 35 pass on the patched RTL, where the ``ecc`` run takes 19 us of
+simulated time instead of 11. Sign-off's bench, gate-level, coverage and
+mutant checks on the ECO level with the new patch are run eco-bench-2.
 
 The patch in metal
 ------------------
@@ -202,5 +230,10 @@ Misses and weak points
   them too, the ECO has one more than release 1.2 (V5.M6.AUX.2, 61,856
   against 61,855; 607,110 in all): at (181.836, 47.120) um, the M5 to M6
   via of the rerouted write-enable net ``net15825`` (run rel13).
-- The new bench cases hold a beat only by a missing header, not by a
-  full dispatch FIFO, and always write mode 2 over a pending mode 1.
+- A write of 0 or 3 on the accepting edge with a mode pending gives the
+  same outcome in both revisions, so those cases check only that the old
+  mode goes with the accepted beat. No back-pressure case has the next
+  beat on the very next edge, since the interface does not promise
+  back-to-back acceptance while the port drains. Whether a written 3
+  reads back as 3 or 0 is not in the register map; the bench expects 0,
+  as release 1.2's bench does.

@@ -281,6 +281,13 @@ read and extract their layout through one procedure: the ECO stage found
 the base equal to release 1.2's digests, and ``make release-digests
 RELEASE=1.3`` wrote ``release_1.3.sha256`` unchanged.
 
+Run eco-bench-2 is ``signoff run signoff/foremast_gmf_eco.toml --only
+lock,design,bench,gatesim,coverage,mutants`` with the bench patch of 35
+meeting cases (commit after fe5293b), on the working build whose ECO
+netlist equals rel13's: all six checks passed (twelve runs in the
+simulator and 24 gate-level items, lines 99.8%, branches 98.6%, mutants
+28 of 30 and control 19 of 20).
+
 Run eco-budgets-1 is the project's budget check (``make check-budgets``)
 on the patched top of the working build, whose layouts equal rel13's,
 with sign-off's parasitics: every one of the 72 groups holds in both
