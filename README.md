@@ -52,11 +52,14 @@ every project check passing. `make release-digests RELEASE=1.3` wrote
 release 1.2's, and the ECO's final DEF, netlist and GDS equal those of
 the working build that eco-signoff-2 signed off. The commits after
 6c69282 change the equivalence check's settings, the pending list, the
-records and the digest target, and no input of a layout. A run of
-`.ci/run` on a clean checkout of commit d48bb19 with an empty HOME passed
-19 of 19 steps in 25 minutes, the equivalence of the ECO's netlist with
-the patched RTL among them; the ECO stage in its clean build found the
-base equal to release 1.2's digests. The repair and spare stages
+records, the digest target, the checks on the patched top (the budget
+check joins them, run eco-budgets-1), the stage scripts' shared reading of a
+routed layout and the ECO's bench (19 more meeting cases, run
+eco-bench-2), and no layout changes with them. A run of `.ci/run` on a
+clean checkout of commit 0bb9b54 with an empty HOME passed 19 of 19 steps
+in 25 minutes, the equivalence of the ECO's netlist with the patched RTL
+among them, and its clean build equals both `runs/release_1.2.sha256`
+and `runs/release_1.3.sha256`. The repair and spare stages
 read and extract their routed layout through one procedure; a clean
 build with it (run fold-1) equals both releases' digests. `duplicates
 --change --base 1c0f933` still pairs those stages' lists of sourced files
