@@ -1,7 +1,7 @@
 # Synthesis of one level
 
 # Take the words of the call
-array set option {-threads 4 -macros {} -extra_libs {} -report {} -stages {}}
+array set option {-threads 4 -macros {} -extra_libs {} -report {} -stages {} -defines {}}
 foreach {key value} $argv {
   set option($key) $value
 }
@@ -62,7 +62,12 @@ set_register_policy keep
 set_keep_registers
 
 # Read the design and its constraints
-read_rtl -top $top {*}$option(-rtl)
+# Each define is NAME=VALUE, as the product's design file gives it.
+set define_words {}
+foreach define $option(-defines) {
+  lappend define_words -define $define
+}
+read_rtl -top $top {*}$define_words {*}$option(-rtl)
 link_design $top
 read_sdc -read_dir /opt/signoff $option(-sdc)
 
