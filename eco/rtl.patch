@@ -1,7 +1,7 @@
 diff -ruN a/rtl/foremast_gmf.sv b/rtl/foremast_gmf.sv
 --- a/rtl/foremast_gmf.sv
 +++ b/rtl/foremast_gmf.sv
-@@ -75,6 +75,7 @@
+@@ -91,6 +91,7 @@
  
    logic [1:0]                          ecc_inject;
    logic                                ecc_inject_taken;
@@ -9,7 +9,7 @@ diff -ruN a/rtl/foremast_gmf.sv b/rtl/foremast_gmf.sv
    logic                                ecc_event_valid;
    logic [1:0]                          ecc_corrected;
    logic [1:0]                          ecc_uncorrectable;
-@@ -150,6 +151,7 @@
+@@ -166,6 +167,7 @@
      .panel_writes_done(panel_writes_done),
      .ecc_inject(ecc_inject),
      .ecc_inject_taken(ecc_inject_taken),
@@ -17,7 +17,7 @@ diff -ruN a/rtl/foremast_gmf.sv b/rtl/foremast_gmf.sv
      .wr_valid(wr_valid),
      .wr_row(wr_row),
      .wr_data(wr_data),
-@@ -338,6 +340,7 @@
+@@ -354,6 +356,7 @@
      .pause(pause),
      .ecc_inject(ecc_inject),
      .ecc_inject_taken(ecc_inject_taken),
@@ -36,7 +36,7 @@ diff -ruN a/rtl/gmf_dispatch_ingress.sv b/rtl/gmf_dispatch_ingress.sv
    output logic [NUM_BANKS-1:0]     wr_valid,
    output logic [BANK_ROW_BITS-1:0] wr_row,
    output logic [DATA_BITS-1:0]     wr_data,
-@@ -178,8 +179,9 @@
+@@ -179,8 +180,9 @@
  
    // Take the pending error mode once
    // The register file clears its mode the cycle after ecc_inject_taken, so the
@@ -51,7 +51,7 @@ diff -ruN a/rtl/gmf_dispatch_ingress.sv b/rtl/gmf_dispatch_ingress.sv
 diff -ruN a/rtl/gmf_reg_file.sv b/rtl/gmf_reg_file.sv
 --- a/rtl/gmf_reg_file.sv
 +++ b/rtl/gmf_reg_file.sv
-@@ -16,6 +16,7 @@
+@@ -17,6 +17,7 @@
    output logic                     pause,
    output logic [1:0]               ecc_inject,
    input  logic                     ecc_inject_taken,
@@ -59,16 +59,16 @@ diff -ruN a/rtl/gmf_reg_file.sv b/rtl/gmf_reg_file.sv
    input  logic                     link_up,
    input  logic                     stat_busy,
    input  logic [1:0]               stat_buffers,
-@@ -33,7 +34,7 @@
- );
+@@ -35,7 +36,7 @@
  
    localparam int NP = NUM_BANKS / 2;
+   localparam int BANK_BITS = $clog2(NUM_BANKS);
 -  localparam logic [31:0] ID_VALUE = {16'h474D, 8'h01, 8'(NUM_BANKS)};
 +  localparam logic [31:0] ID_VALUE = {16'h474D, 8'h02, 8'(NUM_BANKS)};
  
    localparam logic [9:0] ADDRESS_ID = 10'h000;
    localparam logic [9:0] ADDRESS_CONTROL = 10'h001;
-@@ -148,8 +149,18 @@
+@@ -150,8 +151,18 @@
      end
    end
  
@@ -88,7 +88,7 @@ diff -ruN a/rtl/gmf_reg_file.sv b/rtl/gmf_reg_file.sv
    always_ff @(posedge clk) begin
      if (rst) begin
        pause <= 1'b0;
-@@ -160,7 +171,7 @@
+@@ -162,7 +173,7 @@
        end
        if (write_strobe & (access_address == ADDRESS_ECC_INJECT)) begin
          ecc_inject <= (access_wdata[1:0] == 2'd3) ? 2'd0 : access_wdata[1:0];

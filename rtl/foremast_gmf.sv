@@ -1,7 +1,16 @@
 // Activation feeder top level
 
-module foremast_gmf
-  import gmf_pkg::BANK_ROW_BITS, gmf_pkg::DATA_BITS, gmf_pkg::SCAN_BANK;
+// Module names of the build
+// The four-bank product is foremast_gmf_n4 with gmf_bank_n4 partitions.
+`ifndef GMF_TOP_MODULE
+`define GMF_TOP_MODULE foremast_gmf
+`endif
+`ifndef GMF_BANK_MODULE
+`define GMF_BANK_MODULE gmf_bank
+`endif
+
+module `GMF_TOP_MODULE
+  import gmf_pkg::BANK_ROW_BITS, gmf_pkg::DATA_BITS, gmf_pkg::PAIR_BITS, gmf_pkg::SCAN_BANK;
 #(
   parameter int NUM_BANKS = gmf_pkg::NUM_BANKS,
   localparam int SCAN_CHAINS = SCAN_BANK * NUM_BANKS + 9
@@ -42,6 +51,13 @@ module foremast_gmf
   localparam int NP = NUM_BANKS / 2;
   localparam int BANK_CHAINS = SCAN_BANK * NUM_BANKS;
 
+  // Stop at a bank count that no product has
+  // The partitions take their depth from the build's bank count, since they
+  // are instantiated without a parameter override, so the two must agree.
+  if ((NUM_BANKS != 4 && NUM_BANKS != 8) || NUM_BANKS != gmf_pkg::NUM_BANKS) begin : g_bank_count
+    $error("foremast_gmf: NUM_BANKS is %0d and GMF_NUM_BANKS %0d, and both must be 4 or 8", NUM_BANKS, gmf_pkg::NUM_BANKS);
+  end
+
   logic                                rst;
   logic [NUM_BANKS-1:0]                bank_rst;
   logic                                reg_rst;
@@ -57,7 +73,7 @@ module foremast_gmf
   logic                                gather_sel;
   logic                                issue_valid;
   logic                                issue_read;
-  logic [1:0]                          issue_pair;
+  logic [PAIR_BITS-1:0]                issue_pair;
   logic [BANK_ROW_BITS-1:0]            issue_row;
   logic                                issue_mask;
   logic                                issue_first;
@@ -79,7 +95,7 @@ module foremast_gmf
   logic [1:0]                          ecc_corrected;
   logic [1:0]                          ecc_uncorrectable;
   logic [BANK_ROW_BITS-1:0]            ecc_row;
-  logic [1:0]                          ecc_pair;
+  logic [PAIR_BITS-1:0]                ecc_pair;
 
   logic [NUM_BANKS-1:0]                wr_valid;
   logic [BANK_ROW_BITS-1:0]            wr_row;
@@ -100,8 +116,8 @@ module foremast_gmf
   logic [NUM_BANKS-1:0]                bank_rsp_wr_done;
   logic [NUM_BANKS-1:0]                bank_rsp_wr_wait;
 
-  logic [3:0]                          read_select6;
-  logic [3:0]                          read_select7;
+  logic [NP-1:0]                       read_select6;
+  logic [NP-1:0]                       read_select7;
   logic [1:0][DATA_BITS-1:0]           lane_data;
   logic [1:0]                          lane_corrected;
   logic [1:0]                          lane_uncorrectable;
@@ -236,7 +252,7 @@ module foremast_gmf
   // Bank partitions
   // Bank k is pair k mod NP of half k div NP, east banks first.
   for (genvar k = 0; k < NUM_BANKS; k++) begin : g_bank
-    gmf_bank u_bank (
+    `GMF_BANK_MODULE u_bank (
       .clk(clk),
       .rst(bank_rst[k]),
       .req_rd_valid(pair_rd_valid[k % NP]),

@@ -8,12 +8,12 @@ module gmf_array_egress
   input  logic                      scan_en,
   input  logic                      issue_valid,
   input  logic                      issue_read,
-  input  logic [1:0]                issue_pair,
+  input  logic [PAIR_BITS-1:0]      issue_pair,
   input  logic [BANK_ROW_BITS-1:0]  issue_row,
   input  logic                      issue_mask,
   input  logic                      issue_first,
-  output logic [3:0]                read_select6,
-  output logic [3:0]                read_select7,
+  output logic [NUM_BANKS/2-1:0]    read_select6,
+  output logic [NUM_BANKS/2-1:0]    read_select7,
   input  logic [1:0][DATA_BITS-1:0] lane_data,
   input  logic [1:0]                lane_corrected,
   input  logic [1:0]                lane_uncorrectable,
@@ -29,14 +29,14 @@ module gmf_array_egress
   output logic [1:0]                ecc_corrected,
   output logic [1:0]                ecc_uncorrectable,
   output logic [BANK_ROW_BITS-1:0]  ecc_row,
-  output logic [1:0]                ecc_pair
+  output logic [PAIR_BITS-1:0]      ecc_pair
 );
 
   logic [8:1]                     stage_valid;
   logic [8:1]                     stage_read;
   logic [8:1]                     stage_mask;
   logic [8:1]                     stage_first;
-  logic [8:1][1:0]                stage_pair;
+  logic [8:1][PAIR_BITS-1:0]      stage_pair;
   logic [8:1][BANK_ROW_BITS-1:0]  stage_row;
   logic                           data_beat;
   logic                           data_clk;
@@ -64,8 +64,8 @@ module gmf_array_egress
       read_select6 <= '0;
       read_select7 <= '0;
     end else begin
-      for (int p = 0; p < 4; p++) begin
-        read_select6[p] <= stage_valid[5] & stage_read[5] & (stage_pair[5] == 2'(p));
+      for (int p = 0; p < NUM_BANKS / 2; p++) begin
+        read_select6[p] <= stage_valid[5] & stage_read[5] & (stage_pair[5] == PAIR_BITS'(p));
       end
       read_select7 <= read_select6;
     end

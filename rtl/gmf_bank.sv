@@ -1,14 +1,25 @@
 // Bank partition
 
-module gmf_bank
+// Module name of the build
+// The four-bank product names its partition gmf_bank_n4, so that both
+// products' views can sit in one library.
+`ifndef GMF_BANK_MODULE
+`define GMF_BANK_MODULE gmf_bank
+`endif
+
+module `GMF_BANK_MODULE
   import gmf_pkg::*;
-(
+#(
+  parameter int SETS = gmf_pkg::SETS,
+  localparam int SET_BITS = $clog2(SETS),
+  localparam int ROW_BITS = SET_ROW_BITS + SET_BITS
+) (
   input  logic                     clk,
   input  logic                     rst,
   input  logic                     req_rd_valid,
-  input  logic [BANK_ROW_BITS-1:0] req_rd_row,
+  input  logic [ROW_BITS-1:0]      req_rd_row,
   input  logic                     req_wr_valid,
-  input  logic [BANK_ROW_BITS-1:0] req_wr_row,
+  input  logic [ROW_BITS-1:0]      req_wr_row,
   input  logic [DATA_BITS-1:0]     req_wr_data,
   input  logic [1:0]               req_wr_inject,
   output logic [DATA_BITS-1:0]     rsp_data,
@@ -22,9 +33,9 @@ module gmf_bank
 );
 
   logic                              read_valid;
-  logic [BANK_ROW_BITS-1:0]          read_row;
+  logic [ROW_BITS-1:0]               read_row;
   logic                              write_valid;
-  logic [BANK_ROW_BITS-1:0]          write_row;
+  logic [ROW_BITS-1:0]               write_row;
   logic [DATA_BITS-1:0]              write_data;
   logic [1:0]                        write_inject;
   logic                              write_clk;
@@ -38,8 +49,13 @@ module gmf_bank
   logic [CODE_BITS-1:0]              sram_write_code;
   logic [SETS-1:0][CODE_BITS-1:0]    sram_read_code;
   logic                              access_valid;
-  logic                              access_set;
+  logic [SET_BITS-1:0]               access_set;
   logic [CODE_BITS-1:0]              read_code;
+
+  // Stop at a set count that no product has
+  if (SETS != 2 && SETS != 4) begin : g_set_count
+    $error("gmf_bank: SETS must be 2 or 4, not %0d", SETS);
+  end
 
   // Sample the requests, holding a write until the queue takes it
   always_ff @(posedge clk) begin
@@ -89,7 +105,9 @@ module gmf_bank
   assign write_code = {write_check, write_data ^ inject_mask};
 
   // Queue the write behind reads to its set
-  gmf_bank_queue u_queue (
+  gmf_bank_queue #(
+    .SETS(SETS)
+  ) u_queue (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
@@ -110,7 +128,7 @@ module gmf_bank
   // Place the code row in the SRAMs
   // A code row is {check, data}. Data SRAM m of a set holds words 2m and
   // 2m+1 in its low and high halves, and the check SRAM holds the check byte
-  // of word w at bits 8w+7:8w. Set 0 is rows 0 to 255 and set 1 rows 256 to 511.
+  // of word w at bits 8w+7:8w. Set n holds rows 256n to 256n+255.
   gmf_sram_256x128 u_sram_set0_data0 (
     .clk(clk),
     .enable(sram_enable[0]),
@@ -201,6 +219,99 @@ module gmf_bank
     .read_data(sram_read_code[1][575:512])
   );
 
+  // Add sets 2 and 3 in a four-set bank
+  if (SETS == 4) begin : g_upper
+    gmf_sram_256x128 u_sram_set2_data0 (
+      .clk(clk),
+      .enable(sram_enable[2]),
+      .write_enable(sram_write[2]),
+      .address(sram_address[2]),
+      .write_data(sram_write_code[127:0]),
+      .read_data(sram_read_code[2][127:0])
+    );
+
+    gmf_sram_256x128 u_sram_set2_data1 (
+      .clk(clk),
+      .enable(sram_enable[2]),
+      .write_enable(sram_write[2]),
+      .address(sram_address[2]),
+      .write_data(sram_write_code[255:128]),
+      .read_data(sram_read_code[2][255:128])
+    );
+
+    gmf_sram_256x128 u_sram_set2_data2 (
+      .clk(clk),
+      .enable(sram_enable[2]),
+      .write_enable(sram_write[2]),
+      .address(sram_address[2]),
+      .write_data(sram_write_code[383:256]),
+      .read_data(sram_read_code[2][383:256])
+    );
+
+    gmf_sram_256x128 u_sram_set2_data3 (
+      .clk(clk),
+      .enable(sram_enable[2]),
+      .write_enable(sram_write[2]),
+      .address(sram_address[2]),
+      .write_data(sram_write_code[511:384]),
+      .read_data(sram_read_code[2][511:384])
+    );
+
+    gmf_sram_256x64 u_sram_set2_check (
+      .clk(clk),
+      .enable(sram_enable[2]),
+      .write_enable(sram_write[2]),
+      .address(sram_address[2]),
+      .write_data(sram_write_code[575:512]),
+      .read_data(sram_read_code[2][575:512])
+    );
+
+    gmf_sram_256x128 u_sram_set3_data0 (
+      .clk(clk),
+      .enable(sram_enable[3]),
+      .write_enable(sram_write[3]),
+      .address(sram_address[3]),
+      .write_data(sram_write_code[127:0]),
+      .read_data(sram_read_code[3][127:0])
+    );
+
+    gmf_sram_256x128 u_sram_set3_data1 (
+      .clk(clk),
+      .enable(sram_enable[3]),
+      .write_enable(sram_write[3]),
+      .address(sram_address[3]),
+      .write_data(sram_write_code[255:128]),
+      .read_data(sram_read_code[3][255:128])
+    );
+
+    gmf_sram_256x128 u_sram_set3_data2 (
+      .clk(clk),
+      .enable(sram_enable[3]),
+      .write_enable(sram_write[3]),
+      .address(sram_address[3]),
+      .write_data(sram_write_code[383:256]),
+      .read_data(sram_read_code[3][383:256])
+    );
+
+    gmf_sram_256x128 u_sram_set3_data3 (
+      .clk(clk),
+      .enable(sram_enable[3]),
+      .write_enable(sram_write[3]),
+      .address(sram_address[3]),
+      .write_data(sram_write_code[511:384]),
+      .read_data(sram_read_code[3][511:384])
+    );
+
+    gmf_sram_256x64 u_sram_set3_check (
+      .clk(clk),
+      .enable(sram_enable[3]),
+      .write_enable(sram_write[3]),
+      .address(sram_address[3]),
+      .write_data(sram_write_code[575:512]),
+      .read_data(sram_read_code[3][575:512])
+    );
+  end
+
   // Select the set that read
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -211,10 +322,14 @@ module gmf_bank
   end
 
   always_ff @(posedge clk) begin
-    access_set <= read_row[SET_ROW_BITS];
+    access_set <= read_row[ROW_BITS-1:SET_ROW_BITS];
   end
 
-  assign read_code = access_set ? sram_read_code[1] : sram_read_code[0];
+  if (SETS == 4) begin : g_select_four
+    assign read_code = sram_read_code[access_set];
+  end else begin : g_select_two
+    assign read_code = access_set ? sram_read_code[1] : sram_read_code[0];
+  end
 
   // Check and correct the read
   gmf_ecc_decode u_decode (

@@ -2,14 +2,18 @@
 
 module gmf_bank_queue
   import gmf_pkg::*;
-(
+#(
+  parameter int SETS = gmf_pkg::SETS,
+  localparam int SET_BITS = $clog2(SETS),
+  localparam int ROW_BITS = SET_ROW_BITS + SET_BITS
+) (
   input  logic                              clk,
   input  logic                              rst,
   input  logic                              scan_en,
   input  logic                              read_valid,
-  input  logic [BANK_ROW_BITS-1:0]          read_row,
+  input  logic [ROW_BITS-1:0]               read_row,
   input  logic                              write_valid,
-  input  logic [BANK_ROW_BITS-1:0]          write_row,
+  input  logic [ROW_BITS-1:0]               write_row,
   input  logic [CODE_BITS-1:0]              write_code,
   output logic [SETS-1:0]                   sram_enable,
   output logic [SETS-1:0]                   sram_write,
@@ -25,7 +29,7 @@ module gmf_bank_queue
   // at the edge that sets write_done. The spine keeps at most two writes in
   // flight until it sees that pulse, so no write arrives while both are full.
   logic                     head_valid;
-  logic [BANK_ROW_BITS-1:0] head_row;
+  logic [ROW_BITS-1:0]      head_row;
   logic [CODE_BITS-1:0]     head_code;
   logic                     head_go;
   logic                     head_free;
@@ -33,7 +37,7 @@ module gmf_bank_queue
   logic [4:0]               wait_count;
 
   // Hold the head while its set reads
-  assign head_go = head_valid & ~(read_valid & (read_row[SET_ROW_BITS] == head_row[SET_ROW_BITS]));
+  assign head_go = head_valid & ~(read_valid & (read_row[ROW_BITS-1:SET_ROW_BITS] == head_row[ROW_BITS-1:SET_ROW_BITS]));
   assign head_free = ~head_valid | head_go;
   assign write_taken = head_free;
 
@@ -42,8 +46,8 @@ module gmf_bank_queue
     logic read_here;
     logic write_here;
 
-    assign read_here = read_valid & (read_row[SET_ROW_BITS] == 1'(set_index));
-    assign write_here = head_go & (head_row[SET_ROW_BITS] == 1'(set_index));
+    assign read_here = read_valid & (read_row[ROW_BITS-1:SET_ROW_BITS] == SET_BITS'(set_index));
+    assign write_here = head_go & (head_row[ROW_BITS-1:SET_ROW_BITS] == SET_BITS'(set_index));
     assign sram_enable[set_index] = read_here | write_here;
     assign sram_write[set_index] = write_here;
     assign sram_address[set_index] = read_here ? read_row[SET_ROW_BITS-1:0] : head_row[SET_ROW_BITS-1:0];

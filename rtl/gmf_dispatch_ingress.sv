@@ -32,6 +32,7 @@ module gmf_dispatch_ingress
 );
 
   localparam int NP = NUM_BANKS / 2;
+  localparam int PAIR_BITS = $clog2(NP);
   localparam int DEPTH = 4;
 
   logic [1:0]                          loaded;
@@ -61,7 +62,7 @@ module gmf_dispatch_ingress
   logic                                in_half;
   logic [DATA_BITS-1:0]                in_data;
   logic [1:0]                          in_inject;
-  logic [1:0]                          in_pair;
+  logic [PAIR_BITS-1:0]                in_pair;
   logic [NUM_BANKS-1:0]                in_bank;
   logic [BANK_ROW_BITS-1:0]            in_row;
 
@@ -209,7 +210,7 @@ module gmf_dispatch_ingress
   end
 
   // Map the slice half to its bank and row
-  assign in_pair = 2'((int'(in_slot) + int'(in_chunk)) % NP);
+  assign in_pair = PAIR_BITS'((int'(in_slot) + int'(in_chunk)) % NP);
   assign in_row = BANK_ROW_BITS'((int'(in_chunk) / NP) * 512 + int'(in_slot));
 
   always_comb begin

@@ -26,7 +26,7 @@ module gmf_gather
   input  logic [8:0]               index_read_high,
   output logic                     issue_valid,
   output logic                     issue_read,
-  output logic [1:0]               issue_pair,
+  output logic [PAIR_BITS-1:0]     issue_pair,
   output logic [BANK_ROW_BITS-1:0] issue_row,
   output logic                     issue_mask,
   output logic                     issue_first,
@@ -246,7 +246,7 @@ module gmf_gather
   logic                     cursor_token;
   logic                     cursor_pad;
   logic [8:0]               beat_slot;
-  logic [1:0]               beat_pair;
+  logic [PAIR_BITS-1:0]     beat_pair;
   logic [BANK_ROW_BITS-1:0] beat_row;
   logic                     tile_begin;
   logic                     tile_end;
@@ -255,7 +255,7 @@ module gmf_gather
   assign cursor_token = half_valid[cursor_half] & half_empty[cursor_half];
   assign cursor_pad = {1'b0, cursor_row} >= half_rows[cursor_half];
   assign beat_slot = cursor_pad ? 9'd0 : cursor_slot;
-  assign beat_pair = 2'((32'(beat_slot) + 32'(cursor_chunk)) % PAIRS);
+  assign beat_pair = PAIR_BITS'((32'(beat_slot) + 32'(cursor_chunk)) % PAIRS);
   assign beat_row = BANK_ROW_BITS'(32'(beat_slot) + (32'(cursor_chunk) / PAIRS) * 512);
   assign tile_begin = (cursor_chunk == 2'd0) & (cursor_row == 5'd0);
   assign tile_end = (cursor_chunk == 2'd3) & (cursor_row == 5'd31);
@@ -266,7 +266,7 @@ module gmf_gather
   logic                     form_start;
   logic                     form_last;
   logic                     form_buffer;
-  logic [1:0]               form_pair;
+  logic [PAIR_BITS-1:0]     form_pair;
   logic [BANK_ROW_BITS-1:0] form_row;
 
   logic       paused;

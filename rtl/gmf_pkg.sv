@@ -1,16 +1,27 @@
 // Shared constants
+
+// Bank count of the build
+// The design file of each product defines it, and eight banks is the block
+// of releases 1.2 and 1.3.
+`ifndef GMF_NUM_BANKS
+`define GMF_NUM_BANKS 8
+`endif
+
 package gmf_pkg;
 
-  localparam int NUM_BANKS = 8;
-  localparam int BANK_ROW_BITS = 9;
+  localparam int NUM_BANKS = `GMF_NUM_BANKS;
+  localparam int PAIR_BITS = $clog2(NUM_BANKS / 2);
   localparam int DATA_BITS = 512;
   localparam int CODE_BITS = 576;
   localparam int WORDS = 8;
   localparam int SCAN_BANK = 4;
 
   // Partition sizes
-  localparam int SETS = 2;
+  // Four banks hold the same panel in banks twice as deep, four SRAM sets
+  // of 256 rows each.
+  localparam int SETS = 16 / NUM_BANKS;
   localparam int SET_ROW_BITS = 8;
+  localparam int BANK_ROW_BITS = SET_ROW_BITS + $clog2(SETS);
   localparam int CHECK_BITS = 8;
   localparam int WAIT_CYCLES = 16;
 

@@ -3,7 +3,8 @@
 module gmf_reg_file
   import gmf_pkg::BANK_ROW_BITS;
 #(
-  parameter int NUM_BANKS = gmf_pkg::NUM_BANKS
+  parameter int NUM_BANKS = gmf_pkg::NUM_BANKS,
+  localparam int PAIR_BITS = $clog2(NUM_BANKS / 2)
 ) (
   input  logic                     clk,
   input  logic                     rst,
@@ -29,10 +30,11 @@ module gmf_reg_file
   input  logic [1:0]               ecc_corrected,
   input  logic [1:0]               ecc_uncorrectable,
   input  logic [BANK_ROW_BITS-1:0] ecc_row,
-  input  logic [1:0]               ecc_pair
+  input  logic [PAIR_BITS-1:0]     ecc_pair
 );
 
   localparam int NP = NUM_BANKS / 2;
+  localparam int BANK_BITS = $clog2(NUM_BANKS);
   localparam logic [31:0] ID_VALUE = {16'h474D, 8'h01, 8'(NUM_BANKS)};
 
   localparam logic [9:0] ADDRESS_ID = 10'h000;
@@ -68,7 +70,7 @@ module gmf_reg_file
   logic [1:0]       error_half;
   logic             error_seen;
   logic             error_upper;
-  logic [2:0]       error_bank;
+  logic [BANK_BITS-1:0] error_bank;
 
   // Add with saturation at all ones
   function automatic logic [31:0] saturate_add(input logic [31:0] count, input logic [1:0] increment);
@@ -194,7 +196,7 @@ module gmf_reg_file
   assign error_half = ecc_corrected | ecc_uncorrectable;
   assign error_seen = ecc_event_valid & (|error_half);
   assign error_upper = error_half[1] & (~error_half[0] | (ecc_uncorrectable[1] & ~ecc_uncorrectable[0]));
-  assign error_bank = error_upper ? 3'(NP + int'(ecc_pair)) : 3'(ecc_pair);
+  assign error_bank = error_upper ? BANK_BITS'(NP + int'(ecc_pair)) : BANK_BITS'(ecc_pair);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -10,7 +10,7 @@ module gmf_request_station
   input  logic                     scan_en,
   input  logic                     issue_valid,
   input  logic                     issue_read,
-  input  logic [1:0]               issue_pair,
+  input  logic [PAIR_BITS-1:0]     issue_pair,
   input  logic [BANK_ROW_BITS-1:0] issue_row,
   output logic                     req_rd_valid,
   output logic [BANK_ROW_BITS-1:0] req_rd_row
@@ -20,7 +20,7 @@ module gmf_request_station
   logic row_clk;
 
   // Take the reads of this pair
-  assign select = issue_valid & issue_read & (issue_pair == 2'(PAIR));
+  assign select = issue_valid & issue_read & (issue_pair == PAIR_BITS'(PAIR));
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -21,7 +21,7 @@ module gmf_scheduler
   output logic                     gather_sel,
   output logic                     issue_valid,
   output logic                     issue_read,
-  output logic [1:0]               issue_pair,
+  output logic [PAIR_BITS-1:0]     issue_pair,
   output logic [BANK_ROW_BITS-1:0] issue_row,
   output logic                     issue_mask,
   output logic                     issue_first,
