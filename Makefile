@@ -4,13 +4,16 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 BUILD ?= build
-LEVELS := gmf_bank foremast_gmf
 
 include tools/tools.mk
 include flow/common.mk
+include flow/product.mk
+LEVELS := $(BANK_LEVEL) $(TOP_LEVEL)
 include flow/gmf_bank.mk
 include flow/foremast_gmf.mk
+ifeq ($(PRODUCT),foremast_gmf)
 include flow/foremast_gmf_eco.mk
+endif
 include tools/equiv.mk
 include scripts/checks.mk
 include scripts/floorplan_selftest.mk

@@ -74,6 +74,12 @@
       "+test=ecc",
       "+test=edges",
       "+test=regs"
+    ],
+    "defines": [
+      "GMF_TB_BANKS=8",
+      "GMF_TB_SETS=2",
+      "GMF_TB_ROW_BITS=9",
+      "GMF_TB_DUT=foremast_gmf"
     ]
   },
   "spec": "doc/plan.rst",

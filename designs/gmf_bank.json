@@ -38,6 +38,12 @@
       "+test=reset",
       "+test=upset",
       "+test=workload"
+    ],
+    "defines": [
+      "GMF_TB_BANKS=8",
+      "GMF_TB_SETS=2",
+      "GMF_TB_ROW_BITS=9",
+      "GMF_TB_DUT=gmf_bank"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,11 +1,11 @@
-# foremast_gmf top-level flow
+# Top-level flow of the product, foremast_gmf or foremast_gmf_n4
 
-foremast_gmf_TOP := foremast_gmf
-foremast_gmf_SDC := constraints/foremast_gmf_func.sdc
-foremast_gmf_MACROS := fakeram7_256x32
-foremast_gmf_SIGNAL_LAYERS := M2-M7
-foremast_gmf_CLOCK_LAYERS := M6-M7
-FOREMAST_GMF := $(BUILD)/foremast_gmf
+$(TOP_LEVEL)_TOP := $(TOP_LEVEL)
+$(TOP_LEVEL)_SDC := constraints/foremast_gmf_func.sdc
+$(TOP_LEVEL)_MACROS := fakeram7_256x32
+$(TOP_LEVEL)_SIGNAL_LAYERS := M2-M7
+$(TOP_LEVEL)_CLOCK_LAYERS := M6-M7
+FOREMAST_GMF := $(BUILD)/$(TOP_LEVEL)
 FOREMAST_GMF_STAMPS := $(FOREMAST_GMF)/stamps
 
 # The partition enters as its abstract and its timing views
@@ -15,89 +15,90 @@ FOREMAST_GMF_STAMPS := $(FOREMAST_GMF)/stamps
 # moved the partition's latest clock arrival at SS by 1.4 ps, and as sinks
 # of their own by 8 ps, which changed every stage of the top after
 # synthesis (run spares-3).
-foremast_gmf_BLOCK_LEFS := $(BUILD)/gmf_bank/views/gmf_bank.lef
-foremast_gmf_BLOCK_LIBS := $(BUILD)/gmf_bank/views/gmf_bank_CORNER.lib
-FOREMAST_GMF_BASE_LEFS := $(BUILD)/gmf_bank/views/base/gmf_bank.lef
-FOREMAST_GMF_BASE_LIBS := $(BUILD)/gmf_bank/views/base/gmf_bank_CORNER.lib
-FOREMAST_GMF_BANK_VIEWS := $(FOREMAST_GMF_BASE_LEFS) $(BUILD)/gmf_bank/views/base/gmf_bank_SS.lib
-FOREMAST_GMF_BANK_CORNERS := $(foreach corner,$(FLOW_REPAIR_CORNERS),$(BUILD)/gmf_bank/views/base/gmf_bank_$(corner).lib)
-FOREMAST_GMF_FINAL_VIEWS := $(foremast_gmf_BLOCK_LEFS) \
-  $(foreach corner,$(FLOW_REPAIR_CORNERS),$(BUILD)/gmf_bank/views/gmf_bank_$(corner).lib)
-foremast_gmf_BLOCK_GDS := $(BUILD)/gmf_bank/6_final.gds
+$(TOP_LEVEL)_BLOCK_LEFS := $(BUILD)/$(BANK_LEVEL)/views/$(BANK_LEVEL).lef
+$(TOP_LEVEL)_BLOCK_LIBS := $(BUILD)/$(BANK_LEVEL)/views/$(BANK_LEVEL)_CORNER.lib
+FOREMAST_GMF_BASE_LEFS := $(BUILD)/$(BANK_LEVEL)/views/base/$(BANK_LEVEL).lef
+FOREMAST_GMF_BASE_LIBS := $(BUILD)/$(BANK_LEVEL)/views/base/$(BANK_LEVEL)_CORNER.lib
+FOREMAST_GMF_BANK_VIEWS := $(FOREMAST_GMF_BASE_LEFS) $(BUILD)/$(BANK_LEVEL)/views/base/$(BANK_LEVEL)_SS.lib
+FOREMAST_GMF_BANK_CORNERS := $(foreach corner,$(FLOW_REPAIR_CORNERS),$(BUILD)/$(BANK_LEVEL)/views/base/$(BANK_LEVEL)_$(corner).lib)
+FOREMAST_GMF_FINAL_VIEWS := $($(TOP_LEVEL)_BLOCK_LEFS) \
+  $(foreach corner,$(FLOW_REPAIR_CORNERS),$(BUILD)/$(BANK_LEVEL)/views/$(BANK_LEVEL)_$(corner).lib)
+$(TOP_LEVEL)_BLOCK_GDS := $(BUILD)/$(BANK_LEVEL)/6_final.gds
 
-# The spine's RTL, package first; gmf_bank is taken from its view
-FOREMAST_GMF_RTL := rtl/gmf_pkg.sv rtl/gmf_clock_gate.sv rtl/gmf_sync.sv rtl/gmf_reset_sync.sv \
-  rtl/gmf_sram_256x32.sv rtl/gmf_reset.sv rtl/gmf_dispatch_ingress.sv rtl/gmf_write_station.sv \
-  rtl/gmf_meta_loader.sv rtl/gmf_tile_mapper.sv rtl/gmf_tile_buffer.sv rtl/gmf_gather.sv \
-  rtl/gmf_wsd_sequencer.sv rtl/gmf_scheduler.sv rtl/gmf_request_station.sv rtl/gmf_response_lane.sv \
-  rtl/gmf_array_egress.sv rtl/gmf_reg_frontend.sv rtl/gmf_reg_file.sv rtl/foremast_gmf.sv
+# The spine's RTL, package first; the partition is taken from its view
+FOREMAST_GMF_RTL := $(addprefix $(PRODUCT_SOURCE),rtl/gmf_pkg.sv rtl/gmf_clock_gate.sv rtl/gmf_sync.sv \
+  rtl/gmf_reset_sync.sv rtl/gmf_sram_256x32.sv rtl/gmf_reset.sv rtl/gmf_dispatch_ingress.sv \
+  rtl/gmf_write_station.sv rtl/gmf_meta_loader.sv rtl/gmf_tile_mapper.sv rtl/gmf_tile_buffer.sv \
+  rtl/gmf_gather.sv rtl/gmf_wsd_sequencer.sv rtl/gmf_scheduler.sv rtl/gmf_request_station.sv \
+  rtl/gmf_response_lane.sv rtl/gmf_array_egress.sv rtl/gmf_reg_frontend.sv rtl/gmf_reg_file.sv \
+  rtl/foremast_gmf.sv)
 
-FOREMAST_GMF_PNR_SETTINGS = $(PNR_RUN) $(foremast_gmf_SIGNAL_LAYERS) $(foremast_gmf_CLOCK_LAYERS)
+FOREMAST_GMF_PNR_SETTINGS = $(PNR_RUN) $($(TOP_LEVEL)_SIGNAL_LAYERS) $($(TOP_LEVEL)_CLOCK_LAYERS)
 
-.PHONY: synth-foremast_gmf floorplan-foremast_gmf pdn-foremast_gmf place-foremast_gmf cts-foremast_gmf \
-  grt-foremast_gmf route-foremast_gmf eco-foremast_gmf spares-foremast_gmf finish-foremast_gmf gds-foremast_gmf \
-  bumps-foremast_gmf
-synth-foremast_gmf: $(FOREMAST_GMF)/1_synth.v
-floorplan-foremast_gmf: $(FOREMAST_GMF)/2_floorplan.odb
-pdn-foremast_gmf: $(FOREMAST_GMF)/3_pdn.odb
-place-foremast_gmf: $(FOREMAST_GMF)/4_place.odb
-cts-foremast_gmf: $(FOREMAST_GMF)/5_1_cts.odb
-grt-foremast_gmf: $(FOREMAST_GMF)/5_2_grt.odb
-route-foremast_gmf: $(FOREMAST_GMF)/5_3_route.odb
-eco-foremast_gmf: $(FOREMAST_GMF)/5_4_eco.odb
-spares-foremast_gmf: $(FOREMAST_GMF)/5_5_spares.odb
-finish-foremast_gmf: $(FOREMAST_GMF)/6_final.odb
-gds-foremast_gmf: $(FOREMAST_GMF)/6_final.gds
-bumps-foremast_gmf: signoff/foremast_gmf_bumps.toml
+.PHONY: synth-$(TOP_LEVEL) floorplan-$(TOP_LEVEL) pdn-$(TOP_LEVEL) place-$(TOP_LEVEL) cts-$(TOP_LEVEL) \
+  grt-$(TOP_LEVEL) route-$(TOP_LEVEL) eco-$(TOP_LEVEL) spares-$(TOP_LEVEL) finish-$(TOP_LEVEL) gds-$(TOP_LEVEL) \
+  bumps-$(TOP_LEVEL)
+synth-$(TOP_LEVEL): $(FOREMAST_GMF)/1_synth.v
+floorplan-$(TOP_LEVEL): $(FOREMAST_GMF)/2_floorplan.odb
+pdn-$(TOP_LEVEL): $(FOREMAST_GMF)/3_pdn.odb
+place-$(TOP_LEVEL): $(FOREMAST_GMF)/4_place.odb
+cts-$(TOP_LEVEL): $(FOREMAST_GMF)/5_1_cts.odb
+grt-$(TOP_LEVEL): $(FOREMAST_GMF)/5_2_grt.odb
+route-$(TOP_LEVEL): $(FOREMAST_GMF)/5_3_route.odb
+eco-$(TOP_LEVEL): $(FOREMAST_GMF)/5_4_eco.odb
+spares-$(TOP_LEVEL): $(FOREMAST_GMF)/5_5_spares.odb
+finish-$(TOP_LEVEL): $(FOREMAST_GMF)/6_final.odb
+gds-$(TOP_LEVEL): $(FOREMAST_GMF)/6_final.gds
+bumps-$(TOP_LEVEL): signoff/$(TOP_LEVEL)_bumps.toml
 
 # Synthesis
-$(FOREMAST_GMF_STAMPS)/synth: FORCE $(FOREMAST_GMF_RTL) $(foremast_gmf_SDC) $(BUILD)/gmf_bank/views/base/gmf_bank_SS.lib \
+$(FOREMAST_GMF_STAMPS)/synth: FORCE $(PRODUCT_APPLIED) $(FOREMAST_GMF_RTL) $($(TOP_LEVEL)_SDC) $(BUILD)/$(BANK_LEVEL)/views/base/$(BANK_LEVEL)_SS.lib \
     $(TOOL_FILES)
-	@$(call flow_stamp,$@,$(SYNTH_RUN) $(foremast_gmf_MACROS),$(filter-out FORCE,$^))
+	@$(call flow_stamp,$@,$(SYNTH_RUN) $($(TOP_LEVEL)_MACROS) $(PRODUCT_DEFINES),$(filter-out FORCE,$^))
 
 $(FOREMAST_GMF)/1_synth.v: $(FOREMAST_GMF_STAMPS)/synth
 	set -o pipefail; mkdir -p $(FOREMAST_GMF)/logs && \
-	$(SYNTH_RUN) -top foremast_gmf -sdc $(foremast_gmf_SDC) -out $@ -report $(FOREMAST_GMF)/reports \
-	  -macros '$(foremast_gmf_MACROS)' -extra_libs $(BUILD)/gmf_bank/views/base/gmf_bank_SS.lib \
-	  -rtl '$(FOREMAST_GMF_RTL)' 2>&1 | tee $(FOREMAST_GMF)/logs/1_synth.log
+	$(SYNTH_RUN) -top $(TOP_LEVEL) -sdc $($(TOP_LEVEL)_SDC) -out $@ -report $(FOREMAST_GMF)/reports \
+	  -macros '$($(TOP_LEVEL)_MACROS)' -extra_libs $(BUILD)/$(BANK_LEVEL)/views/base/$(BANK_LEVEL)_SS.lib \
+	  -defines '$(PRODUCT_DEFINES)' -rtl '$(FOREMAST_GMF_RTL)' 2>&1 | tee $(FOREMAST_GMF)/logs/1_synth.log
 
 # Floorplan, macros, pins, taps, scan flops and the port region
-$(FOREMAST_GMF_STAMPS)/floorplan: FORCE $(FOREMAST_GMF)/1_synth.v $(foremast_gmf_SDC) $(FOREMAST_GMF_BANK_VIEWS) \
+$(FOREMAST_GMF_STAMPS)/floorplan: FORCE $(FOREMAST_GMF)/1_synth.v $($(TOP_LEVEL)_SDC) $(FOREMAST_GMF_BANK_VIEWS) \
     $(FLOW_COMMON_TCL) flow/common/scan_swap.tcl flow/foremast_gmf/floorplan.tcl flow/foremast_gmf/macros.tcl \
     flow/foremast_gmf/pins.tcl flow/foremast_gmf/regions.tcl flow/foremast_gmf/straps.tcl $(TOOL_FILES)
 	@$(call flow_stamp,$@,$(FOREMAST_GMF_PNR_SETTINGS),$(filter-out FORCE,$^))
 
 $(FOREMAST_GMF)/2_floorplan.odb: $(FOREMAST_GMF_STAMPS)/floorplan
-	$(call flow_pnr,foremast_gmf,flow/foremast_gmf/floorplan.tcl,2_floorplan)
+	$(call flow_pnr,$(TOP_LEVEL),flow/foremast_gmf/floorplan.tcl,2_floorplan)
 
 # Power grid to M9 and the bump table
-$(FOREMAST_GMF_STAMPS)/pdn: FORCE $(FOREMAST_GMF)/2_floorplan.odb $(foremast_gmf_SDC) $(FOREMAST_GMF_BANK_VIEWS) \
+$(FOREMAST_GMF_STAMPS)/pdn: FORCE $(FOREMAST_GMF)/2_floorplan.odb $($(TOP_LEVEL)_SDC) $(FOREMAST_GMF_BANK_VIEWS) \
     $(FLOW_COMMON_TCL) flow/foremast_gmf/pdn.tcl flow/foremast_gmf/straps.tcl flow/foremast_gmf/bumps.tcl \
     $(TOOL_FILES)
 	@$(call flow_stamp,$@,$(FOREMAST_GMF_PNR_SETTINGS),$(filter-out FORCE,$^))
 
 $(FOREMAST_GMF)/3_pdn.odb $(FOREMAST_GMF)/bumps.csv &: $(FOREMAST_GMF_STAMPS)/pdn
-	$(call flow_pnr,foremast_gmf,flow/foremast_gmf/pdn.tcl,3_pdn)
+	$(call flow_pnr,$(TOP_LEVEL),flow/foremast_gmf/pdn.tcl,3_pdn)
 
 # Bump feed points for sign-off's drop analysis, kept with the configuration
-signoff/foremast_gmf_bumps.toml: $(FOREMAST_GMF)/3_pdn.odb
+signoff/$(TOP_LEVEL)_bumps.toml: $(FOREMAST_GMF)/3_pdn.odb
 	cp $(FOREMAST_GMF)/bumps.toml $@
 
 # Placement and the spine's scan chains
-$(FOREMAST_GMF_STAMPS)/place: FORCE $(FOREMAST_GMF)/3_pdn.odb $(foremast_gmf_SDC) $(FOREMAST_GMF_BANK_VIEWS) \
+$(FOREMAST_GMF_STAMPS)/place: FORCE $(FOREMAST_GMF)/3_pdn.odb $($(TOP_LEVEL)_SDC) $(FOREMAST_GMF_BANK_VIEWS) \
     $(FLOW_COMMON_TCL) flow/common/scan_stitch.tcl flow/foremast_gmf/place.tcl flow/foremast_gmf/scan_chains.tcl \
     flow/foremast_gmf/port_buffers.tcl \
     $(TOOL_FILES)
 	@$(call flow_stamp,$@,$(FOREMAST_GMF_PNR_SETTINGS),$(filter-out FORCE,$^))
 
 $(FOREMAST_GMF)/4_place.odb $(FOREMAST_GMF)/4_place.def &: $(FOREMAST_GMF_STAMPS)/place
-	$(call flow_pnr,foremast_gmf,flow/foremast_gmf/place.tcl,4_place)
+	$(call flow_pnr,$(TOP_LEVEL),flow/foremast_gmf/place.tcl,4_place)
 
 # From the clock tree on, stages repair at both corners, time scan_en for
 # hold (the SDC's flow mode)
 FOREMAST_GMF_REPAIR_SETTINGS = $(FOREMAST_GMF_PNR_SETTINGS) $(FLOW_REPAIR_CORNERS) flow
-foremast_gmf_repair_env = export FLOW_CORNERS='$(FLOW_REPAIR_CORNERS)' FLOW_MODE=flow
-FOREMAST_GMF_REPAIR_INPUTS := $(foremast_gmf_SDC) $(FOREMAST_GMF_BANK_VIEWS) $(FOREMAST_GMF_BANK_CORNERS) \
+$(TOP_LEVEL)_repair_env = export FLOW_CORNERS='$(FLOW_REPAIR_CORNERS)' FLOW_MODE=flow
+FOREMAST_GMF_REPAIR_INPUTS := $($(TOP_LEVEL)_SDC) $(FOREMAST_GMF_BANK_VIEWS) $(FOREMAST_GMF_BANK_CORNERS) \
   $(FLOW_COMMON_TCL) scripts/clock_insertion.tcl flow/foremast_gmf/insertion.tcl \
   flow/foremast_gmf/references.tcl $(TOOL_FILES)
 
@@ -106,14 +107,14 @@ $(FOREMAST_GMF_STAMPS)/cts: FORCE $(FOREMAST_GMF)/4_place.odb $(FOREMAST_GMF_REP
 	@$(call flow_stamp,$@,$(FOREMAST_GMF_REPAIR_SETTINGS),$(filter-out FORCE,$^))
 
 $(FOREMAST_GMF)/5_1_cts.odb: $(FOREMAST_GMF_STAMPS)/cts
-	$(foremast_gmf_repair_env); $(call flow_pnr,foremast_gmf,flow/foremast_gmf/cts.tcl,5_1_cts)
+	$($(TOP_LEVEL)_repair_env); $(call flow_pnr,$(TOP_LEVEL),flow/foremast_gmf/cts.tcl,5_1_cts)
 
 # Global route and repair on the routes
 $(FOREMAST_GMF_STAMPS)/grt: FORCE $(FOREMAST_GMF)/5_1_cts.odb $(FOREMAST_GMF_REPAIR_INPUTS) flow/foremast_gmf/grt.tcl
 	@$(call flow_stamp,$@,$(FOREMAST_GMF_REPAIR_SETTINGS),$(filter-out FORCE,$^))
 
 $(FOREMAST_GMF)/5_2_grt.odb: $(FOREMAST_GMF_STAMPS)/grt
-	$(foremast_gmf_repair_env); $(call flow_pnr,foremast_gmf,flow/foremast_gmf/grt.tcl,5_2_grt)
+	$($(TOP_LEVEL)_repair_env); $(call flow_pnr,$(TOP_LEVEL),flow/foremast_gmf/grt.tcl,5_2_grt)
 
 # Fill and detailed route
 $(FOREMAST_GMF_STAMPS)/route: FORCE $(FOREMAST_GMF)/5_2_grt.odb $(FOREMAST_GMF_REPAIR_INPUTS) flow/common/route.tcl \
@@ -121,7 +122,7 @@ $(FOREMAST_GMF_STAMPS)/route: FORCE $(FOREMAST_GMF)/5_2_grt.odb $(FOREMAST_GMF_R
 	@$(call flow_stamp,$@,$(FOREMAST_GMF_REPAIR_SETTINGS),$(filter-out FORCE,$^))
 
 $(FOREMAST_GMF)/5_3_route.odb $(FOREMAST_GMF)/5_3_route.spef &: $(FOREMAST_GMF_STAMPS)/route
-	$(foremast_gmf_repair_env); $(call flow_pnr,foremast_gmf,flow/foremast_gmf/route.tcl,5_3_route)
+	$($(TOP_LEVEL)_repair_env); $(call flow_pnr,$(TOP_LEVEL),flow/foremast_gmf/route.tcl,5_3_route)
 
 # Repair on the extracted routes
 $(FOREMAST_GMF_STAMPS)/eco: FORCE $(FOREMAST_GMF)/5_3_route.odb $(FOREMAST_GMF)/5_3_route.spef \
@@ -130,7 +131,7 @@ $(FOREMAST_GMF_STAMPS)/eco: FORCE $(FOREMAST_GMF)/5_3_route.odb $(FOREMAST_GMF)/
 	@$(call flow_stamp,$@,$(FOREMAST_GMF_REPAIR_SETTINGS),$(filter-out FORCE,$^))
 
 $(FOREMAST_GMF)/5_4_eco.odb: $(FOREMAST_GMF_STAMPS)/eco
-	$(foremast_gmf_repair_env); $(call flow_pnr,foremast_gmf,flow/foremast_gmf/eco.tcl,5_4_eco)
+	$($(TOP_LEVEL)_repair_env); $(call flow_pnr,$(TOP_LEVEL),flow/foremast_gmf/eco.tcl,5_4_eco)
 
 # Spare cells on the repaired layout
 $(FOREMAST_GMF_STAMPS)/spares: FORCE $(FOREMAST_GMF)/5_4_eco.odb $(FOREMAST_GMF_REPAIR_INPUTS) $(FOREMAST_GMF_FINAL_VIEWS) \
@@ -139,7 +140,7 @@ $(FOREMAST_GMF_STAMPS)/spares: FORCE $(FOREMAST_GMF)/5_4_eco.odb $(FOREMAST_GMF_
 	@$(call flow_stamp,$@,$(FOREMAST_GMF_REPAIR_SETTINGS),$(filter-out FORCE,$^))
 
 $(FOREMAST_GMF)/5_5_spares.odb: $(FOREMAST_GMF_STAMPS)/spares
-	$(foremast_gmf_repair_env); $(call flow_pnr,foremast_gmf,flow/foremast_gmf/add_spares.tcl,5_5_spares)
+	$($(TOP_LEVEL)_repair_env); $(call flow_pnr,$(TOP_LEVEL),flow/foremast_gmf/add_spares.tcl,5_5_spares)
 
 # Final layout, netlist and parasitics
 $(FOREMAST_GMF_STAMPS)/finish: FORCE $(FOREMAST_GMF)/5_5_spares.odb $(FOREMAST_GMF_REPAIR_INPUTS) $(FOREMAST_GMF_FINAL_VIEWS) \
@@ -148,18 +149,18 @@ $(FOREMAST_GMF_STAMPS)/finish: FORCE $(FOREMAST_GMF)/5_5_spares.odb $(FOREMAST_G
 
 $(FOREMAST_GMF)/6_final.odb $(FOREMAST_GMF)/6_final.def $(FOREMAST_GMF)/6_final.v $(FOREMAST_GMF)/6_final.spef &: \
     $(FOREMAST_GMF_STAMPS)/finish
-	$(foremast_gmf_repair_env); $(call flow_pnr,foremast_gmf,flow/foremast_gmf/finish.tcl,6_final)
+	$($(TOP_LEVEL)_repair_env); $(call flow_pnr,$(TOP_LEVEL),flow/foremast_gmf/finish.tcl,6_final)
 
 # The stages up to the repair read the partition's base views
 $(addprefix $(FOREMAST_GMF)/,2_floorplan.odb 3_pdn.odb 4_place.odb 5_1_cts.odb 5_2_grt.odb 5_3_route.odb 5_4_eco.odb): \
-  foremast_gmf_BLOCK_LEFS = $(FOREMAST_GMF_BASE_LEFS)
+  $(TOP_LEVEL)_BLOCK_LEFS = $(FOREMAST_GMF_BASE_LEFS)
 $(addprefix $(FOREMAST_GMF)/,2_floorplan.odb 3_pdn.odb 4_place.odb 5_1_cts.odb 5_2_grt.odb 5_3_route.odb 5_4_eco.odb): \
-  foremast_gmf_BLOCK_LIBS = $(FOREMAST_GMF_BASE_LIBS)
+  $(TOP_LEVEL)_BLOCK_LIBS = $(FOREMAST_GMF_BASE_LIBS)
 
 # GDS with the kit's cells and the partition's layout
-$(FOREMAST_GMF_STAMPS)/gds: FORCE $(FOREMAST_GMF)/6_final.def $(foremast_gmf_BLOCK_GDS) $(foremast_gmf_BLOCK_LEFS) \
+$(FOREMAST_GMF_STAMPS)/gds: FORCE $(FOREMAST_GMF)/6_final.def $($(TOP_LEVEL)_BLOCK_GDS) $($(TOP_LEVEL)_BLOCK_LEFS) \
     flow/common/stream.py
-	@$(call flow_stamp,$@,$(foremast_gmf_MACROS),$(filter-out FORCE,$^))
+	@$(call flow_stamp,$@,$($(TOP_LEVEL)_MACROS),$(filter-out FORCE,$^))
 
 $(FOREMAST_GMF)/6_final.gds: $(FOREMAST_GMF_STAMPS)/gds
-	$(call flow_stream,foremast_gmf,6_final)
+	$(call flow_stream,$(TOP_LEVEL),6_final)

@@ -1,35 +1,21 @@
 # foremast_gmf_eco: release 1.3, a change in metal alone on release 1.2's top
 
 # Release 1.2's RTL, bench and flow stay as they are. The change is a patch
-# in eco/, applied to a copy under BUILD, and the ECO stage edits release
+# in eco/, applied to a copy under BUILD (flow/product.mk), and the ECO stage edits release
 # 1.2's final top layout.
 FOREMAST_GMF_ECO := $(BUILD)/foremast_gmf_eco
 FOREMAST_GMF_ECO_STAMPS := $(FOREMAST_GMF_ECO)/stamps
-ECO_SOURCE := $(FOREMAST_GMF_ECO)/src
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
-ECO_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f sim/models/*.v sim/models/*.sv))
 ECO_RTL = $(addprefix $(ECO_SOURCE)/,$(FOREMAST_GMF_RTL))
 
 # Release 1.2's digests of each level's final layout, netlist and GDS
 ECO_BASE_DIGESTS := runs/release_1.2.sha256
 ECO_BASE_FILES = $(foreach level,gmf_bank foremast_gmf,$(foreach file,6_final.def 6_final.v 6_final.gds,$(BUILD)/$(level)/$(file)))
 
-.PHONY: eco-source synth-foremast_gmf_eco eco-check-base eco-foremast_gmf_eco gds-foremast_gmf_eco release-digests
+.PHONY: synth-foremast_gmf_eco eco-check-base eco-foremast_gmf_eco gds-foremast_gmf_eco release-digests
 
-eco-source: $(ECO_SOURCE)/applied
 synth-foremast_gmf_eco: $(FOREMAST_GMF_ECO)/1_synth.v
 eco-foremast_gmf_eco: $(FOREMAST_GMF_ECO)/6_final.def
 gds-foremast_gmf_eco: $(FOREMAST_GMF_ECO)/6_final.gds
-
-# Patched copy of the RTL, bench and models
-$(FOREMAST_GMF_ECO_STAMPS)/source: FORCE $(ECO_PATCHES) $(ECO_COPIED)
-	@$(call flow_stamp,$@,patch -p1,$(filter-out FORCE,$^))
-
-$(ECO_SOURCE)/applied: $(FOREMAST_GMF_ECO_STAMPS)/source
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	cp --parents $(ECO_COPIED) $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done
-	touch $@
 
 # Reference netlist: the patched RTL, synthesised as release 1.2's top was
 $(FOREMAST_GMF_ECO_STAMPS)/synth: FORCE $(ECO_SOURCE)/applied $(foremast_gmf_SDC) $(BUILD)/gmf_bank/views/base/gmf_bank_SS.lib \

@@ -1,4 +1,4 @@
-# foremast_gmf and foremast_gmf_eco: modes, views, scan and crossings of the top
+# foremast_gmf, foremast_gmf_eco and foremast_gmf_n4: modes, SRAM models, scan and crossings of the top
 
 [[mode]]
 name = "func"
@@ -7,12 +7,6 @@ sdc = ["constraints/foremast_gmf_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/foremast_gmf_shift.sdc"]
-
-[[macro]]
-name = "gmf_bank"
-lef = "build/gmf_bank/views/gmf_bank.lef"
-gds = "build/gmf_bank/6_final.gds"
-lib = { slow = "build/gmf_bank/views/gmf_bank_SS.lib", typical = "build/gmf_bank/views/gmf_bank_TT.lib", fast = "build/gmf_bank/views/gmf_bank_FF.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"

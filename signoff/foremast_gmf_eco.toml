@@ -29,3 +29,10 @@ build = "printf 'x' >> build/foremast_gmf/6_final.def"
 command = "make eco-check-base"
 says = "differs from release 1.2"
 needs = ["build/gmf_bank/6_final.def", "build/gmf_bank/6_final.v", "build/gmf_bank/6_final.gds", "build/foremast_gmf/6_final.def", "build/foremast_gmf/6_final.v", "build/foremast_gmf/6_final.gds"]
+
+# The partition's abstract, layout and timing views
+[[macro]]
+name = "gmf_bank"
+lef = "build/gmf_bank/views/gmf_bank.lef"
+gds = "build/gmf_bank/6_final.gds"
+lib = { slow = "build/gmf_bank/views/gmf_bank_SS.lib", typical = "build/gmf_bank/views/gmf_bank_TT.lib", fast = "build/gmf_bank/views/gmf_bank_FF.lib" }

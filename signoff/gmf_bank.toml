@@ -1,21 +1,11 @@
 # gmf_bank: implementation settings for sign-off
-include = "signoff/gmf_bank.limits.toml"
+include = ["signoff/gmf_bank.limits.toml", "signoff/gmf_bank_common.toml"]
 design = "designs/gmf_bank.json"
 
 [files]
 synth = "build/gmf_bank/1_synth.v"
 def = "build/gmf_bank/6_final.def"
 gds = "build/gmf_bank/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/gmf_bank.sdc"]
-vars = { FLOW_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/gmf_bank.sdc"]
-vars = { FLOW_MODE = "shift" }
 
 # Port budgets, from constraints/gmf_bank_budgets.tcl
 [[timing.port]]
@@ -92,26 +82,3 @@ output_ns = [0.0, 2.0]
 name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 2.6]
-
-[[timing.port]]
-name = ["*"]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 8
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["sim/models/gmf_sram_upset.sv", "sim/models/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/models/gmf_sram_upset.sv", "sim/models/fakeram_256x64.v"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and chained after synthesis"
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["sim/models/gmf_sram_upset.sv", "sim/models/fakeram7_256x32.v"]

@@ -30,11 +30,21 @@ flow_read_stage synth
 # the flow's count but left hold at FF 3 ps short of the repair's margin
 # (run trial-w5).
 #
-# The height holds two 84 um SRAMs with about 2 um at each end. The core
-# stands one row inside the die at the bottom and the top, so that the
-# supply rails on the row edges stay within the outline.
-set die_width 137.808
-set die_height 172.8
+# The four-set partition of gmf_bank_n4 is sized the same way in
+# doc/plan.rst, and its width is set here beside the two-set one.
+#
+# The height holds two 84 um SRAMs for each pair of sets, with about 2 um at
+# each end, so a pair of sets takes 172.8 um. The core stands one row inside
+# the die at the bottom and the top, so that the supply rails on the row
+# edges stay within the outline.
+set die_width [dict get {gmf_bank 137.808 gmf_bank_n4 130.896} $flow_level]
+set sets 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    incr sets
+  }
+}
+set die_height [expr {$sets / 2 * 172.8}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0.27 $die_width [expr {$die_height - 0.27}]]

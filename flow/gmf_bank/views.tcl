@@ -32,13 +32,13 @@ if {[file exists $flow_dir/$stage.spef]} {
 }
 
 # Write the timing view of this corner
-write_timing_model -library_name gmf_bank_$corner -cell_name gmf_bank $views/gmf_bank_$corner.lib
-puts "views: gmf_bank_$corner.lib from $stage"
+write_timing_model -library_name ${flow_level}_$corner -cell_name $flow_level $views/${flow_level}_$corner.lib
+puts "views: ${flow_level}_$corner.lib from $stage"
 
 # Write the abstract once, from the slow session
 # Layers M1 to M6 are closed over the whole partition, so the top routes
 # over it on M7 and reaches the pins from the spine edge alone.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/gmf_bank.lef
-  puts "views: gmf_bank.lef from $stage"
+  write_abstract_lef -bloat_occupied_layers $views/$flow_level.lef
+  puts "views: $flow_level.lef from $stage"
 }
