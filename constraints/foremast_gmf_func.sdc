@@ -37,10 +37,13 @@ set dispatch_inputs [get_ports {dsp_valid dsp_addr[*] dsp_data[*] meta_valid met
 set dispatch_outputs [get_ports {dsp_ready meta_ready}]
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
-set scan_inputs [get_ports {scan_in[39:0]}]
-set scan_outputs [get_ports {scan_out[39:0]}]
-set register_scan_input [get_ports {scan_in[40]}]
-set register_scan_output [get_ports {scan_out[40]}]
+
+# The last chain (40 at eight banks, 24 at four) belongs to reg_clk
+set register_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+set scan_inputs [get_ports "scan_in\[[expr {$register_chain - 1}]:0\]"]
+set scan_outputs [get_ports "scan_out\[[expr {$register_chain - 1}]:0\]"]
+set register_scan_input [get_ports "scan_in\[$register_chain\]"]
+set register_scan_output [get_ports "scan_out\[$register_chain\]"]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -87,7 +90,7 @@ set_output_delay {*}$register_outside -min 0 $register_outputs
 # The scan ports carry nothing while scan_en is low, so they take a token
 # 1 ps of outside time here and are timed only so that every port stays
 # constrained. A zero -max reads as no budget at all. The shift mode holds
-# them to their budgets. Chain 40 belongs to reg_clk.
+# them to their budgets. The last chain belongs to reg_clk.
 set_input_delay {*}$outside_late -max 1 $scan_inputs
 set_input_delay {*}$outside_early -min 0 $scan_inputs
 set_output_delay {*}$outside_late -max 1 $scan_outputs

@@ -25,12 +25,14 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 
 # Port groups
-# Chain 40, the register port and its reset belong to reg_clk, and every
-# other port to clk.
-set register_inputs [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[40]}]
-set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[40]}]
-set clock_inputs [get_ports {rst_n scan_en test_mode dsp_valid dsp_addr[*] dsp_data[*] meta_valid meta_data[*] arr_credit wsd_ready scan_in[39:0]}]
-set clock_outputs [get_ports {dsp_ready meta_ready arr_valid arr_data[*] arr_mask arr_first arr_error arr_link_up wsd_valid wsd_data[*] scan_out[39:0]}]
+# The last chain (40 at eight banks, 24 at four), the register port and its
+# reset belong to reg_clk, and every other port to clk.
+set register_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+set clock_chains "\[[expr {$register_chain - 1}]:0\]"
+set register_inputs [get_ports "reg_rst_n reg_req reg_write reg_addr\[*\] reg_wdata\[*\] scan_in\[$register_chain\]"]
+set register_outputs [get_ports "reg_ack reg_rdata\[*\] scan_out\[$register_chain\]"]
+set clock_inputs [get_ports "rst_n scan_en test_mode dsp_valid dsp_addr\[*\] dsp_data\[*\] meta_valid meta_data\[*\] arr_credit wsd_ready scan_in$clock_chains"]
+set clock_outputs [get_ports "dsp_ready meta_ready arr_valid arr_data\[*\] arr_mask arr_first arr_error arr_link_up wsd_valid wsd_data\[*\] scan_out$clock_chains"]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -39,3 +39,13 @@ proc gmf_bank_budget_groups {mode} {
     write_return  {output {rsp_wr_done rsp_wr_wait} 0 350} \
     scan_output   {output {scan_out[*]} 0 350}]
 }
+
+# Insertion split
+# The 650 ps cap to every flop and SRAM clock pin is shared between the
+# partition's own tree, the top's tree to the partition clock pins and 40 ps
+# for the clock-port offset of the partition's timing view. A four-set
+# partition is twice as tall, and its first tree reached 254.5 ps, so it
+# takes 270 ps and leaves the top 340 ps. doc/plan.rst derives both.
+proc gmf_bank_insertion_split {partition} {
+  return [dict get {gmf_bank {250 360} gmf_bank_n4 {270 340}} $partition]
+}

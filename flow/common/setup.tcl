@@ -112,3 +112,13 @@ proc flow_read_stage {name} {
   }
   read_sdc $::env(FLOW_SDC)
 }
+
+# Find the partition's master from its copies, g_bank[k].u_bank
+proc flow_bank_master {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match {g_bank*} [$inst getName]] && [[$inst getMaster] isBlock]} {
+      return [[$inst getMaster] getName]
+    }
+  }
+  error "setup: no partition copy g_bank\[k\].u_bank"
+}

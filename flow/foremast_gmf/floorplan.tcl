@@ -7,16 +7,25 @@ source flow/foremast_gmf/straps.tcl
 flow_read_stage synth
 
 # Outline
-# The partitions stand in four rows on each side of the spine, with 5 um
-# channels between rows. Each row sits on a multiple of 0.192 um, so that the
-# partition's M4 (0.048 um) and M6 (0.064 um) pins stay on the top's tracks.
+# The partitions stand in rows on each side of the spine, four rows at eight
+# banks and two at four, with 5 um channels between rows. Each row sits on a
+# multiple of 0.192 um, so that the partition's M4 (0.048 um) and M6 (0.064
+# um) pins stay on the top's tracks.
 # The width is what gives 1.6:1, but never less than a spine of 110 um for
 # the 1,100 array and descriptor pins on the north edge and the two lanes
 # and the write bus beside them. A 1.08 um margin round the core keeps the
 # rails and their vias at the core's edge inside the die.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set bank_master [[ord::get_db] findMaster gmf_bank]
+set bank_master_name [flow_bank_master]
+set bank_master [[ord::get_db] findMaster $bank_master_name]
+set rows 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $bank_master_name} {
+    incr rows
+  }
+}
+set rows [expr {$rows / 2}]
 set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 set channel 5.0
@@ -35,7 +44,7 @@ proc snap_down {value step} {
 }
 
 set row_y {}
-for {set row 0} {$row < 4} {incr row} {
+for {set row 0} {$row < $rows} {incr row} {
   lappend row_y [snap_up [expr {$margin + $row * ($bank_height + $channel)}] $pin_grid]
 }
 set core_height [snap_up [expr {[lindex $row_y end] + $bank_height - $margin}] $row_height]

@@ -6,7 +6,9 @@
 # their views, closes the report. Returns the number of pins over a limit.
 proc top_insertion_report {stage corner} {
   global flow_reports
-  set pin_limit 360.0
+  set partition [flow_bank_master]
+  source constraints/gmf_bank_budgets.tcl
+  set pin_limit [expr {double([lindex [gmf_bank_insertion_split $partition] 1])}]
   set total_limit 650.0
   set file $flow_reports/${stage}_insertion_$corner.rpt
 
@@ -17,7 +19,7 @@ proc top_insertion_report {stage corner} {
   set origin [clock_insertion_late [get_ports clk] {(clk ^) r } [list -scene $corner]]
   set channel [open $file w]
   set values {}
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == gmf_bank"] -filter "name == clk"] {
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $partition"] -filter "name == clk"] {
     set late [expr {[clock_insertion_late $pin {(clk ^) r } [list -scene $corner]] - $origin}]
     lappend values $late
     puts $channel [format "%8.1f  %s" $late [get_full_name $pin]]

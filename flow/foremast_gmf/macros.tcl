@@ -1,14 +1,14 @@
 # Macro placement
 
-# Bank k serves pair k mod 4 of half k div 4. The east banks (half 0) stand
-# R0 against the core's east edge and the west banks (half 1) MY against its
-# west edge, so every partition's pins face the spine. Pair 0 is the north
-# row.
+# Bank k serves pair k mod NP of half k div NP, with NP pairs (four at eight
+# banks, two at four). The east banks (half 0) stand R0 against the core's
+# east edge and the west banks (half 1) MY against its west edge, so every
+# partition's pins face the spine. Pair 0 is the north row.
 set banks {}
 set index_srams {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master eq "gmf_bank"} {
+  if {$master eq $bank_master_name} {
     if {![regexp {g_bank\\?\[([0-9]+)\\?\]} [$inst getName] -> bank]} {
       error "macros: no bank number in [$inst getName]"
     }
@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
     lappend index_srams $inst
   }
 }
-if {[dict size $banks] != 8 || [llength $index_srams] != 2} {
+if {[dict size $banks] != 2 * $rows || [llength $index_srams] != 2} {
   error "macros: found [dict size $banks] partitions and [llength $index_srams] index SRAMs"
 }
 
@@ -28,9 +28,9 @@ if {[dict size $banks] != 8 || [llength $index_srams] != 2} {
 # along the west pin edges.
 set west_x [expr {[snap_up [expr {$margin + $bank_width}] 0.048] - $bank_width}]
 dict for {bank inst} $banks {
-  set half [expr {$bank / 4}]
-  set pair [expr {$bank % 4}]
-  set y [lindex $row_y [expr {3 - $pair}]]
+  set half [expr {$bank / $rows}]
+  set pair [expr {$bank % $rows}]
+  set y [lindex $row_y [expr {$rows - 1 - $pair}]]
   if {$half == 0} {
     set x [expr {$die_width - $margin - $bank_width}]
     set orient R0

@@ -63,7 +63,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # so that the top's wires reach the M4 and M6 pins there. Straps that ended
 # 0.1 um from the west partitions' pins left about 400 shorts and spacing
 # faults with the pin wires.
-define_pdn_grid -name bank -voltage_domains CORE -macro -cells gmf_bank -halo {4.0 0 4.0 0}
+define_pdn_grid -name bank -voltage_domains CORE -macro -cells [flow_bank_master] -halo {4.0 0 4.0 0}
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
 
 # Index SRAM grid

@@ -30,6 +30,12 @@ proc scan_pins {high low} {
   return $pins
 }
 
+# Number the chains from the ports: four for each partition, then the
+# spine's eight clk chains and its reg_clk chain
+set chains [llength [lsearch -all -glob [lmap term [$block getBTerms] {$term getName}] {scan_in*}]]
+set partition_chains [expr {$chains - 9}]
+set east_chains [expr {$partition_chains / 2}]
+
 set north_west [concat \
   [port_bits arr_data 1023 512] \
   [port_bits wsd_data 63 0] wsd_valid wsd_ready]
@@ -37,14 +43,14 @@ set north_east [concat \
   arr_credit arr_link_up arr_valid arr_first arr_mask arr_error \
   [port_bits arr_data 511 0]]
 set south [concat \
-  [scan_pins 31 16] \
+  [scan_pins [expr {$partition_chains - 1}] $east_chains] \
   reg_rst_n reg_clk reg_req reg_ack reg_write \
   [port_bits reg_addr 11 0] [port_bits reg_wdata 31 0] [port_bits reg_rdata 31 0] \
-  [scan_pins 40 40] \
+  [scan_pins [expr {$chains - 1}] [expr {$chains - 1}]] \
   meta_valid meta_ready [port_bits meta_data 31 0] \
   dsp_valid dsp_ready [port_bits dsp_addr 11 0] [port_bits dsp_data 511 0] \
   rst_n test_mode scan_en \
-  [scan_pins 39 32] [scan_pins 15 0]]
+  [scan_pins [expr {$chains - 2}] $partition_chains] [scan_pins [expr {$east_chains - 1}] 0]]
 set placed [expr {[llength $north_west] + [llength $north_east] + [llength $south] + 1}]
 if {$placed != [llength [$block getBTerms]]} {
   error "pins: the order holds $placed of [llength [$block getBTerms]] ports"

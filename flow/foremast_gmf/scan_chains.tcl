@@ -1,8 +1,9 @@
 # Spine scan chains by place
 
-# The partitions bring their own chains 0 to 31 to the ports. The spine's clk
-# flops form chains 32 to 39 and its reg_clk flops chain 40, so that no chain
-# crosses a clock domain. Every chain starts and ends on the south edge,
+# The partitions bring their own chains to the lowest ports, four each (0 to
+# 31 at eight banks, 0 to 15 at four). The spine's clk flops form the next
+# eight chains and its reg_clk flops the last, so that no chain crosses a
+# clock domain. Every chain starts and ends on the south edge,
 # where its ports are: the clk flops are cut into eight strips of equal
 # count from west to east, and each strip is walked north along its west
 # half and back south along its east half. Each half is taken one clock
@@ -103,10 +104,19 @@ proc flow_stitch_spine {} {
     dict lappend domains $port [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
   set flops [lsort -integer -index 1 [dict get $domains clk]]
+
+  # Number the spine's chains from the scan ports
+  set chains 0
+  foreach term [$block getBTerms] {
+    if {[string match {scan_in*} [$term getName]]} {
+      incr chains
+    }
+  }
+  set reg_chain [expr {$chains - 1}]
   set count [llength $flops]
   puts "scan chains: $count clk flops, [llength [dict get $domains reg_clk]] reg_clk flops"
 
-  # Cut the clk flops into strips, chain 39 in the west
+  # Cut the clk flops into strips, the highest clk chain in the west
   set strips 8
   for {set strip 0} {$strip < $strips} {incr strip} {
     set first [expr {$count * $strip / $strips}]
@@ -115,11 +125,11 @@ proc flow_stitch_spine {} {
     set middle [expr {[llength $members] / 2}]
     set north [spine_by_domain [lrange $members 0 [expr {$middle - 1}]] 0]
     set south [spine_by_domain [lrange $members $middle end] 1]
-    spine_stitch_chain $block [expr {39 - $strip}] [concat $north $south]
+    spine_stitch_chain $block [expr {$reg_chain - 1 - $strip}] [concat $north $south]
   }
 
   # The reg_clk flops sit together in the south cluster: walk them by rows
-  spine_stitch_chain $block 40 [spine_by_domain [dict get $domains reg_clk] 0]
+  spine_stitch_chain $block $reg_chain [spine_by_domain [dict get $domains reg_clk] 0]
 }
 
 # Order flops by gating domain, the domains by their mean height, and the

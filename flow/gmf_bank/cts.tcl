@@ -46,9 +46,11 @@ check_placement -verbose
 
 estimate_parasitics -placement
 flow_report_macro_lead
-set late_pins [clock_insertion_report clk 250 $flow_reports/5_1_cts_insertion.rpt SS]
+source constraints/gmf_bank_budgets.tcl
+set insertion_budget [lindex [gmf_bank_insertion_split $flow_level] 0]
+set late_pins [clock_insertion_report clk $insertion_budget $flow_reports/5_1_cts_insertion.rpt SS]
 if {$late_pins} {
-  puts "cts: $late_pins clock pins over the 250 ps insertion budget"
+  puts "cts: $late_pins clock pins over the $insertion_budget ps insertion budget"
 }
 flow_report 5_1_cts
 write_db $flow_dir/5_1_cts.odb
