@@ -9,7 +9,8 @@ a failing case showed in that first pass, and R13 to R15 came from a second
 reading of the plan. ``plan.rst`` carries the fix of each. Rows R16 to R33
 are faults that the flow and sign-off runs found later. Rows E1 to E5 are
 faults found in the plan of releases 1.2 and 1.3 (spare cells and a
-change in metal alone), whose fixes the plan took before the work.
+change in metal alone), and rows D1 to D3 in the plan of the four-bank
+derivative (release 2.0), whose fixes the plan took before the work.
 
 The last two columns name the test or run that covers each row and its
 result as recorded in ``runs/``. The testbench runs (workload, hazards,
@@ -539,6 +540,57 @@ recorded run shows its fix.
      - the ECO stage's digest check; sign-off's fault ``changed_base``
      - Closed. The check stopped on an altered digest, and rel12's clean
        build equals the digests byte for byte.
+
+   * - D1
+     - The bench fixed eight banks (the model's pair count, 41 scan
+       chains, the name of the design under test), and sign-off's bench
+       may neither override the design's parameters nor read inside it.
+       Locked, the first edit fails the lock check at every level.
+       Unlocked, the derivative's RTL author could write the tests that
+       judge that RTL, the fault of E2.
+     - High
+     - The benches and the model take the bank count, set count, row
+       width and design name from defines in each level's design file
+       (``GMF_TB_BANKS``, ``GMF_TB_SETS``, ``GMF_TB_ROW_BITS``,
+       ``GMF_TB_DUT``). The change is written from the specification by
+       an engineer who writes none of the derivative's RTL, and the logs
+       of every eight-bank run before and after it, on release 1.2's RTL
+       and on the patched copy, are compared. The bench is locked again
+       at release 2.0.
+     - ``signoff run --only lock,design,bench`` at all five levels; the
+       log comparison in ``runs/bench_banks.rst``
+     - Open
+   * - D2
+     - At four banks the tenth row bit pushed the fields of
+       ``ECC_LAST_ERROR`` up one place and cut off the valid bit (slot 7,
+       chunk 3, half 0: bank row 519 read 0x00000207 against
+       0x80000007). The partition bench drove nine row bits and two sets,
+       so sets 2 and 3 (8 of 20 SRAMs) were never written or read at the
+       level that signs them off, and a mutant of row bit 9 in the set
+       decode survived.
+     - High
+     - At four banks ``ECC_LAST_ERROR`` is [9:0] row, [11:10] bank, [12]
+       uncorrectable, [31] valid (the bank field's width follows the row
+       width in ``gmf_reg_file``). The model forms the bank row as
+       ``(j div NP) * 512 + s``. The partition bench covers all 1,024
+       rows and four sets, with distinct data at one row of every set.
+     - At four banks, the ``ecc`` run with errors in chunks 2 and 3 of
+       both halves; the partition's collide, upset and workload runs over
+       sets 2 and 3
+     - Open
+   * - D3
+     - ``eco/bench.patch`` replaced the bench's ID line with an
+       eight-bank constant. Once that line takes the bank count, the hunk
+       is rejected and ``make eco-source`` fails, so release 1.3 could no
+       longer rebuild. Left alone, the derivative's bench expects
+       0x474D0208 against the RTL's 0x474D0204 and three runs fail.
+     - Medium
+     - ``eco/bench.patch`` is rebased onto the bank-aware bench, with the
+       expected ID formed from the revision and the bank count. Release
+       1.3's digests do not depend on the bench.
+     - CI's ECO source, bench and mutant steps at eight banks; the
+       derivative's ``regs`` and ``reset_reg`` runs reading 0x474D0204
+     - Open
 
 The first pass also held these points on paper, and the runs have since
 checked them. The bank map is free of conflicts at eight, six and four

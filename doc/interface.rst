@@ -11,8 +11,12 @@ interval that follows rising edge n.
 Top-level ports
 ---------------
 
-``NUM_BANKS`` is 8 in this release, which gives ``NP = NUM_BANKS / 2 = 4``
-bank pairs and ``SCAN_CHAINS = 4 * NUM_BANKS + 9 = 41``.
+``NUM_BANKS`` is 8 in ``foremast_gmf``, which gives
+``NP = NUM_BANKS / 2 = 4`` bank pairs and
+``SCAN_CHAINS = 4 * NUM_BANKS + 9 = 41``. The four-bank derivative
+``foremast_gmf_n4`` has the same ports with ``NUM_BANKS`` = 4, ``NP`` = 2
+and 25 scan chains. What else differs is listed under Four-bank
+derivative at the end of this document.
 
 =================== ====== ========== ===================================================
 Port                Dir    Width      Description
@@ -52,9 +56,9 @@ scan_out            out    41         Scan chain outputs
 
 ``arr_data[511:0]`` carries half 0 (from the east banks) and
 ``arr_data[1023:512]`` half 1 (from the west banks). Scan chain ``4k + c``
-is chain ``c`` of bank ``k`` for ``k`` from 0 to ``NUM_BANKS - 1``. Chains
-32 to 39 are the spine's ``clk`` chains and chain 40 is its ``reg_clk``
-chain.
+is chain ``c`` of bank ``k`` for ``k`` from 0 to ``NUM_BANKS - 1``. The
+next eight chains (32 to 39 at eight banks) are the spine's ``clk`` chains
+and the last one (40) is its ``reg_clk`` chain.
 
 Valid/ready transfers
 ---------------------
@@ -237,13 +241,13 @@ saturate at all ones, and clear on any write.
 ======= ================== ====== ========== ===========================================
 Offset  Name               Access Reset      Fields
 ======= ================== ====== ========== ===========================================
-0x000   ID                 RO     0x474D0n08 [31:16] 0x474D, [15:8] version n (see Revisions), [7:0] NUM_BANKS
+0x000   ID                 RO     0x474D0nNN [31:16] 0x474D, [15:8] version n (see Revisions), [7:0] NUM_BANKS
 0x004   CONTROL            RW     0          [0] PAUSE: no panel starts and no beat issues
 0x008   STATUS             RO     \-         [0] link up, [1] gather busy, [3:2] buffers in use, [15:8] credits
 0x00C   ECC_INJECT         RW     0          [1:0] MODE, applied to the next accepted dispatch beat (see Meeting requests)
 0x010   ECC_CORRECTED      RC     0          Bank reads with at least one corrected word
 0x014   ECC_UNCORRECTABLE  RC     0          Bank reads with at least one uncorrectable word
-0x018   ECC_LAST_ERROR     RC     0          [8:0] row, [11:9] bank, [12] uncorrectable, [31] valid
+0x018   ECC_LAST_ERROR     RC     0          [8:0] row, [11:9] bank, [12] uncorrectable, [31] valid (eight banks)
 0x01C   PERF_DATA_BEATS    RC     0          Data beats sent
 0x020   PERF_PAD_BEATS     RC     0          Padded beats sent
 0x024   PERF_CREDIT_STALLS RC     0          Cycles a beat was ready and the credit count was 0
@@ -264,8 +268,9 @@ or an event is given under Meeting requests.
 Revisions
 ~~~~~~~~~
 
-Two revisions of the feeder share one layout below the metal layers.
-Software tells them apart by the version field of ``ID``.
+Two revisions of the eight-bank feeder share one layout below the metal
+layers, and the four-bank derivative is built with revision 2. Software
+tells them apart by the version and bank fields of ``ID``.
 
 ======== ============ =============== ==========================================================
 Revision ID[15:8]     ID              Difference
@@ -274,6 +279,7 @@ Revision ID[15:8]     ID              Difference
 2        2            0x474D0208      Release 1.3: an ``ECC_INJECT`` write made on the edge that
                                       accepts a beat while a mode is pending is kept (see
                                       Meeting requests)
+2        2            0x474D0204      Release 2.0, ``foremast_gmf_n4``: revision 2 with four banks
 ======== ============ =============== ==========================================================
 
 Every other behaviour in this document holds for both revisions.
@@ -454,7 +460,8 @@ signal allows it.
 Partition ports (gmf_bank)
 --------------------------
 
-Each bank partition is one ``gmf_bank``. Its inputs are sampled by its
+Each bank partition is one ``gmf_bank`` (``gmf_bank_n4`` in the
+derivative, whose row ports are 10 bits wide). Its inputs are sampled by its
 input register, and its outputs come from registers.
 
 =================== ====== ======== ==========================================================
@@ -483,3 +490,34 @@ partition edge 6, so a request presented to the partition in cycle ``m``
 has its response in cycle ``m + 5``. The response registers load only on
 a read and otherwise hold their last value. The spine may send at most
 two writes to a bank whose ``rsp_wr_done`` pulses it has not seen.
+
+Four-bank derivative
+--------------------
+
+``foremast_gmf_n4`` holds the same 512-slot panel in four banks of 1,024
+rows. Every port, transfer, order, latency and meeting rule above holds
+for it, with these differences.
+
+=========================== ================================= =================================
+Item                        ``foremast_gmf``                  ``foremast_gmf_n4``
+=========================== ================================= =================================
+Banks, pairs                8 banks, ``NP`` = 4               4 banks, ``NP`` = 2
+Bank row of slice (s, j)    ``s``                             ``(j div 2) * 512 + s``
+Bank rows, SRAM sets        512 rows, sets 0 and 1            1,024 rows, sets 0 to 3
+ID                          0x474D0108 (rev. 1), 0x474D0208   0x474D0204
+``ECC_LAST_ERROR`` row      [8:0]                             [9:0]
+``ECC_LAST_ERROR`` bank     [11:9], banks 0 to 7              [11:10], banks 0 to 3
+Scan chains                 41: 0 to 31 partitions, 32 to 39  25: 0 to 15 partitions, 16 to 23
+                            spine ``clk``, 40 ``reg_clk``     spine ``clk``, 24 ``reg_clk``
+Partition row ports         9 bits                            10 bits
+Sustained throughput goal   0.9 slices a cycle                0.75 slices a cycle
+=========================== ================================= =================================
+
+Set ``n`` of a bank holds bank rows ``256n`` to ``256n + 255``, so sets 0
+and 2 hold the low slot half and sets 1 and 3 the high slot half, and a
+gather from one slot half never meets a dispatch into the other on one
+SRAM. Because the bank and row fields share bits [11:0] in both products,
+``ECC_LAST_ERROR`` bits [30:13] read 0 in both. No register field can name
+a bank above 3 in the derivative: pair numbers are 0 and 1, and the bank
+field has two bits. Addresses, counters and every other field are as at
+eight banks.
