@@ -68,8 +68,6 @@
     "documents": []
   },
   "defines": [
-    "GMF_NUM_BANKS=4",
-    "GMF_BANK_MODULE=gmf_bank_n4",
-    "GMF_TOP_MODULE=foremast_gmf_n4"
+    "GMF_N4=1"
   ]
 }

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/foremast_gmf.sv b/rtl/foremast_gmf.sv
 --- a/rtl/foremast_gmf.sv
 +++ b/rtl/foremast_gmf.sv
-@@ -91,6 +91,7 @@
+@@ -87,6 +87,7 @@
  
    logic [1:0]                          ecc_inject;
    logic                                ecc_inject_taken;
@@ -9,7 +9,7 @@ diff -ruN a/rtl/foremast_gmf.sv b/rtl/foremast_gmf.sv
    logic                                ecc_event_valid;
    logic [1:0]                          ecc_corrected;
    logic [1:0]                          ecc_uncorrectable;
-@@ -166,6 +167,7 @@
+@@ -162,6 +163,7 @@
      .panel_writes_done(panel_writes_done),
      .ecc_inject(ecc_inject),
      .ecc_inject_taken(ecc_inject_taken),

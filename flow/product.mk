@@ -41,7 +41,7 @@ BANK_LEVEL := gmf_bank_n4
 TOP_LEVEL := foremast_gmf_n4
 PRODUCT_SOURCE := $(ECO_SOURCE)/
 PRODUCT_APPLIED := $(ECO_SOURCE)/applied
-PRODUCT_DEFINES := GMF_NUM_BANKS=4 GMF_BANK_MODULE=gmf_bank_n4 GMF_TOP_MODULE=foremast_gmf_n4
+PRODUCT_DEFINES := GMF_N4=1
 else
 $(error PRODUCT is foremast_gmf or foremast_gmf_n4, not $(PRODUCT))
 endif

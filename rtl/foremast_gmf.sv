@@ -1,15 +1,11 @@
 // Activation feeder top level
 
-// Module names of the build
 // The four-bank product is foremast_gmf_n4 with gmf_bank_n4 partitions.
-`ifndef GMF_TOP_MODULE
-`define GMF_TOP_MODULE foremast_gmf
+`ifdef GMF_N4
+module foremast_gmf_n4
+`else
+module foremast_gmf
 `endif
-`ifndef GMF_BANK_MODULE
-`define GMF_BANK_MODULE gmf_bank
-`endif
-
-module `GMF_TOP_MODULE
   import gmf_pkg::BANK_ROW_BITS, gmf_pkg::DATA_BITS, gmf_pkg::PAIR_BITS, gmf_pkg::SCAN_BANK;
 #(
   parameter int NUM_BANKS = gmf_pkg::NUM_BANKS,
@@ -252,7 +248,11 @@ module `GMF_TOP_MODULE
   // Bank partitions
   // Bank k is pair k mod NP of half k div NP, east banks first.
   for (genvar k = 0; k < NUM_BANKS; k++) begin : g_bank
-    `GMF_BANK_MODULE u_bank (
+`ifdef GMF_N4
+    gmf_bank_n4 u_bank (
+`else
+    gmf_bank u_bank (
+`endif
       .clk(clk),
       .rst(bank_rst[k]),
       .req_rd_valid(pair_rd_valid[k % NP]),

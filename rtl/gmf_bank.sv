@@ -1,13 +1,12 @@
 // Bank partition
 
-// Module name of the build
 // The four-bank product names its partition gmf_bank_n4, so that both
 // products' views can sit in one library.
-`ifndef GMF_BANK_MODULE
-`define GMF_BANK_MODULE gmf_bank
+`ifdef GMF_N4
+module gmf_bank_n4
+`else
+module gmf_bank
 `endif
-
-module `GMF_BANK_MODULE
   import gmf_pkg::*;
 #(
   parameter int SETS = gmf_pkg::SETS,

@@ -1,8 +1,15 @@
 // Shared constants
 
 // Bank count of the build
-// The design file of each product defines it, and eight banks is the block
-// of releases 1.2 and 1.3.
+// The four-bank product defines GMF_N4, which names its modules
+// foremast_gmf_n4 and gmf_bank_n4 and gives four banks. Without it the
+// build is the eight-bank block of releases 1.2 and 1.3. GMF_NUM_BANKS
+// alone gives another count, which elaboration stops at.
+`ifdef GMF_N4
+`ifndef GMF_NUM_BANKS
+`define GMF_NUM_BANKS 4
+`endif
+`endif
 `ifndef GMF_NUM_BANKS
 `define GMF_NUM_BANKS 8
 `endif
