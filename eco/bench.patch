@@ -1,10 +1,9 @@
 --- a/tb/foremast_gmf_tb.sv
 +++ b/tb/foremast_gmf_tb.sv
-@@ -10,6 +10,13 @@
+@@ -24,6 +24,12 @@
    // A descriptor may trail its commit by 16 cycles and the previous expert's first issue by 10.
    localparam int COMMIT_LEAD = 16;
    localparam int ISSUE_LEAD = 10;
-+  localparam int REVISION = 2;
 +  // A timed register request is taken no nearer than this to a clk edge.
 +  localparam longint TAKE_MARGIN_PS = 50;
 +  // Dispatch beats the port takes while its head write is held: the input register and four FIFO entries
@@ -14,16 +13,16 @@
  
    // Register offsets
    localparam bit [11:0] REG_ID = 12'h000;
-@@ -24,7 +31,7 @@
+@@ -38,7 +44,7 @@
    localparam bit [11:0] REG_PERF_CREDIT_STALLS = 12'h024;
    localparam bit [11:0] REG_PERF_DESC_STALLS = 12'h028;
    localparam bit [11:0] REG_PERF_PANELS = 12'h02C;
--  localparam bit [31:0] ID_VALUE = 32'h474D0108;
-+  localparam bit [31:0] ID_VALUE = {16'h474D, 8'(REVISION), 8'h08};
+-  localparam int REVISION = 1;
++  localparam int REVISION = 2;
+   localparam bit [31:0] ID_VALUE = {16'h474D, 8'(REVISION), 8'(BANKS)};
  
    // Run settings
-   string test_name;
-@@ -144,6 +151,8 @@
+@@ -159,6 +165,8 @@
    bit dsp_presenting;
    int dsp_stall;
    bit [1:0] inject_pending;
@@ -32,7 +31,7 @@
    longint dsp_accepts;
    longint dsp_first_accept;
    longint dsp_last_accept;
-@@ -217,6 +226,10 @@
+@@ -232,6 +240,10 @@
    longint reg_ack_cycle;
    bit reg_abort;
  
@@ -43,7 +42,7 @@
    // Port cycles of the data beats while a counter is cleared
    bit log_data_beats;
    longint data_beat_cycles[$];
-@@ -238,6 +251,14 @@
+@@ -253,6 +265,14 @@
      $display("[%0d] %s", cycle, text);
    endfunction
  
@@ -58,7 +57,7 @@
    // Clocks
    initial begin
      clk = 0;
-@@ -270,6 +291,8 @@
+@@ -285,6 +305,8 @@
      forever begin
        @(posedge clk);
        cycle++;
@@ -67,7 +66,7 @@
        #(drive_delay);
        drive_step();
        @(negedge clk);
-@@ -411,6 +434,8 @@
+@@ -426,6 +448,8 @@
        meta_accept();
      if (dsp_presenting && dsp_ready === 1)
        dsp_accept();
@@ -76,7 +75,7 @@
      if (link)
        wsd_sample();
      if (arr_valid === 1 && link)
-@@ -463,9 +488,8 @@
+@@ -478,9 +502,8 @@
      panel = panels[item.panel];
      write.addr = item.addr;
      write.data = item.data;
@@ -87,7 +86,7 @@
      panel.accepted.push_back(write);
      accept_cycles.push_back(cycle);
      if (dsp_accepts == 0)
-@@ -486,6 +510,11 @@
+@@ -501,6 +524,11 @@
      end
    endfunction
  
@@ -99,7 +98,7 @@
    // Descriptor port
    function automatic void wsd_sample();
      if (wsd_valid === 1) begin
-@@ -1133,6 +1162,7 @@
+@@ -1148,6 +1176,7 @@
      held.delete();
      wsd_offered = 0;
      inject_pending = 0;
@@ -107,10 +106,10 @@
      bench_data_beats = 0;
      bench_pad_beats = 0;
      bench_panels = 0;
-@@ -1930,6 +1960,352 @@
-       fail($sformatf("the rounds give %0d corrected and %0d uncorrectable bank reads, %0d and 0 intended", model.corrected,
-                      model.uncorrectable, 4 * 16 * 8));
-     check_ecc("after every data bit");
+@@ -1947,6 +1976,352 @@
+       note("ecc: errors in chunks 2 and 3 of both halves, which lie at bank rows 512 + s");
+       ecc_upper_rows();
+     end
 +
 +    note("ecc: ECC_INJECT writes one edge before, on and one edge after the acceptance of a beat");
 +    ecc_meetings(slots);
@@ -459,8 +458,8 @@
 +      note($sformatf("ecc: %s missed the planned edges", name));
    endtask
  
-   // Limits of the metadata and the gather
-@@ -2289,6 +2665,10 @@
+   // Inject into one slot's halves and read the slot alone, so that its
+@@ -2370,6 +2745,10 @@
      dsp_presenting = 0;
      dsp_stall = 0;
      inject_pending = 0;
@@ -473,7 +472,7 @@
      desc_first = 0;
 --- a/tb/gmf_ref_model.sv
 +++ b/tb/gmf_ref_model.sv
-@@ -44,6 +44,26 @@
+@@ -66,6 +66,26 @@
      return errors;
    endfunction
  

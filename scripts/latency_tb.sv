@@ -1,8 +1,27 @@
 // Netlist read latency bench
 
+`ifndef GMF_TB_BANKS
+`define GMF_TB_BANKS 8
+`endif
+`ifndef GMF_TB_DUT
+`define GMF_TB_DUT foremast_gmf
+`endif
+
 module latency_tb;
   timeunit 1ns;
   timeprecision 1ps;
+
+  localparam int BANKS = `GMF_TB_BANKS;
+  localparam int PAIRS = BANKS / 2;
+  localparam int SCAN_CHAINS = 4 * BANKS + 9;
+
+  // Stop on a bank count that the bench does not model
+  // Where warnings are not fatal, an elaboration $fatal is only a warning in
+  // the Verilator build, so the missing module stops that build as well.
+  if (BANKS != 4 && BANKS != 8) begin : unsupported_banks
+    $fatal(1, "latency: GMF_TB_BANKS is %0d, only 4 and 8 are supported", BANKS);
+    bench_takes_4_or_8_banks stop ();
+  end
 
   localparam int SLOTS = 8;
   localparam int LATENCY = 9;
@@ -31,9 +50,9 @@ module latency_tb;
   logic [63:0]   wsd_data;
   logic          reg_ack;
   logic [31:0]   reg_rdata;
-  logic [40:0]   scan_out;
+  logic [SCAN_CHAINS-1:0] scan_out;
 
-  foremast_gmf dut (
+  `GMF_TB_DUT dut (
     .clk(clk),
     .rst_n(rst_n),
     .reg_clk(reg_clk),
@@ -69,26 +88,15 @@ module latency_tb;
 
   // Probe the issue register
   // The netlist keeps the gather's issue flops under their RTL names, each
-  // with only an inverted output.
+  // with only an inverted output. The pair and row of each read follow from
+  // the gather order rather than from their flops, whose widths differ with
+  // the bank count.
   wire issue_valid_qn = dut.\u_scheduler.u_gather.issue_valid$_DFF_P_ .QN;
   wire issue_read_qn = dut.\u_scheduler.u_gather.issue_read$_DFF_P_ .QN;
-  wire [1:0] issue_pair_qn = {dut.\u_scheduler.u_gather.issue_pair[1]$_DFFE_PP_ .QN,
-                              dut.\u_scheduler.u_gather.issue_pair[0]$_DFFE_PP_ .QN};
-  wire [8:0] issue_row_qn = {dut.\u_scheduler.u_gather.issue_row[8]$_DFFE_PP_ .QN,
-                             dut.\u_scheduler.u_gather.issue_row[7]$_DFFE_PP_ .QN,
-                             dut.\u_scheduler.u_gather.issue_row[6]$_DFFE_PP_ .QN,
-                             dut.\u_scheduler.u_gather.issue_row[5]$_DFFE_PP_ .QN,
-                             dut.\u_scheduler.u_gather.issue_row[4]$_DFFE_PP_ .QN,
-                             dut.\u_scheduler.u_gather.issue_row[3]$_DFFE_PP_ .QN,
-                             dut.\u_scheduler.u_gather.issue_row[2]$_DFFE_PP_ .QN,
-                             dut.\u_scheduler.u_gather.issue_row[1]$_DFFE_PP_ .QN,
-                             dut.\u_scheduler.u_gather.issue_row[0]$_DFFE_PP_ .QN};
 
-  // Every register above resets to 0, so its output after reset gives its polarity.
+  // Both registers reset to 0, so their outputs after reset give their polarity.
   logic       valid_polarity;
   logic       read_polarity;
-  logic [1:0] pair_polarity;
-  logic [8:0] row_polarity;
 
   always #0.357ns clk = ~clk;
   always #1.4285ns reg_clk = ~reg_clk;
@@ -96,10 +104,9 @@ module latency_tb;
   int         cycle = 0;
   bit         tracking = 1'b0;
   bit         issued [HISTORY];
-  logic [1:0] issued_pair [HISTORY];
-  logic [8:0] issued_row [HISTORY];
-  int         beats_checked [8];
-  int         worst_latency [8];
+  int         reads_issued = 0;
+  int         beats_checked [BANKS];
+  int         worst_latency [BANKS];
   int         failures = 0;
   int         data_beats = 0;
 
@@ -119,25 +126,26 @@ module latency_tb;
     cycle++;
     if (tracking) begin
       issued[cycle % HISTORY] = (issue_valid_qn ^ valid_polarity) && (issue_read_qn ^ read_polarity);
-      issued_pair[cycle % HISTORY] = issue_pair_qn ^ pair_polarity;
-      issued_row[cycle % HISTORY] = issue_row_qn ^ row_polarity;
       if ($isunknown({issue_valid_qn, issue_read_qn})) begin
         $error("latency: issue register unknown in cycle %0d", cycle);
         failures++;
       end
       if (issued[cycle % HISTORY]) begin
-        check_beat(cycle);
+        check_beat(cycle, reads_issued);
+        reads_issued++;
       end
     end
   end
 
   // Look for the beat issued in a cycle at the array port, nine cycles on
-  task automatic check_beat(int issue_cycle);
+  // The panel's one tile reads slots 0 to SLOTS - 1 in each chunk in turn,
+  // and its padded rows issue no read.
+  task automatic check_beat(int issue_cycle, int read_index);
     fork
       begin
-        int pair = issued_pair[issue_cycle % HISTORY];
-        int slot = issued_row[issue_cycle % HISTORY];
-        int chunk = (pair - slot) & 3;
+        int slot = read_index % SLOTS;
+        int chunk = read_index / SLOTS;
+        int pair = (slot + chunk) % PAIRS;
         logic [1023:0] expected = {slice_data(slot, chunk, 1), slice_data(slot, chunk, 0)};
         int seen = -1;
         for (int wait_cycles = 1; wait_cycles <= 2 * LATENCY; wait_cycles++) begin
@@ -148,7 +156,7 @@ module latency_tb;
           end
         end
         for (int half = 0; half < 2; half++) begin
-          int bank = half * 4 + pair;
+          int bank = half * PAIRS + pair;
           beats_checked[bank]++;
           if (seen < 0 || seen > worst_latency[bank]) begin
             worst_latency[bank] = (seen < 0) ? 2 * LATENCY + 1 : seen;
@@ -203,9 +211,7 @@ module latency_tb;
     step(4);
     valid_polarity = issue_valid_qn;
     read_polarity = issue_read_qn;
-    pair_polarity = issue_pair_qn;
-    row_polarity = issue_row_qn;
-    if ($isunknown({valid_polarity, read_polarity, pair_polarity, row_polarity})) begin
+    if ($isunknown({valid_polarity, read_polarity})) begin
       $fatal(1, "latency: FAIL  issue register unknown after reset");
     end
     tracking = 1'b1;
@@ -241,7 +247,7 @@ module latency_tb;
 
     // Let the gather run and the last reads drain
     step(400);
-    for (int bank = 0; bank < 8; bank++) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
       if (beats_checked[bank] == 0) begin
         $error("latency: FAIL  bank %0d was never read", bank);
         failures++;

@@ -1,8 +1,26 @@
 // Reset X bench
 
+`ifndef GMF_TB_BANKS
+`define GMF_TB_BANKS 8
+`endif
+`ifndef GMF_TB_DUT
+`define GMF_TB_DUT foremast_gmf
+`endif
+
 module reset_x_tb;
   timeunit 1ns;
   timeprecision 1ps;
+
+  localparam int BANKS = `GMF_TB_BANKS;
+  localparam int SCAN_CHAINS = 4 * BANKS + 9;
+
+  // Stop on a bank count that the bench does not model
+  // Where warnings are not fatal, an elaboration $fatal is only a warning in
+  // the Verilator build, so the missing module stops that build as well.
+  if (BANKS != 4 && BANKS != 8) begin : unsupported_banks
+    $fatal(1, "reset: GMF_TB_BANKS is %0d, only 4 and 8 are supported", BANKS);
+    bench_takes_4_or_8_banks stop ();
+  end
 
   localparam int CLK_RESET_CYCLES = 16;
   localparam int REG_RESET_CYCLES = 8;
@@ -24,10 +42,10 @@ module reset_x_tb;
   logic [63:0]   wsd_data;
   logic          reg_ack;
   logic [31:0]   reg_rdata;
-  logic [40:0]   scan_out;
+  logic [SCAN_CHAINS-1:0] scan_out;
 
   // Hold every input at a known idle value
-  foremast_gmf dut (
+  `GMF_TB_DUT dut (
     .clk(clk),
     .rst_n(rst_n),
     .reg_clk(reg_clk),

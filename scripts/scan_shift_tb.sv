@@ -1,10 +1,28 @@
 // Scan shift bench
 
+`ifndef GMF_TB_BANKS
+`define GMF_TB_BANKS 8
+`endif
+`ifndef GMF_TB_DUT
+`define GMF_TB_DUT foremast_gmf
+`endif
+
 module scan_shift_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int CHAINS = 41;
+  localparam int BANKS = `GMF_TB_BANKS;
+
+  // Stop on a bank count that the bench does not model
+  // Where warnings are not fatal, an elaboration $fatal is only a warning in
+  // the Verilator build, so the missing module stops that build as well.
+  if (BANKS != 4 && BANKS != 8) begin : unsupported_banks
+    $fatal(1, "scan: GMF_TB_BANKS is %0d, only 4 and 8 are supported", BANKS);
+    bench_takes_4_or_8_banks stop ();
+  end
+
+  // Four chains in each partition and nine in the spine
+  localparam int CHAINS = 4 * BANKS + 9;
   localparam int LONGEST = 4096;
   localparam realtime HALF_PERIOD = 2.5ns;
 
@@ -25,7 +43,7 @@ module scan_shift_tb;
   string               table_file;
 
   // Hold the functional inputs idle and both resets released
-  foremast_gmf dut (
+  `GMF_TB_DUT dut (
     .clk(clk),
     .rst_n(1'b1),
     .reg_clk(reg_clk),

@@ -1,11 +1,25 @@
 // Feeder top-level testbench
+
+`ifndef GMF_TB_DUT
+`define GMF_TB_DUT foremast_gmf
+`endif
+
 module foremast_gmf_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
   import gmf_ref_model::*;
 
-  localparam int SCAN_CHAINS = 41;
+  // Stop on sizes that the bench does not model
+  // Where warnings are not fatal, an elaboration $fatal is only a warning in
+  // the Verilator build, so the missing module stops that build as well.
+  if (!SIZES_AGREE) begin : unsupported_sizes
+    $fatal(1, "bench: GMF_TB_BANKS %0d, GMF_TB_SETS %0d and GMF_TB_ROW_BITS %0d, only 8, 2, 9 and 4, 4, 10 are supported",
+           BANKS, SETS, ROW_BITS);
+    bench_takes_4_or_8_banks stop ();
+  end
+
+  localparam int SCAN_CHAINS = 4 * BANKS + 9;
   localparam int ERROR_LIMIT = 30;
   // A descriptor may trail its commit by 16 cycles and the previous expert's first issue by 10.
   localparam int COMMIT_LEAD = 16;
@@ -24,7 +38,8 @@ module foremast_gmf_tb;
   localparam bit [11:0] REG_PERF_CREDIT_STALLS = 12'h024;
   localparam bit [11:0] REG_PERF_DESC_STALLS = 12'h028;
   localparam bit [11:0] REG_PERF_PANELS = 12'h02C;
-  localparam bit [31:0] ID_VALUE = 32'h474D0108;
+  localparam int REVISION = 1;
+  localparam bit [31:0] ID_VALUE = {16'h474D, 8'(REVISION), 8'(BANKS)};
 
   // Run settings
   string test_name;
@@ -66,7 +81,7 @@ module foremast_gmf_tb;
   logic [SCAN_CHAINS-1:0] scan_in;
   logic [SCAN_CHAINS-1:0] scan_out;
 
-  foremast_gmf dut (
+  `GMF_TB_DUT dut (
     .clk(clk),
     .rst_n(rst_n),
     .reg_clk(reg_clk),
@@ -1770,9 +1785,8 @@ module foremast_gmf_tb;
       reg_expect(REG_ECC_INJECT, 0, 32'h3, "ECC_INJECT after its beat");
   endtask
 
-  // Flip bits of one row in every SRAM of that width. With eight banks the
-  // SRAM row holds bank row r of set 0 and r + 256 of set 1 in every bank,
-  // which are all eight halves of slots r and r + 256.
+  // Flip bits of one row in every SRAM of that width. The SRAM row holds
+  // all eight halves of slots r and r + 256, at either bank count.
   task automatic sram_upset(int width, int row, bit [127:0] mask);
     bit [575:0] errors;
     errors = 0;
@@ -1780,9 +1794,7 @@ module foremast_gmf_tb;
       errors[511:0] = {4{mask}};
     else
       errors[575:512] = mask[63:0];
-    for (int set_index = 0; set_index < 2; set_index++)
-      for (int index = 0; index < CHUNKS * 2; index++)
-        model.upset((set_index * 256 + row) * CHUNKS * 2 + index, errors);
+    model.upset_set_row(row, errors);
     upset_next = 1;
     upset_width = width;
     upset_row = row;
@@ -1930,6 +1942,75 @@ module foremast_gmf_tb;
       fail($sformatf("the rounds give %0d corrected and %0d uncorrectable bank reads, %0d and 0 intended", model.corrected,
                      model.uncorrectable, 4 * 16 * 8));
     check_ecc("after every data bit");
+
+    if (PAIRS < CHUNKS) begin
+      note("ecc: errors in chunks 2 and 3 of both halves, which lie at bank rows 512 + s");
+      ecc_upper_rows();
+    end
+  endtask
+
+  // Inject into one slot's halves and read the slot alone, so that its
+  // error is the last. The expected field values are formed here, apart
+  // from the model, and the model must agree with them.
+  task automatic ecc_upper_row(int slot, int chunk, bit [1:0] mode0, bit [1:0] mode1);
+    gmf_panel panel;
+    int counts[EXPERTS];
+    int slots[$];
+    int index;
+    int chosen;
+    bit [31:0] expected;
+    string name;
+    name = $sformatf("slot %0d chunk %0d, mode %0d in half 0 and %0d in half 1", slot, chunk, mode0, mode1);
+
+    // Clear the counters
+    reg_write32(REG_ECC_CORRECTED, 0);
+    reg_write32(REG_ECC_UNCORRECTABLE, 0);
+    reg_write32(REG_ECC_LAST_ERROR, 0);
+    model.clear_counts();
+    model.last_error = 0;
+
+    // Write the slot with the modes on the chosen chunk, then read it
+    foreach (counts[e])
+      counts[e] = 0;
+    counts[rng.below(EXPERTS)] = 1;
+    slots.push_back(slot);
+    panel = listed_panel((slot < 256) ? 1 : 2, 1, counts, slots);
+    write_token(panel, slot);
+    index = register_panel(panel);
+    push_meta(index);
+    for (int i = 0; i < panel.beats; i++) begin
+      bit [1:0] mode;
+      mode = 0;
+      if (i == chunk * 2)
+        mode = mode0;
+      else if (i == chunk * 2 + 1)
+        mode = mode1;
+      send_one(index, i, mode);
+    end
+    wait_idle();
+
+    // Half 1 is taken only for an uncorrectable word or when half 0 is clean
+    chosen = (mode1 == 2 && mode0 != 2) || mode0 == 0;
+    expected = 0;
+    expected[ROW_BITS-1:0] = ROW_BITS'(SLOTS * (chunk / PAIRS) + slot);
+    expected[ROW_BITS +: BANK_BITS] = BANK_BITS'(chosen * PAIRS + (slot + chunk) % PAIRS);
+    expected[12] = (chosen ? mode1 : mode0) == 2;
+    expected[31] = 1;
+    note($sformatf("ecc: %s, ECC_LAST_ERROR row %0d bank %0d uncorrectable %0d expected", name,
+                   expected[ROW_BITS-1:0], expected[ROW_BITS +: BANK_BITS], expected[12]));
+    if (model.last_error !== expected)
+      fail($sformatf("ecc: %s, the model gives ECC_LAST_ERROR %h against %h", name, model.last_error, expected));
+    check_ecc(name);
+  endtask
+
+  // Every bank, both modes and a beat with errors in both halves
+  task automatic ecc_upper_rows();
+    ecc_upper_row(45, 2, 2'd1, 2'd0);
+    ecc_upper_row(45, 3, 2'd2, 2'd0);
+    ecc_upper_row(300, 2, 2'd0, 2'd2);
+    ecc_upper_row(300, 3, 2'd0, 2'd1);
+    ecc_upper_row(511, 2, 2'd2, 2'd1);
+    ecc_upper_row(290, 3, 2'd1, 2'd2);
   endtask
 
   // Limits of the metadata and the gather

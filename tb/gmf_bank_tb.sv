@@ -1,4 +1,9 @@
 // Bank partition testbench
+
+`ifndef GMF_TB_DUT
+`define GMF_TB_DUT gmf_bank
+`endif
+
 module gmf_bank_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -6,8 +11,22 @@ module gmf_bank_tb;
   import gmf_ref_model::gmf_random;
   import gmf_ref_model::inject_errors;
   import gmf_ref_model::ecc_read;
+  import gmf_ref_model::BANKS;
+  import gmf_ref_model::SETS;
+  import gmf_ref_model::SET_ROWS;
+  import gmf_ref_model::ROW_BITS;
+  import gmf_ref_model::SIZES_AGREE;
 
-  localparam int ROWS = 512;
+  // Stop on sizes that the bench does not model
+  // Where warnings are not fatal, an elaboration $fatal is only a warning in
+  // the Verilator build, so the missing module stops that build as well.
+  if (!SIZES_AGREE) begin : unsupported_sizes
+    $fatal(1, "bench: GMF_TB_BANKS %0d, GMF_TB_SETS %0d and GMF_TB_ROW_BITS %0d, only 8, 2, 9 and 4, 4, 10 are supported",
+           BANKS, SETS, ROW_BITS);
+    bench_takes_4_or_8_banks stop ();
+  end
+
+  localparam int ROWS = SETS * SET_ROWS;
   localparam int WAIT_MIN = 16;
   localparam int WAIT_MAX = 21;
   localparam int LAND_LIMIT = 48;
@@ -23,9 +42,9 @@ module gmf_bank_tb;
   logic clk;
   logic rst;
   logic req_rd_valid;
-  logic [8:0] req_rd_row;
+  logic [ROW_BITS-1:0] req_rd_row;
   logic req_wr_valid;
-  logic [8:0] req_wr_row;
+  logic [ROW_BITS-1:0] req_wr_row;
   logic [511:0] req_wr_data;
   logic [1:0] req_wr_inject;
   logic [511:0] rsp_data;
@@ -37,7 +56,7 @@ module gmf_bank_tb;
   logic [3:0] scan_in;
   logic [3:0] scan_out;
 
-  gmf_bank dut (
+  `GMF_TB_DUT dut (
     .clk(clk),
     .rst(rst),
     .req_rd_valid(req_rd_valid),
@@ -107,8 +126,8 @@ module gmf_bank_tb;
   int land_max;
   longint corrected_reads;
   longint uncorrectable_reads;
-  longint set_reads[2];
-  longint set_writes[2];
+  longint set_reads[SETS];
+  longint set_writes[SETS];
 
   // Upset for the next edge
   bit upset_next;
@@ -161,7 +180,7 @@ module gmf_bank_tb;
   end
 
   function automatic int set_of(int row);
-    return row / 256;
+    return row / SET_ROWS;
   endfunction
 
   function automatic void drive_step();
@@ -218,7 +237,7 @@ module gmf_bank_tb;
     next_wr = 0;
   endfunction
 
-  // Record the flip in both sets, since every SRAM of that width takes it
+  // Record the flip in every set, since every SRAM of that width takes it
   function automatic void record_upset();
     bit [575:0] errors;
     errors = 0;
@@ -226,8 +245,8 @@ module gmf_bank_tb;
       errors[511:0] = {4{upset_mask}};
     else if (upset_width == 64)
       errors[575:512] = upset_mask[63:0];
-    for (int set_index = 0; set_index < 2; set_index++)
-      upset[set_index * 256 + upset_row] ^= errors;
+    for (int set_index = 0; set_index < SETS; set_index++)
+      upset[set_index * SET_ROWS + upset_row] ^= errors;
   endfunction
 
   // List every value the read may return, the stored row and then each write to it that may have landed
@@ -465,16 +484,48 @@ module gmf_bank_tb;
     for (int i = 0; i < 200; i++) begin
       int row;
       int other;
-      row = rng.below(256);
+      int read_set;
+      int write_set;
+
+      // Read set 0 and write set 1, or at four sets pair an even with an odd set in turn
+      read_set = (SETS == 2) ? 0 : 2 * ((i / 25) % 2);
+      write_set = (SETS == 2) ? 1 : (read_set + 1 + 2 * ((i / 50) % 2)) % SETS;
+      row = read_set * SET_ROWS + rng.below(256);
       if (pending.size() < 2) begin
-        other = 256 + rng.below(256);
+        other = write_set * SET_ROWS + rng.below(256);
         issue(1, row, 1, other, rng.below(3));
       end
       else
         issue(1, row, 0, 0);
     end
     drain();
-    read_rows(256, 256, 0);
+    for (int set_index = 1; set_index < SETS; set_index += 2)
+      read_rows(set_index * SET_ROWS, SET_ROWS, 0);
+
+    if (SETS > 2) begin
+      note("basic: distinct data at one row of every set, read back to back in both orders");
+      for (int i = 0; i < 4; i++)
+        set_row_decode((i == 0) ? 0 : (i == 1) ? SET_ROWS - 1 : rng.below(SET_ROWS));
+    end
+  endtask
+
+  // Rows that share an SRAM row differ only in their set, so a wrong set decode returns another set's data
+  task automatic set_row_decode(int set_row);
+    for (int set_index = 0; set_index < SETS; set_index++) begin
+      while (pending.size() >= 2)
+        idle();
+      issue(0, 0, 1, set_index * SET_ROWS + set_row);
+    end
+    drain();
+    for (int first = 0; first < SETS; first++)
+      for (int second = first + 1; second < SETS; second++)
+        if (stored[first * SET_ROWS + set_row] == stored[second * SET_ROWS + set_row])
+          fail($sformatf("bench wrote equal data to rows %0d and %0d", first * SET_ROWS + set_row, second * SET_ROWS + set_row));
+    for (int set_index = 0; set_index < SETS; set_index++)
+      issue(1, set_index * SET_ROWS + set_row, 0, 0);
+    for (int set_index = SETS - 1; set_index >= 0; set_index--)
+      issue(1, set_index * SET_ROWS + set_row, 0, 0);
+    idle(6);
   endtask
 
   task automatic run_collide();
@@ -494,7 +545,7 @@ module gmf_bank_tb;
     for (int i = 0; i < 6; i++) begin
       int base;
       int read_row;
-      base = (i % 2) * 256;
+      base = (i % SETS) * SET_ROWS;
       row = base + rng.below(256);
       read_row = base + rng.below(256);
       issue(1, read_row, 1, row, rng.below(3));
@@ -509,9 +560,11 @@ module gmf_bank_tb;
     for (int i = 0; i < 4; i++) begin
       int other;
       int read_row;
-      row = rng.below(256);
-      other = (i < 2) ? row : rng.below(256);
-      read_row = rng.below(256);
+      int base;
+      base = (SETS == 2) ? 0 : (i % SETS) * SET_ROWS;
+      row = base + rng.below(256);
+      other = (i < 2) ? row : base + rng.below(256);
+      read_row = base + rng.below(256);
       issue(1, read_row, 1, row, rng.below(3));
       issue(1, row, 1, other, rng.below(3));
       for (int k = 0; k < 60; k++)
@@ -543,11 +596,11 @@ module gmf_bank_tb;
       int hot;
       int read_row;
       int write_row;
-      hot = (i / 500) % 2;
+      hot = (i / 500) % SETS;
       rd = rng.percent(85);
       wr = write_allowed() && rng.percent(30);
-      read_row = rng.percent(70) ? hot * 256 + rng.below(256) : rng.below(ROWS);
-      write_row = rng.percent(60) ? hot * 256 + rng.below(32) : rng.below(ROWS);
+      read_row = rng.percent(70) ? hot * SET_ROWS + rng.below(256) : rng.below(ROWS);
+      write_row = rng.percent(60) ? hot * SET_ROWS + rng.below(32) : rng.below(ROWS);
       issue(rd, read_row, wr, write_row, rng.below(3));
     end
     drain();
@@ -566,7 +619,9 @@ module gmf_bank_tb;
         read_row = rng.below(ROWS);
         wr = write_allowed() && rng.percent(50);
         write_row = rng.below(ROWS);
-        issue(1, read_row, wr, write_row, rng.below(3));
+
+        // Skip a row whose write a reset may have cut off
+        issue(known[read_row], read_row, wr, write_row, rng.below(3));
       end
       bank_reset();
       read_rows(0, ROWS, 10);
@@ -610,22 +665,34 @@ module gmf_bank_tb;
       idle();
   endtask
 
-  // Read the two rows of an SRAM row, twice, to show that a flip stays
+  // Read the rows of an SRAM row, one in each set, twice, to show that a flip stays
   task automatic read_both(int row);
     for (int i = 0; i < 2; i++) begin
-      issue(1, row, 0, 0);
-      issue(1, row + 256, 0, 0);
+      for (int set_index = 0; set_index < SETS; set_index++)
+        issue(1, set_index * SET_ROWS + row, 0, 0);
       idle(rng.between(1, 8));
     end
     idle(6);
   endtask
 
+  // The partition takes two writes without a done pulse
   task automatic rewrite_both(int row, bit [1:0] mode = 0);
     drain();
-    issue(0, 0, 1, row, mode);
-    issue(0, 0, 1, row + 256, mode);
+    for (int set_index = 0; set_index < SETS; set_index++) begin
+      while (pending.size() >= 2)
+        idle();
+      issue(0, 0, 1, set_index * SET_ROWS + row, mode);
+    end
     drain();
   endtask
+
+  function automatic string rows_text(int row);
+    string text;
+    text = $sformatf("%0d", row);
+    for (int set_index = 1; set_index < SETS; set_index++)
+      text = {text, (set_index == SETS - 1) ? " and " : ", ", $sformatf("%0d", set_index * SET_ROWS + row)};
+    return text;
+  endfunction
 
   // Compare the flags a phase produced with the count its upsets must give
   function automatic void expect_flags(string phase, longint corrected_from, longint corrected_count,
@@ -686,7 +753,7 @@ module gmf_bank_tb;
     fill_rows(0, ROWS, 0);
     row = rng.below(256);
 
-    note($sformatf("upset: one data bit in each word of rows %0d and %0d, every bit in turn", row, row + 256));
+    note($sformatf("upset: one data bit in each word of rows %s, every bit in turn", rows_text(row)));
     corrected_from = corrected_reads;
     uncorrectable_from = uncorrectable_reads;
     for (int bit_index = 0; bit_index < 64; bit_index++) begin
@@ -694,7 +761,7 @@ module gmf_bank_tb;
       read_both(row);
       rewrite_both(row);
     end
-    expect_flags("data bits", corrected_from, 64 * 4, uncorrectable_from, 0);
+    expect_flags("data bits", corrected_from, 64 * 2 * SETS, uncorrectable_from, 0);
 
     note("upset: one check bit in each word, every bit in turn");
     corrected_from = corrected_reads;
@@ -704,7 +771,7 @@ module gmf_bank_tb;
       read_both(row);
       rewrite_both(row);
     end
-    expect_flags("check bits", corrected_from, 8 * 4, uncorrectable_from, 0);
+    expect_flags("check bits", corrected_from, 8 * 2 * SETS, uncorrectable_from, 0);
 
     note("upset: double errors in data bits, check bits and both, and over ECC_INJECT mode 1");
     corrected_from = corrected_reads;
@@ -714,7 +781,7 @@ module gmf_bank_tb;
       read_both(row);
       rewrite_both(row);
     end
-    expect_flags("double errors", corrected_from, -1, uncorrectable_from, 18 * 4);
+    expect_flags("double errors", corrected_from, -1, uncorrectable_from, 18 * 2 * SETS);
 
     // A pair whose syndrome is one data bit's column with one check bit
     // changed shows a decoder that ignores that check bit for that data bit.
@@ -726,11 +793,11 @@ module gmf_bank_tb;
       bit_index = pair / 8;
       strike(128, row, (128'(1) << bit_index) | (128'(1) << (64 + (bit_index + 29) % 64)));
       strike(64, row, check_mask(pair % 8));
-      issue(1, row, 0, 0);
-      issue(1, row + 256, 0, 0);
+      for (int set_index = 0; set_index < SETS; set_index++)
+        issue(1, set_index * SET_ROWS + row, 0, 0);
       rewrite_both(row);
     end
-    expect_flags("data and check pairs", corrected_from, 0, uncorrectable_from, 64 * 8 * 2);
+    expect_flags("data and check pairs", corrected_from, 0, uncorrectable_from, 64 * 8 * SETS);
 
     note("upset: data bit 0 flipped back in a row written with ECC_INJECT mode 1");
     corrected_from = corrected_reads;
@@ -748,14 +815,20 @@ module gmf_bank_tb;
     issue(0, 0, 1, row);
     drain();
     read_both(row);
-    expect_flags("single upset, one row written", corrected_from, 2, uncorrectable_from, 0);
+    expect_flags("single upset, one row written", corrected_from, 2 * (SETS - 1), uncorrectable_from, 0);
+
+    // Clear the single upset from sets 2 and 3, which the double one would make a triple
+    for (int set_index = 2; set_index < SETS; set_index++)
+      issue(0, 0, 1, set_index * SET_ROWS + row);
+    if (SETS > 2)
+      drain();
     corrected_from = corrected_reads;
     uncorrectable_from = uncorrectable_reads;
     double_upset(4, row);
     issue(0, 0, 1, row + 256);
     drain();
     read_both(row);
-    expect_flags("double upset, other row written", corrected_from, 0, uncorrectable_from, 2);
+    expect_flags("double upset, other row written", corrected_from, 0, uncorrectable_from, 2 * (SETS - 1));
     rewrite_both(row);
     read_both(row);
 
@@ -777,8 +850,8 @@ module gmf_bank_tb;
     start = cycle;
     for (int i = 0; i < 8 * 512; i++) begin
       int read_set;
-      read_set = (i / 512) % 2;
-      issue(1, read_set * 256 + rng.below(256), write_allowed(), (1 - read_set) * 256 + rng.below(256));
+      read_set = (i / 512) % SETS;
+      issue(1, read_set * SET_ROWS + rng.below(256), write_allowed(), ((read_set + 1) % SETS) * SET_ROWS + rng.below(256));
     end
     drain();
     foreach (set_reads[set_index]) begin

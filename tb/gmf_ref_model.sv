@@ -1,12 +1,34 @@
 // Gather reference model
+
+// Sizes of the design under test, from its design file
+`ifndef GMF_TB_BANKS
+`define GMF_TB_BANKS 8
+`endif
+`ifndef GMF_TB_SETS
+`define GMF_TB_SETS 2
+`endif
+`ifndef GMF_TB_ROW_BITS
+`define GMF_TB_ROW_BITS 9
+`endif
+
 package gmf_ref_model;
 
   localparam int SLOTS = 512;
   localparam int EXPERTS = 64;
   localparam int TILE_ROWS = 32;
   localparam int CHUNKS = 4;
-  localparam int PAIRS = 4;
   localparam int ENTRIES = SLOTS * CHUNKS * 2;
+
+  localparam int BANKS = `GMF_TB_BANKS;
+  localparam int PAIRS = BANKS / 2;
+  localparam int BANK_BITS = $clog2(BANKS);
+  localparam int SETS = `GMF_TB_SETS;
+  localparam int SET_ROWS = 256;
+  localparam int BANK_ROWS = SETS * SET_ROWS;
+  localparam int ROW_BITS = `GMF_TB_ROW_BITS;
+
+  // Every bank row holds one half of one slice, and the row field fits the port
+  localparam bit SIZES_AGREE = (BANKS == 4 || BANKS == 8) && BANK_ROWS * BANKS == ENTRIES && (1 << ROW_BITS) == BANK_ROWS;
 
   // One beat at the array port
   typedef struct {
@@ -310,6 +332,22 @@ package gmf_ref_model;
       return slot_half * PAIRS + (slot + chunk) % PAIRS;
     endfunction
 
+    static function int row_of(int slot, int chunk);
+      return (chunk / PAIRS) * SLOTS + slot;
+    endfunction
+
+    // Dispatch index of the half that a bank keeps at a bank row
+    static function int entry_at(int bank, int bank_row);
+      int slot;
+      int slot_half;
+      slot = bank_row % SLOTS;
+      slot_half = bank / PAIRS;
+      for (int chunk = 0; chunk < CHUNKS; chunk++)
+        if (row_of(slot, chunk) == bank_row && bank_of(slot, chunk, slot_half) == bank)
+          return slot * CHUNKS * 2 + chunk * 2 + slot_half;
+      return -1;
+    endfunction
+
     // Store one dispatch beat as the bank will
     function void write(write_t beat);
       int index;
@@ -323,6 +361,13 @@ package gmf_ref_model;
     // Flip code-row bits of one stored half, as an SRAM upset does until the next write
     function void upset(int index, bit [575:0] errors);
       upsets[index] ^= errors;
+    endfunction
+
+    // Upset one row of every SRAM of a width, which is that set row in every set of every bank
+    function void upset_set_row(int set_row, bit [575:0] errors);
+      for (int set_index = 0; set_index < SETS; set_index++)
+        for (int bank = 0; bank < BANKS; bank++)
+          upset(entry_at(bank, set_index * SET_ROWS + set_row), errors);
     endfunction
 
     function void forget(bit [11:0] addr);
@@ -455,8 +500,8 @@ package gmf_ref_model;
         chosen = 0;
       chosen_status = chosen ? beat.status1 : beat.status0;
       last_error = 0;
-      last_error[8:0] = beat.slot[8:0];
-      last_error[11:9] = bank_of(beat.slot, beat.chunk, chosen);
+      last_error[ROW_BITS-1:0] = ROW_BITS'(row_of(beat.slot, beat.chunk));
+      last_error[ROW_BITS +: BANK_BITS] = BANK_BITS'(bank_of(beat.slot, beat.chunk, chosen));
       last_error[12] = chosen_status[1];
       last_error[31] = 1;
     endfunction
