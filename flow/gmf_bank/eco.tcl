@@ -17,9 +17,30 @@ flow_eco_read_extracted 5_3_route $flow_dir/5_4_eco_before.spef
 # 2 ps more for the wire that joins the buffer's two nets. Cells that stand
 # keep their places, so that only the new buffers move.
 set standing [flow_eco_open_rows]
+set masters [dict create]
+foreach inst $standing {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 flow_trim_hold_buffers 7 2
+
+# Mend what the trim broke
+# A hold buffer can also be the repeater of a long net: in a trial of the
+# four-set partition at 130.032 um (run n4w-bank-1), taking one out of a
+# check bit's write data left an X1 inverter driving four SRAMs over 345 um,
+# at 1,189 ps of slew and -158.5 ps. Slew, capacitance and setup are
+# repaired only when the trim has left such a miss, and cells that the
+# repair resized are legalised with the new ones.
+with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -violators}
+if {[sta::worst_slack_cmd max] < 0 || [regexp {VIOLATED} $electrical]} {
+  puts "eco: setup or slew missed after the trim, repairing"
+  repair_design
+  repair_timing -setup -skip_pin_swap
+}
 set standing [lmap inst $standing {
-  if {[catch {$inst getName}]} {
+  if {[catch {$inst getName} name]} {
+    continue
+  }
+  if {[[$inst getMaster] getName] ne [dict get $masters $name]} {
     continue
   }
   set inst

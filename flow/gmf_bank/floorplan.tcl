@@ -37,7 +37,7 @@ flow_read_stage synth
 # each end, so a pair of sets takes 172.8 um. The core stands one row inside
 # the die at the bottom and the top, so that the supply rails on the row
 # edges stay within the outline.
-set die_width [dict get {gmf_bank 137.808 gmf_bank_n4 130.896} $flow_level]
+set die_width [dict get {gmf_bank 137.808 gmf_bank_n4 130.032} $flow_level]
 set sets 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
