@@ -35,28 +35,6 @@ eco-check-base:
 	  sha256sum --quiet -c - || { echo "eco: FAIL  the base differs from release 1.2's digests"; exit 1; }
 	@echo "eco: the base equals release 1.2's digests"
 
-# Write a release's digests from its build
-# Release 1.2's are both levels'; release 1.3's are the partition's, which
-# must equal release 1.2's, and the ECO's top.
-RELEASE ?= 1.2
-RELEASE_FINAL_FILES := 6_final.def 6_final.v 6_final.gds
-release_files_1.2 = $(ECO_BASE_FILES)
-release_files_1.3 = $(foreach file,$(RELEASE_FINAL_FILES),$(BUILD)/gmf_bank/$(file) $(FOREMAST_GMF_ECO)/$(file))
-release-digests:
-	@test -n "$(release_files_$(RELEASE))" || { echo "release: FAIL  no release $(RELEASE)"; exit 1; }
-	@for file in $(release_files_$(RELEASE)); do test -s $$file || { echo "release: FAIL  no $$file"; exit 1; }; done
-	@{ echo "# Release $(RELEASE)'s final layouts, netlists and GDS, written by make release-digests RELEASE=$(RELEASE)"; \
-	  for file in $(sort $(release_files_$(RELEASE))); do sha256sum $$file | sed "s|  $(BUILD)/|  |"; done; } \
-	  > runs/release_$(RELEASE).sha256
-	@cat runs/release_$(RELEASE).sha256
-	@if [ "$(RELEASE)" != 1.2 ]; then \
-	  grep ' gmf_bank/' runs/release_$(RELEASE).sha256 | sort > $(BUILD)/release_partition_now.txt; \
-	  grep ' gmf_bank/' $(ECO_BASE_DIGESTS) | sort > $(BUILD)/release_partition_1.2.txt; \
-	  cmp -s $(BUILD)/release_partition_now.txt $(BUILD)/release_partition_1.2.txt \
-	    && echo "release: the partition equals release 1.2's digests" \
-	    || { echo "release: FAIL  the partition differs from release 1.2's digests"; exit 1; }; \
-	fi
-
 # The change, connected on the base with spare cells and routed in metal
 FOREMAST_GMF_ECO_INPUTS := $(ECO_BASE_FILES) $(ECO_BASE_DIGESTS) $(foremast_gmf_SDC) $(FOREMAST_GMF_FINAL_VIEWS) \
   $(FLOW_COMMON_TCL) flow/foremast_gmf/references.tcl flow/foremast_gmf_eco/edit.tcl \

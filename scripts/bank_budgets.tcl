@@ -23,6 +23,7 @@ puts "budgets: $label"
 
 # Read both levels and time the mode with the tree
 set banks [checks_read_flat $corner]
+set master [get_property [lindex $banks 0] ref_name]
 set ::clock_tree_built 1
 read_sdc $::env(CHECKS_SDC)
 set_propagated_clock [all_clocks]
@@ -130,6 +131,12 @@ proc pin_budget {bank port side early late period} {
   return [expr {$side eq "max" ? [tcl::mathfunc::max {*}$values] : [tcl::mathfunc::min {*}$values]}]
 }
 
+# Take the partition's budget table
+if {[catch {checks_budget_groups $master $mode} budget_groups]} {
+  puts "budgets: FAIL  $label $budget_table: $budget_groups"
+  exit 1
+}
+
 # Measure every group of every copy
 set period [get_property [get_clocks clk] period]
 set hold_uncertainty 8.0
@@ -142,7 +149,7 @@ set measured 0
 foreach bank $banks {
   set early [bank_mean_arrival $bank early]
   set late [bank_mean_arrival $bank late]
-  dict for {group entry} [gmf_bank_budget_groups $mode] {
+  dict for {group entry} $budget_groups {
     lassign $entry direction patterns budget_min budget_max
     set delivered_min ""
     set delivered_max ""

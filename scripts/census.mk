@@ -6,7 +6,8 @@
 # placement estimate, which the counts and areas do not need.
 CENSUS_STAGE ?= 6_final
 
-.PHONY: census-gmf_bank census-foremast_gmf
-census-gmf_bank census-foremast_gmf: census-%:
+CENSUS_TARGETS := $(addprefix census-,$(BANK_LEVEL) $(TOP_LEVEL))
+.PHONY: $(CENSUS_TARGETS)
+$(CENSUS_TARGETS): census-%:
 	$(call flow_env,$*) FLOW_CORNERS="SS FF" FLOW_MODE=flow CENSUS_STAGE=$(CENSUS_STAGE) CENSUS_SPEF='$(CENSUS_SPEF_$*)' \
 	  $(PNR_RUN) scripts/hold_census.tcl 2>&1 | grep -E '^(census|Error)' ; exit $${PIPESTATUS[0]}

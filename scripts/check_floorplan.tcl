@@ -114,9 +114,13 @@ proc signal_bterms {} {
   return $result
 }
 
+# Tell the partition from the top
+# A top is read with its partition's abstract, and a partition with none.
+set is_partition [expr {![info exists ::env(FLOW_BLOCK_LEFS)] || [string trim $::env(FLOW_BLOCK_LEFS)] eq ""}]
+
 # Check the routing layer settings
 # The stage scripts take the signal layers from FLOW_SIGNAL_LAYERS.
-set layer_limit [dict get {gmf_bank M6 foremast_gmf M7} $flow_level]
+set layer_limit [expr {$is_partition ? "M6" : "M7"}]
 set signal_top [lindex [split $::env(FLOW_SIGNAL_LAYERS) -] end]
 verdict routing_layer_setting [expr {[string range $signal_top 1 end] <= [string range $layer_limit 1 end]}] \
   "signals to $signal_top, limit $layer_limit"
@@ -144,7 +148,7 @@ foreach net [$block getNets] {
 }
 verdict routing_layer_wires [expr {$wires_above == 0}] "$wires_above nets above $layer_limit"
 
-if {$flow_level eq "gmf_bank"} {
+if {$is_partition} {
 
   # Check utilisation against 62%
   set used 0.0
@@ -174,7 +178,7 @@ if {$flow_level eq "gmf_bank"} {
   # Check the pins against the release's pin order
   # Every pin must lie on the west edge, in the sequence and on the layers
   # of the release's copy. CHECK_PIN_ORDER names another file of that form.
-  set order_file doc/pins/gmf_bank_pins.txt
+  set order_file doc/pins/${flow_level}_pins.txt
   if {[info exists ::env(CHECK_PIN_ORDER)]} {
     set order_file $::env(CHECK_PIN_ORDER)
   }
@@ -221,9 +225,12 @@ if {$flow_level eq "gmf_bank"} {
   verdict clock_pin [expr {abs($clock_y - $middle) <= 2.0}] "clk at [format %.2f $clock_y] um, middle [format %.2f $middle]"
 
   # Check the SRAM count and that each pin edge faces a channel
-  # The SRAM pins lie on the left edge of the master, so R0 and MX face
-  # west and R180 and MY face east. A channel is at least 5 um clear.
-  verdict sram_count [expr {[llength $macros] == 10}] "[llength $macros] SRAMs"
+  # Each set has four data SRAMs and a check SRAM, and each pair of sets
+  # takes one 172.8 um step of the height. The SRAM pins lie on the left
+  # edge of the master, so R0 and MX face west and R180 and MY face east. A
+  # channel is at least 5 um clear.
+  set sets [expr {2 * round([um [$die dy]] / 172.8)}]
+  verdict sram_count [expr {[llength $macros] == 5 * $sets}] "[llength $macros] SRAMs"
   set blocked 0
   foreach inst $macros {
     set box [$inst getBBox]
@@ -275,14 +282,33 @@ if {$flow_level eq "gmf_bank"} {
   set aspect [expr {$height / $width}]
   verdict aspect [expr {$aspect >= 1.5 && $aspect <= 1.7}] "[format %.3f $aspect], about 1.6"
 
-  # Check the partitions: eight, east R0 and west MY
+  # Check the partitions: a copy for each bank, east R0 and west MY
+  # The copies, g_bank[k].u_bank with k from 0, give the master and the bank
+  # count, and every instance of the master must be one of them. A layout
+  # read from DEF keeps the escapes of the brackets.
+  set masters {}
+  set indices {}
+  foreach inst $macros {
+    if {[regexp {^g_bank\\?\[(\d+)\\?\]\.u_bank$} [$inst getName] -> index]} {
+      lappend masters [[$inst getMaster] getName]
+      lappend indices $index
+    }
+  }
+  set masters [lsort -unique $masters]
+  set indices [lsort -integer $indices]
+  set numbered [expr {[llength $indices] > 0 && [llength $masters] == 1}]
+  for {set index 0} {$index < [llength $indices]} {incr index} {
+    if {[lindex $indices $index] != $index} {
+      set numbered 0
+    }
+  }
   set partitions {}
   foreach inst $macros {
-    if {[[$inst getMaster] getName] eq "gmf_bank"} {
+    if {[[$inst getMaster] getName] in $masters} {
       lappend partitions $inst
     }
   }
-  verdict partition_count [expr {[llength $partitions] == 8}] "[llength $partitions] partitions"
+  verdict partition_count [expr {$numbered && [llength $partitions] == [llength $indices]}] "[llength $partitions] partitions"
   set centre_x [expr {($die_x0 + $die_x1) / 2}]
   set wrong 0
   foreach inst $partitions {

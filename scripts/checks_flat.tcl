@@ -1,6 +1,6 @@
 # Flat reading of both levels
 
-# Read the cells of one corner, link the top with the eight partitions as
+# Read the cells of one corner, link the top with its partition copies as
 # their netlists, and read the parasitics of the top and of each partition
 # copy. Return the partition instances.
 proc checks_read_flat {corner} {
@@ -17,13 +17,14 @@ proc checks_read_flat {corner} {
   }
 
   # Link the top with the partitions as netlists
+  # The top and the partition master are the modules that the two netlists
+  # define, and the copies are the instances g_bank[k].u_bank of that master.
+  set top [checks_netlist_top $::env(CHECKS_TOP_NETLIST)]
+  set master [checks_netlist_top $::env(CHECKS_BANK_NETLIST)]
   read_verilog $::env(CHECKS_BANK_NETLIST)
   read_verilog $::env(CHECKS_TOP_NETLIST)
-  link_design foremast_gmf
-  set banks [get_cells -filter "ref_name == gmf_bank" *]
-  if {[llength $banks] != 8} {
-    error "[llength $banks] partitions linked, 8 expected"
-  }
+  link_design $top
+  set banks [checks_partition_copies $master]
   foreach bank $banks {
     if {![get_property $bank is_hierarchical]} {
       error "[get_full_name $bank] is not linked to its netlist"
@@ -43,6 +44,74 @@ proc checks_read_flat {corner} {
   puts "flat: parasitics read for the top ($::env(CHECKS_TOP_PARASITICS)) and [llength $banks] partitions\
     ($::env(CHECKS_BANK_PARASITICS)), $unannotated drivers left without"
   return $banks
+}
+
+# Return the module of a netlist that no other module of it instantiates
+proc checks_netlist_top {netlist} {
+  set channel [open $netlist]
+  set text [read $channel]
+  close $channel
+  set modules [regexp -all -inline -line {^\s*module\s+([A-Za-z_][A-Za-z0-9_$]*)} $text]
+  set modules [lmap {line name} $modules {set name}]
+  set roots [lmap name $modules {
+    if {[regexp -line "^\\s*$name\\s" $text]} continue
+    set name
+  }]
+  if {[llength $roots] != 1} {
+    error "[llength $roots] top modules in $netlist: $roots"
+  }
+  return [lindex $roots 0]
+}
+
+# Find the partition copies and hold them to their master
+# The copies are named g_bank[k].u_bank for k from 0 up, so their count is
+# the design's bank count, and every instance of the master must be one of
+# them.
+proc checks_partition_copies {master} {
+  set copies [get_cells -quiet {g_bank\[*\].u_bank}]
+  set indices {}
+  foreach copy $copies {
+    if {![regexp {^g_bank\[(\d+)\]\.u_bank$} [get_full_name $copy] -> index]} {
+      error "[get_full_name $copy] is no partition copy"
+    }
+    lappend indices $index
+  }
+  set indices [lsort -integer $indices]
+  set expected {}
+  for {set index 0} {$index < [llength $copies]} {incr index} {
+    lappend expected $index
+  }
+  set instances [get_cells -filter "ref_name == $master" *]
+  if {![llength $copies] || $indices ne $expected} {
+    error "partition copies g_bank\[[join $indices ,]\].u_bank, not numbered from 0"
+  }
+  if {[llength $instances] != [llength $copies]} {
+    error "[llength $instances] instances of $master for [llength $copies] partition copies"
+  }
+  foreach copy $copies {
+    if {[get_property $copy ref_name] ne $master} {
+      error "[get_full_name $copy] is a [get_property $copy ref_name], not a $master"
+    }
+  }
+  return $instances
+}
+
+# Return the budget table of a partition master in one mode
+# The table is named by its design, because the current design of a flat
+# session is the top. A procedure of the master's own (MASTER_budget_groups)
+# comes first, then the shared one with the master as its second word. The
+# shared procedure of one word serves the eight-bank partition alone.
+proc checks_budget_groups {master mode} {
+  if {[llength [info procs ${master}_budget_groups]]} {
+    return [${master}_budget_groups $mode]
+  }
+  if {[llength [info args gmf_bank_budget_groups]] > 1} {
+    return [gmf_bank_budget_groups $mode $master]
+  }
+  if {$master eq "gmf_bank"} {
+    return [gmf_bank_budget_groups $mode]
+  }
+  error "the budget table has no table for $master"
 }
 
 # Count the drivers without parasitics

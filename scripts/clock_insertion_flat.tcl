@@ -2,8 +2,6 @@
 
 set report $::env(CHECKS_REPORT)
 set total_limit 650.0
-set top_limit 360.0
-set bank_limit 250.0
 sta::set_thread_count 4
 source scripts/checks_flat.tcl
 suppress_msg 1212
@@ -11,6 +9,13 @@ puts "insertion: SS with the late derate"
 
 # Read both levels at SS
 set banks [checks_read_flat SS]
+
+# Take the split of the cap between the partition's tree and the top's
+# The partition's constraints set it for each partition master.
+source constraints/gmf_bank_budgets.tcl
+lassign [gmf_bank_insertion_split [get_property [lindex $banks 0] ref_name]] bank_limit top_limit
+set bank_limit [expr {double($bank_limit)}]
+set top_limit [expr {double($top_limit)}]
 
 # Stop before the clock tree
 set clock_fanout [checks_clock_fanout]

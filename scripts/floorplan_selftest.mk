@@ -1,8 +1,8 @@
 # Floorplan check selftest
 
 FLOORPLAN_SELFTEST ?= $(BUILD)/selftest/floorplan
-FLOORPLAN_SELFTEST_DEF_gmf_bank ?= $(BUILD)/gmf_bank/4_place.def
-FLOORPLAN_SELFTEST_DEF_foremast_gmf ?= $(BUILD)/foremast_gmf/4_place.def
+FLOORPLAN_SELFTEST_DEF_$(BANK_LEVEL) ?= $(BUILD)/$(BANK_LEVEL)/4_place.def
+FLOORPLAN_SELFTEST_DEF_$(TOP_LEVEL) ?= $(BUILD)/$(TOP_LEVEL)/4_place.def
 
 # Damage a copy of a level's layout and expect the check to fail one verdict
 # A damaged copy is removed once its verdict has failed, and kept otherwise.
@@ -35,32 +35,32 @@ floorplan_case = \
 # widened about its middle, so the clock pin stays at the middle and the
 # ports stay on their edges.
 .PHONY: check-floorplan-selftest
-check-floorplan-selftest: $(FLOORPLAN_SELFTEST_DEF_gmf_bank) $(FLOORPLAN_SELFTEST_DEF_foremast_gmf)
+check-floorplan-selftest: $(FLOORPLAN_SELFTEST_DEF_$(BANK_LEVEL)) $(FLOORPLAN_SELFTEST_DEF_$(TOP_LEVEL))
 	@rm -rf $(FLOORPLAN_SELFTEST)
 	@mkdir -p $(FLOORPLAN_SELFTEST)
-	@$(call floorplan_case,gmf_bank,routing_layer_setting,none,FLOW_SIGNAL_LAYERS=M2-M7)
-	@$(call floorplan_case,gmf_bank,routing_layer_wires,wire M7)
-	@$(call floorplan_case,gmf_bank,utilisation,die y 0.8)
-	@$(call floorplan_case,gmf_bank,pin_side,pin_edge rsp_wr_done east)
-	@$(call floorplan_case,gmf_bank,pin_layers,pin_layer req_rd_valid M5)
-	@$(call floorplan_case,gmf_bank,pin_order,pin_swap 'req_rd_row[7]' 'req_rd_row[5]')
-	@$(call floorplan_case,gmf_bank,clock_pin,pin_shift clk 0 -10)
-	@$(call floorplan_case,gmf_bank,sram_count,inst_remove u_sram_set1_check.u_macro)
-	@$(call floorplan_case,gmf_bank,sram_pin_channels,inst_orient u_sram_set0_data0.u_macro N)
-	@$(call floorplan_case,gmf_bank,keepout,crowd u_sram_set0_data0.u_macro)
-	@$(call floorplan_case,gmf_bank,scan_flops,scan_plain)
-	@$(call floorplan_case,gmf_bank,scan_chains,scan_open)
-	@$(call floorplan_case,foremast_gmf,routing_layer_setting,none,FLOW_SIGNAL_LAYERS=M2-M8)
-	@$(call floorplan_case,foremast_gmf,routing_layer_wires,wire M8)
-	@$(call floorplan_case,foremast_gmf,aspect,die x 1.2)
-	@$(call floorplan_case,foremast_gmf,partition_count,inst_copy 'g_bank[3].u_bank')
-	@$(call floorplan_case,foremast_gmf,partition_orientation,inst_orient 'g_bank[0].u_bank' FN)
-	@$(call floorplan_case,foremast_gmf,channels,inst_shift 'g_bank[0].u_bank' 0 15)
-	@$(call floorplan_case,foremast_gmf,port_sides,pin_edge dsp_valid north)
-	@$(call floorplan_case,foremast_gmf,east_lane_pins,pin_mirror 'arr_data[0]')
-	@$(call floorplan_case,foremast_gmf,clock_pin,pin_shift clk 20 0)
-	@$(call floorplan_case,foremast_gmf,scan_flops,scan_plain)
-	@$(call floorplan_case,foremast_gmf,scan_chains,scan_open)
+	@$(call floorplan_case,$(BANK_LEVEL),routing_layer_setting,none,FLOW_SIGNAL_LAYERS=M2-M7)
+	@$(call floorplan_case,$(BANK_LEVEL),routing_layer_wires,wire M7)
+	@$(call floorplan_case,$(BANK_LEVEL),utilisation,die y 0.8)
+	@$(call floorplan_case,$(BANK_LEVEL),pin_side,pin_edge rsp_wr_done east)
+	@$(call floorplan_case,$(BANK_LEVEL),pin_layers,pin_layer req_rd_valid M5)
+	@$(call floorplan_case,$(BANK_LEVEL),pin_order,pin_swap 'req_rd_row[7]' 'req_rd_row[5]')
+	@$(call floorplan_case,$(BANK_LEVEL),clock_pin,pin_shift clk 0 -10)
+	@$(call floorplan_case,$(BANK_LEVEL),sram_count,inst_remove u_sram_set1_check.u_macro)
+	@$(call floorplan_case,$(BANK_LEVEL),sram_pin_channels,inst_orient u_sram_set0_data0.u_macro N)
+	@$(call floorplan_case,$(BANK_LEVEL),keepout,crowd u_sram_set0_data0.u_macro)
+	@$(call floorplan_case,$(BANK_LEVEL),scan_flops,scan_plain)
+	@$(call floorplan_case,$(BANK_LEVEL),scan_chains,scan_open)
+	@$(call floorplan_case,$(TOP_LEVEL),routing_layer_setting,none,FLOW_SIGNAL_LAYERS=M2-M8)
+	@$(call floorplan_case,$(TOP_LEVEL),routing_layer_wires,wire M8)
+	@$(call floorplan_case,$(TOP_LEVEL),aspect,die x 1.2)
+	@$(call floorplan_case,$(TOP_LEVEL),partition_count,inst_copy 'g_bank[3].u_bank')
+	@$(call floorplan_case,$(TOP_LEVEL),partition_orientation,inst_orient 'g_bank[0].u_bank' FN)
+	@$(call floorplan_case,$(TOP_LEVEL),channels,inst_shift 'g_bank[0].u_bank' 0 15)
+	@$(call floorplan_case,$(TOP_LEVEL),port_sides,pin_edge dsp_valid north)
+	@$(call floorplan_case,$(TOP_LEVEL),east_lane_pins,pin_mirror 'arr_data[0]')
+	@$(call floorplan_case,$(TOP_LEVEL),clock_pin,pin_shift clk 20 0)
+	@$(call floorplan_case,$(TOP_LEVEL),scan_flops,scan_plain)
+	@$(call floorplan_case,$(TOP_LEVEL),scan_chains,scan_open)
 	@passed=$$(grep -c '^pass' $(FLOORPLAN_SELFTEST)/results); \
 	failed=$$(grep -c '^FAIL' $(FLOORPLAN_SELFTEST)/results); \
 	echo "floorplan selftest: $$passed passed, $$failed failed"; \

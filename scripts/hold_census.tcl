@@ -25,9 +25,14 @@
 source flow/common/setup.tcl
 source flow/common/scan_stitch.tcl
 # A level's SDC times its ports against the registers' mean clock arrival
-# once the tree is built, by the level's own procedures where it has them
-if {[file exists flow/$flow_level/references.tcl]} {
-  source flow/$flow_level/references.tcl
+# once the tree is built, by the level's own procedures where it has them.
+# A top, which is read with its partition's views, takes the top flow's.
+set census_flow flow/$flow_level
+if {![file isdirectory $census_flow] && [info exists ::env(FLOW_BLOCK_LEFS)] && $::env(FLOW_BLOCK_LEFS) ne ""} {
+  set census_flow flow/foremast_gmf
+}
+if {[file exists $census_flow/references.tcl]} {
+  source $census_flow/references.tcl
 }
 set ::clock_tree_built 1
 set stage 6_final
@@ -50,6 +55,17 @@ if {[info exists ::env(CENSUS_SPEF)] && $::env(CENSUS_SPEF) ne ""} {
 read_sdc $::env(FLOW_SDC)
 
 set block [ord::get_db_block]
+
+# Find the partition master, whose copies are named g_bank[k].u_bank
+# A layout read from DEF keeps the escapes of the brackets.
+set census_partitions {}
+foreach inst [$block getInsts] {
+  if {[regexp {^g_bank\\?\[\d+\\?\]\.u_bank$} [$inst getName]]} {
+    lappend census_partitions [[$inst getMaster] getName]
+  }
+}
+set census_partitions [lsort -unique $census_partitions]
+
 proc census_is_hold {inst} {
   regexp {^hold[0-9]+$} [$inst getName]
 }
@@ -132,10 +148,10 @@ proc census_class {inst} {
           if {$kind eq "inst" && $pin eq "SI"} { return scan }
         }
         partition {
-          if {$kind eq "inst" && $master eq "gmf_bank"} { return partition }
+          if {$kind eq "inst" && $master in $::census_partitions} { return partition }
         }
         sram {
-          if {$kind eq "inst" && $is_block && $master ne "gmf_bank"} { return sram }
+          if {$kind eq "inst" && $is_block && $master ni $::census_partitions} { return sram }
         }
         output {
           if {$kind eq "port"} { return output }
@@ -144,7 +160,7 @@ proc census_class {inst} {
     }
   }
   lassign $source kind name master is_block
-  if {$kind eq "inst" && $master eq "gmf_bank"} {
+  if {$kind eq "inst" && $master in $::census_partitions} {
     return response
   }
   if {$kind eq "port"} {

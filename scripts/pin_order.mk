@@ -3,7 +3,7 @@
 # The release keeps each level's pin order in doc/pins, and the floorplan
 # check holds the partition's pins to its copy there.
 PIN_ORDER_STAGE ?= 6_final
-PIN_ORDER_LEVELS := gmf_bank foremast_gmf
+PIN_ORDER_LEVELS := $(BANK_LEVEL) $(TOP_LEVEL)
 
 # Write a level's pin order from its layout
 # The layout is read as the flow left it and never rebuilt, so a missing

@@ -182,6 +182,15 @@ class Flat:
         return found
 
 
+# Find the module that no other module instantiates
+def find_top(modules):
+    used = {cell for module in modules.values() for cell, _, _ in module.instances}
+    roots = [name for name in modules if name not in used]
+    if len(roots) != 1:
+        raise ValueError(f"{len(roots)} top modules: {' '.join(roots)}")
+    return roots[0]
+
+
 def trace(flat, chain):
     source = flat.find(f"scan_in[{chain}]")
     target = flat.find(f"scan_out[{chain}]")
@@ -204,7 +213,7 @@ def trace(flat, chain):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--top", default="foremast_gmf")
+    parser.add_argument("--top", help="top module (default: the module that no other instantiates)")
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--table", required=True, help="chain table for the bench")
     parser.add_argument("netlists", nargs="+")
@@ -212,9 +221,17 @@ def main():
 
     print(f"chains: reading {' '.join(options.netlists)}", flush=True)
     try:
-        flat = Flat(parse(options.netlists), options.top)
+        modules = parse(options.netlists)
+        top = options.top or find_top(modules)
+        flat = Flat(modules, top)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"chains: FAIL  netlist cannot be read: {error!r}")
+        return 1
+
+    # The top's scan ports must number the chains asked for
+    ports = modules[top].widths.get("scan_in")
+    if ports != options.chains:
+        print(f"chains: FAIL  {top} has {ports} scan inputs for {options.chains} chains")
         return 1
     flat.index()
     scan_flops = {path for path, (cell, _) in flat.cells.items() if SCAN_CELL.match(cell)}

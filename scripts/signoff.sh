@@ -10,6 +10,7 @@ skip_runs=${SIGNOFF_SKIP_RUNS:-0}
 release=${SIGNOFF_RELEASE:-0}
 record=${SIGNOFF_RECORD:-0}
 make=${MAKE:-make}
+export PRODUCT=${PRODUCT:-foremast_gmf}
 logs=$build/signoff_logs
 mkdir -p "$logs"
 names=()
@@ -89,6 +90,14 @@ signoff_level() {
   fi
 }
 
+# Find the product's levels
+# The ECO level is empty for a product without one.
+read -r bank top eco < <("$make" --no-print-directory -s product-levels)
+if [ -z "$top" ]; then
+  echo "signoff: FAIL  make names no levels for product $PRODUCT"
+  exit 1
+fi
+
 # Sign-off configurations
 # The project's configurations name the files under build/. For another
 # build folder a copy with that folder's paths is written into it. Sign-off
@@ -99,7 +108,7 @@ if [ "$(realpath -m "$build")" = "$(realpath -m build)" ]; then
 else
   config=$build/signoff_config
   mkdir -p "$config"
-  for file in gmf_bank foremast_gmf foremast_gmf_eco foremast_gmf_common; do
+  for file in $bank $top $eco foremast_gmf_common; do
     sed -e "s|\"build/|\"$build/|g" -e "s|\"signoff/foremast_gmf_common.toml\"|\"$config/foremast_gmf_common.toml\"|" \
       "signoff/$file.toml" > "$config/$file.toml"
   done
@@ -111,38 +120,39 @@ if [ "$release" = 1 ] && [ "$record" = 1 ]; then
   echo "signoff: FAIL  a release run compares with the record and cannot write it: record in a run of its own"
   exit 1
 fi
+echo "signoff: $PRODUCT, levels $bank and $top${eco:+ and the ECO level $eco}"
 echo "signoff: build folder $build, sign-off with -j $jobs, configurations in $config"
 [ "$release" = 1 ] && echo "signoff: every level runs with the release bars (--release)"
 [ "$record" = 1 ] && echo "signoff: both levels write their figures to runs/signoff.csv (--record)"
 
 # Build the partition, then sign it off while the top is built
 rm -f "$logs"/verdict_*
-step flow-gmf_bank "$make" --no-print-directory BUILD="$build" gds-gmf_bank views-gmf_bank
+step "flow-$bank" "$make" --no-print-directory BUILD="$build" "gds-$bank" "views-$bank"
 partition_run=""
 if [ "$skip_runs" = 1 ]; then
-  missing gmf_bank "SIGNOFF_SKIP_RUNS=1 left its sign-off run out"
-elif [ "${verdict[flow-gmf_bank]}" != PASS ]; then
-  missing gmf_bank "its layout was not built"
+  missing "$bank" "SIGNOFF_SKIP_RUNS=1 left its sign-off run out"
+elif [ "${verdict[flow-$bank]}" != PASS ]; then
+  missing "$bank" "its layout was not built"
 else
-  signoff_run gmf_bank &
+  signoff_run "$bank" &
   partition_run=$!
 fi
-step flow-foremast_gmf "$make" --no-print-directory BUILD="$build" gds-foremast_gmf
+step "flow-$top" "$make" --no-print-directory BUILD="$build" "gds-$top"
 if [ -n "$partition_run" ]; then
   wait "$partition_run"
-  signoff_collect gmf_bank
+  signoff_collect "$bank"
 fi
 
 # Sign off the top, which reads the partition's run
-signoff_level foremast_gmf "its layout was not built"
+signoff_level "$top" "its layout was not built"
 
 # Run the project's checks on the routed layouts
 checks=("$make" --no-print-directory BUILD="$build" CHECKS="$build/checks_signoff" CHECKS_STAGE=6_final
-  "CHECKS_SPEF_gmf_bank=$build/signoff/gmf_bank/parasitics/CORNER.spef"
-  "CHECKS_SPEF_foremast_gmf=$build/signoff/foremast_gmf/parasitics/CORNER.spef")
-both_built=$([ "${verdict[flow-gmf_bank]}" = PASS ] && [ "${verdict[flow-foremast_gmf]}" = PASS ] && echo 1)
+  "CHECKS_SPEF_$bank=$build/signoff/$bank/parasitics/CORNER.spef"
+  "CHECKS_SPEF_$top=$build/signoff/$top/parasitics/CORNER.spef")
+both_built=$([ "${verdict[flow-$bank]}" = PASS ] && [ "${verdict[flow-$top]}" = PASS ] && echo 1)
 missing_parasitics=""
-for level in gmf_bank foremast_gmf; do
+for level in "$bank" "$top"; do
   for corner in SS FF; do
     [ -s "$build/signoff/$level/parasitics/$corner.spef" ] || missing_parasitics="$missing_parasitics $level/$corner"
   done
@@ -159,7 +169,7 @@ for check in check-slvt check-insertion check-timing check-budgets check-scan ch
     step "$check" "${checks[@]}" "$check"
   fi
 done
-for level in gmf_bank foremast_gmf; do
+for level in "$bank" "$top"; do
   if [ "${verdict[flow-$level]}" != PASS ]; then
     missing "check-floorplan-$level" "its layout was not built"
   else
@@ -168,28 +178,31 @@ for level in gmf_bank foremast_gmf; do
 done
 
 # Make the change of eco/ on the top's final layout and sign it off
-# The ECO stage first holds the rebuilt layouts to release 1.2's digests.
-if [ "${verdict[flow-foremast_gmf]}" != PASS ]; then
-  missing flow-foremast_gmf_eco "the top's layout was not built"
-else
-  step flow-foremast_gmf_eco "$make" --no-print-directory BUILD="$build" eco-source synth-foremast_gmf_eco gds-foremast_gmf_eco
-fi
-signoff_level foremast_gmf_eco "its layout was not built"
-
-# Run the project's checks on the patched layout
-eco_checks=("$make" --no-print-directory BUILD="$build" CHECKS="$build/checks_eco" CHECKS_STAGE=6_final
-  "CHECKS_DIR_foremast_gmf=$build/foremast_gmf_eco"
-  "CHECKS_SPEF_gmf_bank=$build/signoff/gmf_bank/parasitics/CORNER.spef"
-  "CHECKS_SPEF_foremast_gmf=$build/signoff/foremast_gmf_eco/parasitics/CORNER.spef")
-for check in check-insertion check-timing check-budgets check-scan check-reset check-latency; do
-  if [ "${verdict[flow-foremast_gmf_eco]}" != PASS ]; then
-    missing "eco-$check" "the patched layout was not built"
-  elif [[ $check =~ ^check-(insertion|timing|budgets)$ ]] && [ ! -s "$build/signoff/foremast_gmf_eco/parasitics/SS.spef" ]; then
-    missing "eco-$check" "no sign-off parasitics of the patched layout"
+# The ECO stage first holds the rebuilt layouts to release 1.2's digests. A
+# product without an ECO level leaves this out.
+if [ -n "$eco" ]; then
+  if [ "${verdict[flow-$top]}" != PASS ]; then
+    missing "flow-$eco" "the top's layout was not built"
   else
-    step "eco-$check" "${eco_checks[@]}" "$check"
+    step "flow-$eco" "$make" --no-print-directory BUILD="$build" eco-source "synth-$eco" "gds-$eco"
   fi
-done
+  signoff_level "$eco" "its layout was not built"
+
+  # Run the project's checks on the patched layout
+  eco_checks=("$make" --no-print-directory BUILD="$build" CHECKS="$build/checks_eco" CHECKS_STAGE=6_final
+    "CHECKS_DIR_$top=$build/$eco"
+    "CHECKS_SPEF_$bank=$build/signoff/$bank/parasitics/CORNER.spef"
+    "CHECKS_SPEF_$top=$build/signoff/$eco/parasitics/CORNER.spef")
+  for check in check-insertion check-timing check-budgets check-scan check-reset check-latency; do
+    if [ "${verdict[flow-$eco]}" != PASS ]; then
+      missing "eco-$check" "the patched layout was not built"
+    elif [[ $check =~ ^check-(insertion|timing|budgets)$ ]] && [ ! -s "$build/signoff/$eco/parasitics/SS.spef" ]; then
+      missing "eco-$check" "no sign-off parasitics of the patched layout"
+    else
+      step "eco-$check" "${eco_checks[@]}" "$check"
+    fi
+  done
+fi
 
 # Write the hand-off views
 if [ -z "$both_built" ]; then
