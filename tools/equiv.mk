@@ -17,19 +17,19 @@ equiv_libs = $(EQUIV_CELL_LIBS) $(foreach macro,$($(1)_MACROS),$(FLOW_PLATFORM)/
 # Scan is held off and its outputs are left out, because the chains are
 # stitched after synthesis. At the top the partition enters by its SS view,
 # as in synthesis, so it is compared at its pins like an SRAM.
-gmf_bank_EQUIV_RTL = $(GMF_BANK_RTL)
-gmf_bank_EQUIV_CLOCKS := clk
-gmf_bank_EQUIV_CONSTANTS := scan_en
-foremast_gmf_EQUIV_RTL = $(FOREMAST_GMF_RTL)
-foremast_gmf_EQUIV_BLOCK_LIBS = $(BUILD)/gmf_bank/views/gmf_bank_SS.lib
-foremast_gmf_EQUIV_CLOCKS := clk reg_clk
-foremast_gmf_EQUIV_CONSTANTS := scan_en test_mode
+$(BANK_LEVEL)_EQUIV_RTL = $(GMF_BANK_RTL)
+$(BANK_LEVEL)_EQUIV_CLOCKS := clk
+$(BANK_LEVEL)_EQUIV_CONSTANTS := scan_en
+$(TOP_LEVEL)_EQUIV_RTL = $(FOREMAST_GMF_RTL)
+$(TOP_LEVEL)_EQUIV_BLOCK_LIBS = $(BUILD)/$(BANK_LEVEL)/views/$(BANK_LEVEL)_SS.lib
+$(TOP_LEVEL)_EQUIV_CLOCKS := clk reg_clk
+$(TOP_LEVEL)_EQUIV_CONSTANTS := scan_en test_mode
 EQUIV_REMOVED := scan_out
 
-# The ECO's layout is compared with the patched RTL, with the patched
-# RTL's synthesis stages as hints. The spare flop that the ECO takes for
-# the new register gets that register's name in the compared copy, since
-# the checker pairs registers by name.
+# The ECO's layout, which only the eight-bank product has, is compared with
+# the patched RTL, with the patched RTL's synthesis stages as hints. The
+# spare flop that the ECO takes for the new register gets that register's
+# name in the compared copy, since the checker pairs registers by name.
 foremast_gmf_eco_EQUIV_RTL = $(ECO_RTL)
 foremast_gmf_eco_EQUIV_STAGES = $(BUILD)/foremast_gmf_eco/1_synth_stages
 foremast_gmf_eco_EQUIV_RENAMED := spare_loader_0_flop0=u_reg_file.inject_written$$_DFF_P_
@@ -43,25 +43,27 @@ equiv_env = EQUIV_NAME=$(2) EQUIV_TOP=$($(1)_TOP) EQUIV_NETLIST=$(3) \
   EQUIV_CLOCKS='$($(1)_EQUIV_CLOCKS)' \
   EQUIV_CONSTANTS='$($(1)_EQUIV_CONSTANTS)' EQUIV_REMOVED='$(EQUIV_REMOVED)' EQUIV_RENAMED='$($(1)_EQUIV_RENAMED)' \
   EQUIV_WORK=$(EQUIV_DIR)/$(2) EQUIV_WALL=$(EQUIV_WALL) EQUIV_THREADS=$(FLOW_THREADS) \
-  EQUIV_SYNTH=$(SYNTH) EQUIV_CHECKER=$(EQUIV)
+  EQUIV_SYNTH=$(SYNTH) EQUIV_CHECKER=$(EQUIV)$(if $(PRODUCT_DEFINES), EQUIV_DEFINES='$(PRODUCT_DEFINES)')
 
-.PHONY: equiv equiv-gmf_bank equiv-foremast_gmf equiv-foremast_gmf_eco equiv-selftest
+EQUIV_TARGETS := $(addprefix equiv-,$(BANK_LEVEL) $(TOP_LEVEL) $(if $(FOREMAST_GMF_ECO),foremast_gmf_eco))
+.PHONY: equiv $(EQUIV_TARGETS) equiv-selftest
 
-equiv: equiv-gmf_bank equiv-foremast_gmf
+equiv: equiv-$(BANK_LEVEL) equiv-$(TOP_LEVEL)
 
-equiv-gmf_bank equiv-foremast_gmf equiv-foremast_gmf_eco: equiv-%:
+$(EQUIV_TARGETS): equiv-%: $(PRODUCT_APPLIED)
 	@$(call equiv_env,$*,$*,$(BUILD)/$*/$(EQUIV_STAGE).v) $(EQUIV_RUN)
 
 # Show that the check fails on a damaged partition
 # The first XNOR2 of the netlist becomes an XOR2 of the same drive, and the
 # target passes only when the checker finds the two unequal (exit 1).
-EQUIV_DAMAGED := $(EQUIV_DIR)/selftest/gmf_bank_damaged.v
+EQUIV_DAMAGED := $(EQUIV_DIR)/selftest/$(BANK_LEVEL)_damaged.v
+EQUIV_BANK_NETLIST := $(BUILD)/$(BANK_LEVEL)/$(EQUIV_STAGE).v
 equiv-selftest:
-	@test -s $(BUILD)/gmf_bank/$(EQUIV_STAGE).v || \
-	  { echo "equiv: FAIL selftest no netlist $(BUILD)/gmf_bank/$(EQUIV_STAGE).v"; exit 1; }
+	@test -s $(EQUIV_BANK_NETLIST) || \
+	  { echo "equiv: FAIL selftest no netlist $(EQUIV_BANK_NETLIST)"; exit 1; }
 	@mkdir -p $(dir $(EQUIV_DAMAGED))
-	@sed -E '0,/ XNOR2x([12])_ASAP7_75t_/s// XOR2x\1_ASAP7_75t_/' $(BUILD)/gmf_bank/$(EQUIV_STAGE).v > $(EQUIV_DAMAGED)
-	@changed=$$(diff $(BUILD)/gmf_bank/$(EQUIV_STAGE).v $(EQUIV_DAMAGED) | grep -c '^>'); \
-	  diff $(BUILD)/gmf_bank/$(EQUIV_STAGE).v $(EQUIV_DAMAGED) | grep '^[<>]' | sed 's/^/equiv: selftest /'; \
+	@sed -E '0,/ XNOR2x([12])_ASAP7_75t_/s// XOR2x\1_ASAP7_75t_/' $(EQUIV_BANK_NETLIST) > $(EQUIV_DAMAGED)
+	@changed=$$(diff $(EQUIV_BANK_NETLIST) $(EQUIV_DAMAGED) | grep -c '^>'); \
+	  diff $(EQUIV_BANK_NETLIST) $(EQUIV_DAMAGED) | grep '^[<>]' | sed 's/^/equiv: selftest /'; \
 	  test "$$changed" -eq 1 || { echo "equiv: FAIL selftest $$changed lines changed, not one"; exit 1; }
-	@$(call equiv_env,gmf_bank,selftest,$(EQUIV_DAMAGED)) EQUIV_EXPECT=unequal $(EQUIV_RUN)
+	@$(call equiv_env,$(BANK_LEVEL),selftest,$(EQUIV_DAMAGED)) EQUIV_EXPECT=unequal $(EQUIV_RUN)

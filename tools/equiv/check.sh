@@ -43,8 +43,12 @@ removed_args=()
 for port in $EQUIV_REMOVED; do
   removed_args+=(--remove-port "$port")
 done
-echo "equiv: $name reference from $(wc -w <<< "$EQUIV_RTL") RTL files"
-$EQUIV_SYNTH ref --top "$EQUIV_TOP" "${lib_args[@]}" "${removed_args[@]}" \
+define_args=()
+for define in ${EQUIV_DEFINES:-}; do
+  define_args+=(-D "$define")
+done
+echo "equiv: $name reference from $(wc -w <<< "$EQUIV_RTL") RTL files${EQUIV_DEFINES:+ with $EQUIV_DEFINES}"
+$EQUIV_SYNTH ref --top "$EQUIV_TOP" "${lib_args[@]}" "${removed_args[@]}" "${define_args[@]}" \
   --threads "$EQUIV_THREADS" --findings "$work/in/ref.findings" -o "$work/in/ref.v" $EQUIV_RTL \
   > "$work/out/ref.log" 2>&1 || { tail -n 20 "$work/out/ref.log"; fail "the reference was not written"; }
 if grep -q '^stop' "$work/in/ref.findings"; then
