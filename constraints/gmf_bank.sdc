@@ -57,8 +57,13 @@ set outside [at_mean_arrival clk]
 # Each group's minimum and maximum outside delay, in both modes, comes from
 # the budget table, which doc/integration.rst derives from the spine's
 # stations.
+# The four-set partition, whose row ports have ten bits, has its own.
 source constraints/gmf_bank_budgets.tcl
-dict for {group entry} [gmf_bank_budget_groups $mode] {
+set partition gmf_bank
+if {[llength [get_ports {req_rd_row[*]}]] == 10} {
+  set partition gmf_bank_n4
+}
+dict for {group entry} [gmf_bank_budget_groups $mode $partition] {
   lassign $entry direction patterns minimum maximum
   set ports [get_ports $patterns]
   if {$direction eq "input"} {

@@ -3,7 +3,7 @@
 # Each group gives its direction, its ports and its minimum and maximum
 # outside delay in ps, counted from the mean clock arrival at the
 # partition's registers. doc/integration.rst derives them.
-proc gmf_bank_budget_groups {mode} {
+proc gmf_bank_budget_groups {mode {partition gmf_bank}} {
   # Hold does not follow the period, so the shift mode takes the functional
   # minima. Its maxima are 2 ns, which the block's own ports have, except on
   # the scan ports: a chain enters and leaves the partition straight from
@@ -27,11 +27,20 @@ proc gmf_bank_budget_groups {mode} {
   # mean arrival, which a minimum of -10 ps and the partition's own 8 ps hold
   # uncertainty cover. The maximum budgets are the top's longest delivery at
   # SS with about 30 ps to spare, or those of the first floorplan where that
-  # is more: doc/integration.rst gives the figures.
+  # is more: doc/integration.rst gives the figures. The four-set partition
+  # takes the eight-bank figures where its top delivers within them, and
+  # the request and the write bus from its own top's delivery at SS (385
+  # and 501 ps, run n4-top-2) with 30 ps to spare.
+  set request_max 400
+  set write_bus_max 490
+  if {$partition eq "gmf_bank_n4"} {
+    set request_max 415
+    set write_bus_max 530
+  }
   return [dict create \
-    request       {input  {req_rd_valid req_rd_row[*]} 45 400} \
+    request       [list input  {req_rd_valid req_rd_row[*]} 45 $request_max] \
     write_valid   {input  {req_wr_valid} 60 360} \
-    write_bus     {input  {req_wr_row[*] req_wr_data[*] req_wr_inject[*]} 60 490} \
+    write_bus     [list input  {req_wr_row[*] req_wr_data[*] req_wr_inject[*]} 60 $write_bus_max] \
     reset         {input  {rst} 45 360} \
     scan_input    {input  {scan_in[*]} 0 440} \
     response      {output {rsp_data[*]} -10 490} \
@@ -44,8 +53,11 @@ proc gmf_bank_budget_groups {mode} {
 # The 650 ps cap to every flop and SRAM clock pin is shared between the
 # partition's own tree, the top's tree to the partition clock pins and 40 ps
 # for the clock-port offset of the partition's timing view. A four-set
-# partition is twice as tall, and its first tree reached 254.5 ps, so it
-# takes 270 ps and leaves the top 340 ps. doc/plan.rst derives both.
+# partition is twice as tall: its trees reached 251 to 255 ps, and the
+# derivative's top, balanced to their mean, reached its partition pins at
+# 310 to 358 ps, so the split is 260 and 365 ps, which leaves 25 ps for the
+# view's offset (14 ps in flat timing, run n4-top-1). doc/plan.rst derives
+# both.
 proc gmf_bank_insertion_split {partition} {
-  return [dict get {gmf_bank {250 360} gmf_bank_n4 {270 340}} $partition]
+  return [dict get {gmf_bank {250 360} gmf_bank_n4 {260 365}} $partition]
 }

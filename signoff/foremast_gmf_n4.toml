@@ -1,5 +1,5 @@
 # foremast_gmf_n4: implementation settings for sign-off
-include = ["signoff/foremast_gmf_n4.limits.toml", "signoff/foremast_gmf_common.toml"]
+include = ["signoff/foremast_gmf_n4.limits.toml", "signoff/foremast_gmf_n4_bumps.toml", "signoff/foremast_gmf_common.toml"]
 design = "designs/foremast_gmf_n4.json"
 patience = 3
 

@@ -11,7 +11,7 @@ gds = "build/gmf_bank_n4/6_final.gds"
 [[timing.port]]
 name = ["req_rd_*"]
 modes = ["func"]
-input_ns = [0.045, 0.40]
+input_ns = [0.045, 0.415]
 
 [[timing.port]]
 name = ["req_wr_valid"]
@@ -21,7 +21,7 @@ input_ns = [0.060, 0.36]
 [[timing.port]]
 name = ["req_wr_row*", "req_wr_data*", "req_wr_inject*"]
 modes = ["func"]
-input_ns = [0.060, 0.49]
+input_ns = [0.060, 0.53]
 
 [[timing.port]]
 name = ["rst"]
