@@ -46,6 +46,22 @@ set standing [lmap inst $standing {
   set inst
 }]
 flow_hook_repair_hold 7
+
+# Hold more at the SRAM inputs of the four-set partition
+# Sign-off's extraction reads the four-set partition's SRAM clock tree up
+# to 11 ps later at FF than the flow's does, so an SRAM write data pin that
+# the flow held at +12.6 ps missed by 1.4 ps in sign-off (run
+# n4-bank-signoff-1). Its SRAM clock pins take 12 ps more hold uncertainty
+# than the repair's margin for one more round of hold repair. A pin's
+# uncertainty stands over the clock's, which the repair raises by its
+# margin.
+set sram_hold_extra [dict get {gmf_bank 0 gmf_bank_n4 12} $flow_level]
+if {$sram_hold_extra} {
+  set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+  set_clock_uncertainty -hold [expr {$flow_hold_uncertainty + 7 + $sram_hold_extra}] $sram_clocks
+  flow_hook_repair_hold 7
+  unset_clock_uncertainty -hold $sram_clocks
+}
 flow_eco_close_rows $standing
 
 # Route the new and changed nets
