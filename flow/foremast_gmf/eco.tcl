@@ -167,6 +167,29 @@ foreach round {1 2 3 4} {
     set violations [top_route_knots $flow_reports/5_4_eco_drc.rpt]
   }
 }
+
+# Trade hold for setup on the port inputs that still miss
+# On the derivative's top a dispatch input kept three hold buffers on a
+# path that missed setup by 5.3 ps here and 1.5 ps in sign-off (run
+# n4p-top-1). Where setup misses after the rounds, the hold buffers on the
+# port input paths that miss come out while hold keeps 4 ps against the
+# flat reference, 8 ps early as in the repair above, and their nets are
+# routed again.
+if {[sta::worst_slack_cmd max] < 0} {
+  set standing [flow_eco_open_rows]
+  set_input_delay {*}$::outside_early -min -8 $clock_inputs
+  puts "eco: [top_trim_hold_buffers $clock_inputs 0 4] hold buffers taken out of port input paths that miss setup"
+  set_input_delay {*}$::outside_early -min 0 $clock_inputs
+  set standing [lmap inst $standing {
+    if {[catch {$inst getName}]} {
+      continue
+    }
+    set inst
+  }]
+  flow_eco_close_rows $standing 1
+  flow_eco_route M7 $::flow_pin_access
+  set violations [top_route_knots $flow_reports/5_4_eco_drc.rpt]
+}
 file delete $flow_dir/5_4_eco_routed.spef
 
 flow_eco_write $violations
