@@ -29,6 +29,7 @@ help:
 	@echo "make place-LEVEL   synthesis to placement of gmf_bank or foremast_gmf"
 	@echo "make signoff       every level from a clean build to sign-off, the checks and the hand-off"
 	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in BUILD/handoff"
+	@echo "PRODUCT=foremast_gmf_n4 with any of these builds the four-bank derivative"
 
 # Run the sign-off bench checks at both levels
 check-bench:

@@ -26,7 +26,9 @@ Item                Name
 =================== ==============================================================
 Top level           ``foremast_gmf`` (spine and partitions), ``signoff/foremast_gmf.toml``
 Partition           ``gmf_bank``, one abstract placed eight times, ``signoff/gmf_bank.toml``
-Sizing parameter    ``NUM_BANKS`` on ``foremast_gmf``, 8 in this release
+Derivative          ``foremast_gmf_n4`` with four ``gmf_bank_n4``, ``signoff/foremast_gmf_n4.toml``
+                    and ``signoff/gmf_bank_n4.toml``
+Sizing parameter    ``NUM_BANKS`` on the top, 8 or 4, from the define ``GMF_NUM_BANKS``
 Main clock          ``clk``, 714 ps (1.4 GHz)
 Register clock      ``reg_clk``, 2857 ps (350 MHz), asynchronous to ``clk``
 Functional mode     ``func``, both clocks at speed
@@ -38,8 +40,8 @@ Port prefixes       ``arr_`` array, ``wsd_`` descriptors, ``dsp_`` dispatch, ``m
 
 The limits in ``signoff/*.limits.toml`` use these names. The partition has
 only ``clk``, its synchronous reset ``rst``, scan ports and its request and
-response ports. ``NUM_BANKS`` accepts 4, 6 or 8, in mirrored pairs, and the
-cost of the smaller counts is given under Other bank counts.
+response ports. ``NUM_BANKS`` elaborates at 8 (``foremast_gmf``) and 4
+(the derivative ``foremast_gmf_n4``), as Four-bank derivative describes.
 
 Data organisation
 -----------------
@@ -644,7 +646,8 @@ Cells                    8,890 per partition and 35,681 in the spine at the firs
                          synthesis (estimates were 30,000 and 38,000)
 SLVT share               At most 32% of the cells at each level
 IR drop                  0.5% in the partition, 2.5% from bump to partition pin
-Clock insertion          360 ps top, 250 ps partition, 40 ps view offset
+Clock insertion          360 ps top, 250 ps partition, 40 ps view offset (four banks: 340,
+                         270 and 40 ps)
 Array port               250 ps outside, 444 ps left inside
 Descriptor port          320 ps outside, 374 ps left inside
 Dispatch, metadata       360 ps outside, 334 ps left inside
@@ -659,20 +662,126 @@ arrival. Each partition input is sampled by its input register and each
 output comes from a register, so each boundary path is one register stage
 split between a spine station and the partition.
 
-Other bank counts
------------------
+Four-bank derivative
+--------------------
 
-``NUM_BANKS`` accepts 4 to 8 banks in mirrored pairs, with deeper banks at
-the smaller counts. This release builds 8.
+``foremast_gmf_n4`` is a product of its own beside the eight-bank block:
+four copies of the partition ``gmf_bank_n4``, built from the same RTL,
+bench and scripts with ``NUM_BANKS`` = 4, and carrying revision 2 of the
+register file from ``eco/rtl.patch``. Build it with ``make
+PRODUCT=foremast_gmf_n4``. Every target of the statement of work holds for
+it, with the sustained throughput goal at the 0.75 slices a cycle that the
+statement of work accepts at four banks. The interface differences are in
+``interface.rst`` under Four-bank derivative. Six banks are not built,
+because they would need 768-row banks and a pair map modulo 3, and
+elaboration stops at any bank count but 4 and 8.
 
-With four banks each bank is 1,024 rows deep in four SRAM sets. The
-sustained throughput falls to 0.75 row slices per cycle, below the target,
-and the cell count by about 40%.
+Bank map and sets
+~~~~~~~~~~~~~~~~~
 
-With six banks each bank needs 1,024 rows, but chunk 3 fills only a third
-of rows 512 to 1023, so a third of each bank's rows go unused (120 SRAMs
-where about 90 would do). A derivative at six banks should change the map
-first.
+With ``NP`` = 2, half ``h`` of slice ``(s, j)`` lies in bank ``2h + p`` with
+``p = (s + j) mod 2``, at bank row ``(j div 2) * 512 + s``, which needs ten
+row bits. A bank has four sets of 256 rows (set = bank row div 256). Sets
+0 and 2 hold slots 0 to 255 and sets 1 and 3 slots 256 to 511, so a gather
+of one slot half and a dispatch into the other still never meet on one
+SRAM, and a slice is still one read in each bank of one pair. A partition
+holds sixteen ``fakeram_256x128`` and four ``fakeram_256x64``, and the
+block keeps 4 x 20 + 2 = 82 macros. Each lane passes two partition rows,
+each with a response station of its own, so the far station of the
+eight-bank lane is not built.
+
+Cells
+~~~~~
+
+The statement of work expects about 40% fewer cells than at eight banks.
+The first synthesis of both products from the same RTL gives 34% fewer.
+
+=================== ============================= =============================
+Level               Eight banks                   Four banks
+=================== ============================= =============================
+Partition           8,891 cells, 2,797 flops      9,541 cells, 2,801 flops
+Spine               35,971 cells                  32,245 cells, 11,869 flops
+Block               107,099 cells                 70,409 cells
+=================== ============================= =============================
+
+The partition grows by the two added sets' enables, address and write
+data fan-out and the four-way set select, and the spine loses half of its
+request and response stations, the far stations of the lanes and the
+write credits of four banks.
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The partition keeps the eight-bank arrangement, stretched to four sets:
+five SRAM columns four high (the check column of four ``fakeram_256x64``
+included), the logic strip along the spine edge, pins only on that edge
+and the clock pin at its middle. Each pair of sets takes one 172.8 um
+step, with the even set turned upside down so that the read data of both
+sets of the pair meet between them, so the height is 345.6 um. The SRAMs
+take 25,282 um2 (twice the eight-bank partition's 12,641). The eight-bank
+partition's routed layout needed 2,030 um2 of cells and taps at 61.8%,
+and the derivative's first synthesis is 204 um2 larger after the scan
+swap with twice the SRAM inputs (2,504) to hold-buffer, which gives about
+2,700 um2 and a core of about 45,100 um2 at 62%. Over the 345.06 um core
+height that is about 130.7 um, and the width is 130.896 um, 303 steps of
+the 0.432 um macro grid. The logic strip is then 17.3 um wide.
+
+The long hops of the partition are from the input register at edge 2 to
+the farthest set and from a set's outputs to the raw data register at
+edge 4, each up to about 170 um along the column and 115 um across it. At
+placement (run n4-bank-1) they met with 118 to 195 ps to spare into the
+SRAMs and 86 to 271 ps out of them, so no register had to move. The worst
+paths at placement were the decoder's flags and ``rsp_data`` (-29.5 ps),
+which the tree and route stages closed (+1.0 ps at the final layout).
+
+Block floorplan
+~~~~~~~~~~~~~~~
+
+Two partition rows of 345.6 um with one 5 um channel and the 1.08 um
+margins make the block 698.49 um tall. At 1.6:1 it is 436.75 um wide,
+which leaves a spine of 162.8 um between the two partition columns and
+their channels. The ports stay on the north and south edges as at eight
+banks, and the scripts count the partition copies and scan ports, so the
+scan chain order follows: chains 0 to 15 come from the partitions, 16 to
+23 are the spine's ``clk`` chains and 24 its ``reg_clk`` chain.
+
+Read pipeline
+~~~~~~~~~~~~~
+
+The nine edges stay for every bank. The spine's hops are shorter than at
+eight banks (the south row's pins are about 525 um from the north edge,
+against about 620 um), while the partition's are longer, as above. The
+response station of each row sits beside its own edge (edge 7), and the
+lane merge (edge 8) takes two rows.
+
+Clock tree
+~~~~~~~~~~
+
+The partition's tree spans twice the height. Its first tree reached
+254.5 ps at SS, over the 250 ps of the eight-bank split, so the split of
+the 650 ps cap is set again from the first trees and kept in the
+partition's constraints (``constraints/gmf_bank_budgets.tcl``).
+
+=================================================== =========== =========
+Part                                                Eight banks Four banks
+=================================================== =========== =========
+Top, ``clk`` pin to partition clock pins            360 ps      340 ps
+Partition, clock pin to flops and SRAM clock pins   250 ps      270 ps
+Clock-port offset of the partition's timing view    40 ps       40 ps
+=================================================== =========== =========
+
+The derivative's first top tree reached the partition clock pins at 310 to
+319 ps at SS.
+
+Budgets
+~~~~~~~
+
+SRAM power, IR drop shares, utilisation, channels, aspect, layers, SLVT
+share and spare cells are as at eight banks. The block holds 64
+``fakeram_256x128``, 16 ``fakeram_256x64`` and 2 ``fakeram7_256x32``
+at eight banks and half the partition SRAMs at four: 192 + 24 + 3 =
+219 mW. The partition's port budgets are derived from the derivative's
+top as at eight banks and kept in the partition's constraints.
 
 RTL freeze
 ----------

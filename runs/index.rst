@@ -117,6 +117,15 @@ rel13 (partition)         gmf_bank    sign-off  +40.3  0      +8.7   0        0 
 rel13 (top)               top         sign-off  +8.9   0      +7.6   0        0     9,341 um2
 rel13 (ECO top)           ECO top     sign-off  +7.6   0      +7.6   0        0     9,341 um2
 rel13 (flat, ECO)         flat (ECO)  final     +20.6  0      +5.9   \-       \-    \-
+n4-bank-1                 gmf_bank_n4 final     +1.0   0      +7.2   0        0     2,471 um2
+n4-top-1                  top_n4      ECO       -12.0  -359.8 +9.9   0        3     8,773 um2
+n4w-bank-1                gmf_bank_n4 ECO       -158.5 -338.6 +9.2   0        \-    2,409 um2
+n4w-bank-2                gmf_bank_n4 final     +12.7  0      +7.5   0        0     2,427 um2
+n4-top-2                  top_n4      final     -1.7   -1.7   +6.5   0        0     8,407 um2
+n4-top-3                  top_n4      final     +1.8   0      +8.7   0        0     8,489 um2
+n4-bank-signoff-1         gmf_bank_n4 sign-off  +29.7  0      -1.4   0        0     2,227 um2
+n4-checks-1               flat (n4)   final     +18.6  0      +6.3   \-       \-    \-
+n4p-bank-signoff-2        gmf_bank_n4 sign-off  +30.0  0      +6.2   0        0     2,245 um2
 ========================= =========== ========= ====== ====== ====== ======== ===== ===========
 
 The runs from top-checks-3 to top-checks-4 are no whole ``make
@@ -305,6 +314,12 @@ and the ECO's with sign-off's SPEF and the func SDC, which print the
 mean clk arrival and the register that the port budgets count from
 (``eco.rst``, Sign-off); their slack is their own, not sign-off's.
 
+The n4-* runs are the four-bank derivative's in the working build, and
+n4w-* and n4p-* its runs in scratch trees of the same commits
+(``derivative.rst``). Level top_n4 is ``foremast_gmf_n4``. Run
+n4-checks-1 is the project's checks on run n4-top-3's layouts with the
+flow's extraction.
+
 Records
 -------
 
@@ -316,3 +331,6 @@ Records
   62%, from release 1.0.1 to release 1.1
 - ``spares.rst``: spare cells at both levels, release 1.2
 - ``eco.rst``: the change in metal alone, release 1.3
+- ``bench_banks.rst``: the benches for four and eight banks, and the
+  eight-bank logs before and after
+- ``derivative.rst``: the four-bank derivative, release 2.0

@@ -11,7 +11,7 @@ import pya
 width = int(globals().get("width", "800"))
 text_size = float(globals().get("text_size", "3"))
 block_defs = globals().get("blocks", "").split()
-macro_patterns = ["gmf_bank", "fakeram*"]
+macro_patterns = ["gmf_bank*", "fakeram*"]
 filler_patterns = ["FILLER*", "DECAP*", "TAPCELL*"]
 signal_layers = ["M2", "M3", "M4", "M5", "M6", "M7"]
 
