@@ -45,6 +45,29 @@ foremast_gmf_eco,setup_slack_ns,0.007582
 foremast_gmf_eco,synth_cells,35404
 foremast_gmf_eco,timed_endpoints,63064
 foremast_gmf_eco,wire_length_um,2.0995e+06
+foremast_gmf_n4,bench_beats_per_cycle,1
+foremast_gmf_n4,bench_full512_dispatch_beats_per_cycle,0.9394
+foremast_gmf_n4,bench_nopad_beats_per_cycle,1
+foremast_gmf_n4,bench_nopad_padded_beats,0
+foremast_gmf_n4,bench_nopad_slices_per_cycle,1
+foremast_gmf_n4,bench_padded_beats,0
+foremast_gmf_n4,bench_random64_beats_per_cycle,1
+foremast_gmf_n4,bench_random64_padded_beats,44544
+foremast_gmf_n4,bench_random64_slices_per_cycle,0.2689
+foremast_gmf_n4,bench_slices_per_cycle,1
+foremast_gmf_n4,cell_area_um2,7884.53
+foremast_gmf_n4,core_area_um2,114498
+foremast_gmf_n4,die_area_um2,305067
+foremast_gmf_n4,excepted_endpoints,220
+foremast_gmf_n4,exceptions,28
+foremast_gmf_n4,hold_slack_ns,0.003854
+foremast_gmf_n4,max_delays_ns,8.571
+foremast_gmf_n4,period_ns,0.714
+foremast_gmf_n4,power_mw,881.161
+foremast_gmf_n4,setup_slack_ns,0.005155
+foremast_gmf_n4,synth_cells,32220
+foremast_gmf_n4,timed_endpoints,54350
+foremast_gmf_n4,wire_length_um,1.35467e+06
 gmf_bank,cell_area_um2,1925.22
 gmf_bank,core_area_um2,20576.1
 gmf_bank,die_area_um2,23813.2
@@ -57,3 +80,15 @@ gmf_bank,setup_slack_ns,0.040346
 gmf_bank,synth_cells,8890
 gmf_bank,timed_endpoints,14762
 gmf_bank,wire_length_um,279364
+gmf_bank_n4,cell_area_um2,2245.23
+gmf_bank_n4,core_area_um2,38533.5
+gmf_bank_n4,die_area_um2,44939.1
+gmf_bank_n4,excepted_endpoints,0
+gmf_bank_n4,exceptions,2
+gmf_bank_n4,hold_slack_ns,0.006223
+gmf_bank_n4,period_ns,0.714
+gmf_bank_n4,power_mw,205.375
+gmf_bank_n4,setup_slack_ns,0.029984
+gmf_bank_n4,synth_cells,9541
+gmf_bank_n4,timed_endpoints,17278
+gmf_bank_n4,wire_length_um,523503
