@@ -559,7 +559,11 @@ recorded run shows its fix.
        at release 2.0.
      - ``signoff run --only lock,design,bench`` at all five levels; the
        log comparison in ``runs/bench_banks.rst``
-     - Open
+     - Closed. The logs of all 30 eight-bank runs match line for line
+       before and after, on release 1.2's RTL and on the patched copy;
+       design and bench pass at every level, and both derivative levels
+       sign off with their own benches (runs n4p-record-bank and
+       n4p-record-top). The bench's lock is the specification owner's.
    * - D2
      - At four banks the tenth row bit pushed the fields of
        ``ECC_LAST_ERROR`` up one place and cut off the valid bit (slot 7,
@@ -577,7 +581,9 @@ recorded run shows its fix.
      - At four banks, the ``ecc`` run with errors in chunks 2 and 3 of
        both halves; the partition's collide, upset and workload runs over
        sets 2 and 3
-     - Open
+     - Closed. Those runs pass at four banks, the partition's coverage is
+       100% of lines and branches and its mutants pass sign-off's bars
+       (run n4p-record-bank).
    * - D3
      - ``eco/bench.patch`` replaced the bench's ID line with an
        eight-bank constant. Once that line takes the bank count, the hunk
@@ -590,7 +596,10 @@ recorded run shows its fix.
        1.3's digests do not depend on the bench.
      - CI's ECO source, bench and mutant steps at eight banks; the
        derivative's ``regs`` and ``reset_reg`` runs reading 0x474D0204
-     - Open
+     - Closed. ``make eco-source`` applies the rebased patch, the ECO
+       level's 12 runs pass with their logs unchanged, the derivative's
+       runs read 0x474D0204, and a clean build of commit d15eabc equals
+       both releases' digests (run v8-2).
 
 The first pass also held these points on paper, and the runs have since
 checked them. The bank map is free of conflicts at eight, six and four

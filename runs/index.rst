@@ -126,6 +126,12 @@ n4-top-3                  top_n4      final     +1.8   0      +8.7   0        0 
 n4-bank-signoff-1         gmf_bank_n4 sign-off  +29.7  0      -1.4   0        0     2,227 um2
 n4-checks-1               flat (n4)   final     +18.6  0      +6.3   \-       \-    \-
 n4p-bank-signoff-2        gmf_bank_n4 sign-off  +30.0  0      +6.2   0        0     2,245 um2
+n4p-top-1                 top_n4      final     -5.3   -5.3   +6.1   0        0     8,278 um2
+n4p-top-1 (sign-off)      top_n4      slack     -1.5   -1.5   \-     \-       \-    \-
+n4p-top-2                 top_n4      final     +1.7   0      +6.1   0        0     8,278 um2
+n4p-top-2 (sign-off)      top_n4      slack     +5.2   0      +3.9   \-       \-    \-
+n4p-record-bank           gmf_bank_n4 sign-off  +30.0  0      +6.2   0        0     2,245 um2
+n4p-record-top            top_n4      sign-off  +5.2   0      +3.9   0        0     7,885 um2
 ========================= =========== ========= ====== ====== ====== ======== ===== ===========
 
 The runs from top-checks-3 to top-checks-4 are no whole ``make
@@ -318,7 +324,12 @@ The n4-* runs are the four-bank derivative's in the working build, and
 n4w-* and n4p-* its runs in scratch trees of the same commits
 (``derivative.rst``). Level top_n4 is ``foremast_gmf_n4``. Run
 n4-checks-1 is the project's checks on run n4-top-3's layouts with the
-flow's extraction.
+flow's extraction. Runs n4p-record-bank and n4p-record-top are
+``signoff run --record`` at the two derivative levels on the layouts of
+commit d15eabc in a scratch tree (both SIGNOFF PASS), whose figures
+release 2.0's record checks compare with. Runs v8-1 and v8-2 are clean
+eight-bank builds of commits 24a9ec6 and d15eabc in a scratch tree, both
+equal to ``release_1.2.sha256`` and ``release_1.3.sha256``.
 
 Records
 -------

@@ -93,19 +93,22 @@ step early_foremast_gmf signoff run signoff/foremast_gmf.toml --early build/fore
 step early_foremast_gmf_eco signoff run signoff/foremast_gmf_eco.toml --early build/foremast_gmf/4_place.def -j "$jobs" --out build/ci/early_foremast_gmf_eco
 
 # Four-bank derivative
-# Its levels come from make. Both are built through detailed routing, the
-# top on the partition's views written after the repair.
+# Its levels come from make. Both are built to their final layouts, whose
+# netlists the equivalence checker then proves equal to the RTL.
 derivative=foremast_gmf_n4
 read -r bank top _ < <(make -s --no-print-directory PRODUCT=$derivative product-levels)
 echo "ci: derivative $derivative, levels $bank and $top"
 for level in "$bank" "$top"; do
-  listed_step "bench_$level" "$level:bench" signoff run "signoff/$level.toml" --only lock,design,bench -j "$jobs" \
+  step "bench_$level" signoff run "signoff/$level.toml" --only lock,design,bench -j "$jobs" \
     --out "build/ci/signoff_bench_$level"
+  step "mutants_$level" signoff run "signoff/$level.toml" --only coverage,mutants -j "$jobs" \
+    --out "build/ci/signoff_mutants_$level"
 done
-step "flow_$bank" make PRODUCT=$derivative "route-$bank"
-step "flow_$top" make PRODUCT=$derivative "route-$top"
+step "flow_$bank" make PRODUCT=$derivative "finish-$bank" "views-$bank"
+step "flow_$top" make PRODUCT=$derivative "finish-$top"
+step "equiv_$derivative" make PRODUCT=$derivative equiv
 for level in "$bank" "$top"; do
-  step "floorplan_$level" make PRODUCT=$derivative "check-floorplan-$level" CHECK_STAGE=5_3_route
+  step "floorplan_$level" make PRODUCT=$derivative "check-floorplan-$level" CHECK_STAGE=6_final
 done
 for level in "$bank" "$top"; do
   step "early_$level" signoff run "signoff/$level.toml" --early "build/$level/4_place.def" -j "$jobs" --out "build/ci/early_$level"

@@ -1,12 +1,5 @@
 // Reset X bench
 
-`ifndef GMF_TB_BANKS
-`define GMF_TB_BANKS 8
-`endif
-`ifndef GMF_TB_DUT
-`define GMF_TB_DUT foremast_gmf
-`endif
-
 module reset_x_tb;
   timeunit 1ns;
   timeprecision 1ps;

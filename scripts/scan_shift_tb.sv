@@ -1,12 +1,5 @@
 // Scan shift bench
 
-`ifndef GMF_TB_BANKS
-`define GMF_TB_BANKS 8
-`endif
-`ifndef GMF_TB_DUT
-`define GMF_TB_DUT foremast_gmf
-`endif
-
 module scan_shift_tb;
   timeunit 1ns;
   timeprecision 1ps;

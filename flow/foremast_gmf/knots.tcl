@@ -10,6 +10,30 @@ proc route_fault_boxes {text} {
   return $boxes
 }
 
+# List the cells within 2 um of each fault in a router report, once each
+proc route_fault_neighbours {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set found [dict create]
+  foreach {match x0 y0 x1 y1} [route_fault_boxes $text] {
+    set west [expr {($x0 - 2) * $dbu}]
+    set south [expr {($y0 - 2) * $dbu}]
+    set east [expr {($x1 + 2) * $dbu}]
+    set north [expr {($y1 + 2) * $dbu}]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMax] < $west || [$box xMin] > $east || [$box yMax] < $south || [$box yMin] > $north} {
+        continue
+      }
+      dict set found [$inst getName] $inst
+    }
+  }
+  return [dict values $found]
+}
+
 # Count the faults in a report of the router and, where there are any, route
 # the nets round them again: every net of a cell within 2 um of a fault
 # loses its wires, and another call routes them anew with another seed, up
@@ -17,34 +41,19 @@ proc route_fault_boxes {text} {
 # ingress cells through 40 rounds. Returns the faults that are left.
 proc top_route_knots {report} {
   set violations [flow_route_violations $report]
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   foreach seed {2 3 4} {
     if {!$violations} {
       break
     }
     puts "route: $violations router violations left, routing the nets round them with seed $seed"
-    set channel [open $report]
-    set text [read $channel]
-    close $channel
 
     # Collect the nets round each fault
     set nets {}
-    foreach {match x0 y0 x1 y1} [route_fault_boxes $text] {
-      set west [expr {($x0 - 2) * $dbu}]
-      set south [expr {($y0 - 2) * $dbu}]
-      set east [expr {($x1 + 2) * $dbu}]
-      set north [expr {($y1 + 2) * $dbu}]
-      foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        if {[$box xMax] < $west || [$box xMin] > $east || [$box yMax] < $south || [$box yMin] > $north} {
-          continue
-        }
-        foreach term [$inst getITerms] {
-          set net [$term getNet]
-          if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] $net
-          }
+    foreach inst [route_fault_neighbours $report] {
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
         }
       }
     }
@@ -68,35 +77,22 @@ proc top_route_knots {report} {
   # each side and are legalised again, and their nets are routed anew.
   if {$violations} {
     puts "route: $violations router violations left, moving the cells round them apart"
-    set channel [open $report]
-    set text [read $channel]
-    close $channel
     set cells {}
     set nets {}
-    foreach {match x0 y0 x1 y1} [route_fault_boxes $text] {
-      set west [expr {($x0 - 2) * $dbu}]
-      set south [expr {($y0 - 2) * $dbu}]
-      set east [expr {($x1 + 2) * $dbu}]
-      set north [expr {($y1 + 2) * $dbu}]
-      foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        if {[$box xMax] < $west || [$box xMin] > $east || [$box yMax] < $south || [$box yMin] > $north} {
-          continue
-        }
-        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
-          continue
-        }
+    foreach inst [route_fault_neighbours $report] {
+      if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
 
-        # Pad the buffers that repair added, whose plain names the timer
-        # takes as they are; the registers among them stay as placed
-        if {[regexp {^[A-Za-z_]+[0-9]+$} [$inst getName]]} {
-          dict set cells [$inst getName] 1
-        }
-        foreach term [$inst getITerms] {
-          set net [$term getNet]
-          if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] $net
-          }
+      # Pad the buffers that repair added, whose plain names the timer
+      # takes as they are; the registers among them stay as placed
+      if {[regexp {^[A-Za-z_]+[0-9]+$} [$inst getName]]} {
+        dict set cells [$inst getName] 1
+      }
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
         }
       }
     }

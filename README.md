@@ -7,7 +7,9 @@ expert-sorted index list, and streams 1024-bit row slices to the array in
 32-row tiles, one per cycle, with a weight-switch descriptor ahead of each
 change of expert. It is built in ASAP7 at 1.4 GHz as a top level
 (`foremast_gmf`, the spine) and one hardened partition (`gmf_bank`, ten
-SRAMs) placed eight times.
+SRAMs) placed eight times. A four-bank derivative, `foremast_gmf_n4`, is
+built from the same RTL, bench and scripts with `make
+PRODUCT=foremast_gmf_n4` (see Four-bank derivative below).
 
 ![foremast_gmf routed: eight gmf_bank partitions (R0 east, MY west) beside the spine, SRAMs blue, standard cells orange](runs/foremast_gmf.png) ![gmf_bank routed: logic strip at the spine edge, check and data SRAM columns](runs/gmf_bank.png)
 
@@ -102,8 +104,9 @@ Weak points that pass but are recorded:
 
 **RTL freeze.** The RTL is frozen at commit 37f75a3. A later RTL change
 must give its reason from a report, a review item or a failing test. The
-sizing parameter `NUM_BANKS` elaborates only at 8 in this release. The
-outlines are:
+sizing parameter `NUM_BANKS` elaborates at 8 and at 4 (the derivative);
+elaborated for eight banks the RTL gives release 1.2's netlists byte for
+byte. The eight-bank outlines are:
 
 | Level | Outline | Die area | Limit |
 |---|---|---|---|
@@ -114,6 +117,32 @@ The partition was narrowed from 142.128 um to 139.536 um when its
 derived port budgets took 1,700 cells out of it (`runs/closure.rst`),
 and to 137.808 um in release 1.1 once the hold buffers that the routed
 layout did not need were taken out (`runs/recovery.rst`).
+
+## Four-bank derivative
+
+`foremast_gmf_n4` holds the same 512-token panel in four partitions
+`gmf_bank_n4` of 1,024 rows (four SRAM sets, twenty SRAMs each), two on
+each side of the spine, and carries revision 2 of the register file (ID
+0x474D0204). It is a product of its own beside the eight-bank block, for
+a slice that can give up sustained throughput (the statement of work
+accepts 0.75 slices a cycle at four banks) for about a third fewer cells.
+The same RTL, elaborated with the define `GMF_N4`, gives it, and the same
+bench, model and scripts build and check it; the eight-bank block still
+rebuilds releases 1.2 and 1.3 byte for byte. `doc/plan.rst` (Four-bank
+derivative) derives its floorplan and budgets, `doc/interface.rst` lists
+what differs at its ports and registers, and `runs/derivative.rst`
+records its runs.
+
+![foremast_gmf_n4 routed: four gmf_bank_n4 partitions (R0 east, MY west) beside the spine](runs/foremast_gmf_n4.png)
+
+Build it with `PRODUCT=foremast_gmf_n4` on any target:
+`make signoff PRODUCT=foremast_gmf_n4 SIGNOFF_RELEASE=1` builds both of
+its levels from RTL, signs them off with the release bars, runs the
+project's checks on them and writes their hand-off views (GDS, LEF,
+Liberty, netlist, SPEF, SDC, pin order and port budgets) into
+`build/handoff/gmf_bank_n4` and `build/handoff/foremast_gmf_n4`.
+
+RELEASE20_TABLE
 
 ## Targets and results
 
@@ -154,7 +183,7 @@ The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's bench, coverage and mutant checks at each level (the ECO's on the patched copy), the flow of both levels and the ECO to GDS, equivalence of the final netlists with the RTL and its selftest, the floorplan checks on the routed layouts with their selftest, and the early sign-off |
+| `make ci` | The test command: sign-off's bench, coverage and mutant checks at each level (the ECO's on the patched copy), the flow of both levels and the ECO to GDS, equivalence of the final netlists with the RTL and its selftest, the floorplan checks on the routed layouts with their selftest, and the early sign-off; then the same for the derivative's two levels, built to their final layouts |
 | `make gds-gmf_bank views-gmf_bank` | The partition from RTL to GDS and its views for the top |
 | `make gds-foremast_gmf` | The top from RTL to the merged GDS |
 | `make equiv` | Equivalence of each level's final netlist with its RTL |
@@ -165,6 +194,8 @@ The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make signoff`, `make handoff` | Both levels from RTL through their whole sign-off runs and the checks above, then the ECO of release 1.3 on the top, its sign-off run and the checks on the patched layout, and the hand-off views in `build/handoff/`, with a verdict for each; `SIGNOFF_RELEASE=1` runs every level with the release bars, and `SIGNOFF_RECORD=1` (not with it) has each level's run write `runs/signoff.csv`. `make handoff` writes the views alone. |
 | `make eco-source synth-foremast_gmf_eco gds-foremast_gmf_eco` | Release 1.3: the patched copy of the RTL and bench, its reference netlist, and the change made in metal on release 1.2's top, checked first against `runs/release_1.2.sha256` (`make eco-check-base`) |
 | `make release-digests RELEASE=1.2` or `RELEASE=1.3` | A release's digests from the current build: 1.2 both levels, 1.3 the partition (held to 1.2's) and the ECO's top |
+| `make PRODUCT=foremast_gmf_n4 TARGET` | Any target above for the four-bank derivative, whose levels are `gmf_bank_n4` and `foremast_gmf_n4` (for example `make PRODUCT=foremast_gmf_n4 signoff SIGNOFF_RELEASE=1`); it has no ECO level |
+| `make release-digests PRODUCT=foremast_gmf_n4 RELEASE=2.0` | Release 2.0's digests of both derivative levels' final DEF, netlist and GDS |
 | `make census-LEVEL` | The level's hold buffers by the class of endpoint that they hold, with their area, power share and the clock arrival difference behind each class |
 
 Stages rerun when the content of their inputs changes. Build output goes
@@ -178,5 +209,5 @@ to `build/`.
 - `doc/integration.rst`: placement, clocks, resets, power, port budgets and the hand-off views
 - `doc/pins/`: the pin order of each level, written by `scripts/pin_order.tcl`
 - `doc/design_review.rst`: the review table
-- `runs/index.rst`: the runs and their records, `runs/spares.rst` (release 1.2) and `runs/eco.rst` (release 1.3)
+- `runs/index.rst`: the runs and their records, `runs/spares.rst` (release 1.2), `runs/eco.rst` (release 1.3), `runs/bench_banks.rst` and `runs/derivative.rst` (release 2.0)
 - `eco/`: release 1.3's change, as patches of the RTL and the bench
