@@ -108,5 +108,43 @@ spare, and the eight-bank figures elsewhere.
 Release 2.0
 -----------
 
-Release 2.0's figures are in the README's targets table beside release
-1.3's, each with its run.
+Runs n4p-record-bank and n4p-record-top recorded the figures of commit
+d15eabc's layouts (both SIGNOFF PASS). Run rel20 is ``make signoff
+PRODUCT=foremast_gmf_n4 SIGNOFF_RELEASE=1`` on a clean checkout of commit
+616442a, which differs from d15eabc only in records. Its layouts equal
+the recorded ones byte for byte, and it took 59 minutes::
+
+    signoff: done  gmf_bank_n4 (338 s): SIGNOFF PASS gmf_bank_n4: 28 passed
+    signoff: done  foremast_gmf_n4 (2389 s): SIGNOFF PASS foremast_gmf_n4: 30 passed
+    budgets: FAIL  func SS 1 of 36 groups outside the partition's budgets
+    g_bank[0].u_bank  request  208.7  45  449.0  415  429.3  501.4 FAIL
+    signoff: FAIL  1 of 14 levels and steps did not pass
+
+Every other project check passed, and the hand-off views were written.
+The request budget of 415 ps was taken from run n4-top-2's delivery
+(385 ps); the rebuilt top's tree reaches ``g_bank[0]`` later, and it
+delivers 449.0 ps. The write bus arrives at 524.5 ps against 530. So
+release 2.0 is not signed off, and the miss stands in ``signoff/pending``.
+The next run takes the budgets from rel20's top (request 480 ps, write
+bus 555 ps, with 30 ps to spare), rebuilds both levels, records them and
+releases again. What was not done in this run: no ``make signoff`` of the
+eight-bank product (its layouts are held to the digests by runs v8-2 and
+CI instead).
+
+================================ ========================= =========================
+Figure                           Release 1.3 (rel13)       Release 2.0 candidate (rel20)
+================================ ========================= =========================
+Banks, SRAMs                     8, 82                     4, 82
+Cells at synthesis               107,099                   70,409
+Partition outline                137.808 x 172.8 um        130.032 x 345.6 um
+Block outline                    442.8 x 708.48 um         436.752 x 698.49 um
+Partition utilisation            61.8%                     61.9%
+Partition setup / hold           +40.3 / +8.7 ps           +30.0 / +6.2 ps
+Top setup / hold (sign-off)      +7.6 / +7.6 ps (ECO top)  +5.2 / +3.9 ps
+Flat func SS setup, FF hold      +20.6 / +5.9 ps           +7.7 / +3.9 ps
+Insertion, largest               597 ps                    537.7 ps
+IR drop, partition / top         0.34% / 1.77%             0.38% / 1.56%
+SLVT, partition / top            8.6% / 14.3%              19.2% / 6.6%
+Throughput (workload)            1.00                      1.00
+Port budgets delivered           all 72 groups             35 of 36 at func SS
+================================ ========================= =========================

@@ -30,6 +30,7 @@ own out folder; `runs/signoff.csv` holds their figures.
 | 1.1 | 1fac405 | rel10 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS (rel10) | SIGNOFF PASS (rel10) | all pass | record-10-bank, record-10-top (SIGNOFF PASS, on the build of 07dc6c1, whose layouts equal 1fac405's) | yes |
 | 1.2 | eed84c0 | rel12 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS (rel12) | SIGNOFF PASS (rel12) | all pass | record-12-bank (SIGNOFF PASS), record-12-top (placement, routing, power, slack, size, constrained and exceptions; its routing check was killed for memory, see `runs/index.rst`) | yes |
 | 1.3 (metal-only change of 1.2) | 6c69282 | rel13 | SIGNOFF PASS, 29 checks (release 1.2's layout) | release 1.2's top SIGNOFF PASS, 30 checks; the ECO's top `foremast_gmf_eco` SIGNOFF PASS, 32 checks | SIGNOFF PASS (rel13) | SIGNOFF PASS (rel13), both the base and the ECO's top | all pass, on release 1.2's layouts and on the patched top | eco-signoff-2 (the ECO level's figures, on a build whose ECO layout equals rel13's byte for byte); rel13's record checks compare with them | yes |
+| 2.0 (four-bank derivative `foremast_gmf_n4`) | 616442a | rel20 | `gmf_bank_n4` SIGNOFF PASS, 28 checks | `foremast_gmf_n4` SIGNOFF PASS, 30 checks | SIGNOFF PASS (rel20) | SIGNOFF PASS (rel20) | budget check FAIL (1 of 36 groups at func SS, listed), the rest pass | n4p-record-bank, n4p-record-top (SIGNOFF PASS, on a build whose layouts equal rel20's byte for byte); rel20's record checks compare with them | no |
 
 Release 1.2 adds spare cell groups to both levels (`runs/spares.rst`),
 and release 1.3 makes one functional change in metal alone on release
@@ -142,7 +143,51 @@ project's checks on them and writes their hand-off views (GDS, LEF,
 Liberty, netlist, SPEF, SDC, pin order and port budgets) into
 `build/handoff/gmf_bank_n4` and `build/handoff/foremast_gmf_n4`.
 
-RELEASE20_TABLE
+Release 2.0 is not signed off yet. Its run rel20, `make signoff
+PRODUCT=foremast_gmf_n4 SIGNOFF_RELEASE=1` on a clean checkout of commit
+616442a (59 minutes), gave SIGNOFF PASS at both levels with the release
+bars and their record checks, wrote the hand-off views and
+`runs/release_2.0.sha256`, and passed every project check but one: the
+top delivers the request group of `g_bank[0]` at 449.0 ps against the
+partition's 415 ps budget at func SS (`signoff/pending`). The budget came
+from an earlier top's delivery (385 ps, run n4-top-2), and the rebuilt
+top's tree reaches that copy later. The fix is to take the request and
+write bus budgets from rel20's top (449 and 525 ps, with 30 ps to spare)
+and release again.
+
+| Target (four-bank derivative) | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Sustained throughput, slices per cycle | at least 0.75 | 1.00 (workload run); sign-off's goal check passes | rel20, 616442a |
+| Main clock, SS 0.63 V 100 C, 5% OCV | 714 ps | partition +30.0 ps setup at SS, +6.2 ps hold at FF; top +5.2 ps, +3.9 ps (sign-off, with the release bars) | rel20, 616442a |
+| Flat timing, both levels with each copy's parasitics | no negative slack | func SS setup +7.7 ps, hold +14.2 ps; func FF hold +3.9 ps; shift SS setup +544.4 ps; shift FF hold +3.9 ps | rel20, 616442a |
+| Partition port budgets delivered by the top | every group | 35 of 36 groups at func SS (request of `g_bank[0]`: 449.0 ps against 415 ps, listed), all 36 at func FF and in shift at SS and FF | rel20, 616442a |
+| Insertion delay, both levels | at most 650 ps | 486.5 to 522.0 ps at partition flops and SRAMs, 492.2 to 537.7 ps at spine flops; partition share 194.8 to 226.8 ps (260), top to partition pins 291.5 to 295.5 ps (365) | rel20, 616442a |
+| Partition utilisation | 62% (at most 62.0%, above 61.7%) | 61.9% routed with the spare cells, 130.032 um wide | rel20, 616442a |
+| Channels between partitions | at most 10 um | 4.99 um | rel20, 616442a |
+| Block aspect | about 1.6:1, taller than wide | 436.752 x 698.49 um, 1.60 | rel20, 616442a |
+| Layers | partition M1-M6, spine to M7, M8 and M9 supply only | floorplan check and sign-off's routing check pass at both levels | rel20, 616442a |
+| SLVT share | at most 32% per level | partition 19.2%, top 6.6% | rel20, 616442a |
+| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.38% on VDD, 0.33% on VSS; top 1.11% on VDD, 1.56% on VSS | rel20, 616442a |
+| Every bank's read at the array port | 9 cycles after issue | 9 cycles, all four banks, flat routed netlist | rel20, 616442a |
+| Scan shift | every chain | all 25 chains shift with their traced length, flat routed netlist | rel20, 616442a |
+| Four-state reset | no unknown control output | none, RTL and flat routed netlist | rel20, 616442a |
+| Equivalence with the RTL | every final netlist | sign-off's equiv and rtl checks pass at both levels; the equivalence checker proves both final netlists (CI step `equiv_foremast_gmf_n4`) | rel20, 616442a; CI of 6486012 |
+| Coverage, 90% of lines and branches | both levels, each by its own bench | partition 100% lines, 100% branches; top 99.8% lines, 98.6% branches | rel20, 616442a |
+| Mutants | 85% | partition 30 of 30, control 20 of 20; top 29 of 30, control 19 of 20 | rel20, 616442a |
+| DRC | no judged marker | none at either level (258 rules) | rel20, 616442a |
+| Spare cells | as in release 1.2 | partition 148 (1.0%), top 594 (1.2%) | rel20, 616442a |
+
+Weak points of the derivative that pass but are recorded: the top's
+setup margin at SS is +5.2 ps and its hold at FF +3.9 ps in sign-off,
+and flat hold at FF +3.9 ps, all thinner than the eight-bank block's; the
+top's insertion to the partition pins moved between 256 and 358 ps from
+build to build (runs n4-top-1 to n4-top-3, n4p-top-2), because the tree
+balances the spine to the partitions' mean arrival; the four-set
+partition's SRAM inputs need 12 ps more hold in the flow than sign-off's
+extraction shows it; CI now takes about 45 minutes with the derivative,
+over its 30-minute aim; the derivative's top pin order is not kept in
+`doc/pins/`; and two top mutants survive (a clock gate's test enable and
+`head_free` stuck at 1, which the partition's bench catches).
 
 ## Targets and results
 
