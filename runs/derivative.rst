@@ -125,9 +125,19 @@ The request budget of 415 ps was taken from run n4-top-2's delivery
 (385 ps); the rebuilt top's tree reaches ``g_bank[0]`` later, and it
 delivers 449.0 ps. The write bus arrives at 524.5 ps against 530. So
 release 2.0 is not signed off, and the miss stands in ``signoff/pending``.
-The next run takes the budgets from rel20's top (request 480 ps, write
-bus 555 ps, with 30 ps to spare), rebuilds both levels, records them and
-releases again. What was not done in this run: no ``make signoff`` of the
+A trial with the budgets taken from rel20's top (request 480 ps, write
+bus 555 ps, with 30 ps to spare; run fix-1, scratch tree, flow's
+extraction) delivered both, with the partition at +28.0 ps and the top at
++10.8 ps in the flow, but its rebuilt top then held the response of
+``g_bank[2]`` only to -18.0 ps against the -10 ps minimum at SS::
+
+    g_bank[2].u_bank  response  -18.0  -10  91.8  490  411.3  481.6 FAIL
+
+Each rebuild of the partition moves the top's tree (its insertion to the
+partition pins came out between 256 and 358 ps), so budgets taken from
+one top do not hold for the next. The next step is to hold the top's
+clock arrival at the partition pins to a target before the budgets are
+derived again; run fix-1's settings were not committed. What was not done in this run: no ``make signoff`` of the
 eight-bank product (its layouts are held to the digests by runs v8-2 and
 CI instead).
 

@@ -132,6 +132,11 @@ n4p-top-2                 top_n4      final     +1.7   0      +6.1   0        0 
 n4p-top-2 (sign-off)      top_n4      slack     +5.2   0      +3.9   \-       \-    \-
 n4p-record-bank           gmf_bank_n4 sign-off  +30.0  0      +6.2   0        0     2,245 um2
 n4p-record-top            top_n4      sign-off  +5.2   0      +3.9   0        0     7,885 um2
+rel20 (partition)         gmf_bank_n4 sign-off  +30.0  0      +6.2   0        0     2,245 um2
+rel20 (top)               top_n4      sign-off  +5.2   0      +3.9   0        0     7,885 um2
+rel20 (flat)              flat (n4)   final     +7.7   0      +3.9   \-       \-    \-
+fix-1 (partition)         gmf_bank_n4 final     +28.0  0      +4.1   0        0     2,485 um2
+fix-1 (top)               top_n4      final     +10.8  0      +8.2   0        0     8,501 um2
 ========================= =========== ========= ====== ====== ====== ======== ===== ===========
 
 The runs from top-checks-3 to top-checks-4 are no whole ``make
@@ -327,7 +332,10 @@ n4-checks-1 is the project's checks on run n4-top-3's layouts with the
 flow's extraction. Runs n4p-record-bank and n4p-record-top are
 ``signoff run --record`` at the two derivative levels on the layouts of
 commit d15eabc in a scratch tree (both SIGNOFF PASS), whose figures
-release 2.0's record checks compare with. Runs v8-1 and v8-2 are clean
+release 2.0's record checks compare with. Run rel20 is ``make signoff
+PRODUCT=foremast_gmf_n4 SIGNOFF_RELEASE=1`` on a clean checkout of
+616442a, and fix-1 a trial of re-derived budgets in a scratch tree
+(``derivative.rst``, Release 2.0). Runs v8-1 and v8-2 are clean
 eight-bank builds of commits 24a9ec6 and d15eabc in a scratch tree, both
 equal to ``release_1.2.sha256`` and ``release_1.3.sha256``.
 

@@ -151,9 +151,19 @@ bars and their record checks, wrote the hand-off views and
 top delivers the request group of `g_bank[0]` at 449.0 ps against the
 partition's 415 ps budget at func SS (`signoff/pending`). The budget came
 from an earlier top's delivery (385 ps, run n4-top-2), and the rebuilt
-top's tree reaches that copy later. The fix is to take the request and
-write bus budgets from rel20's top (449 and 525 ps, with 30 ps to spare)
-and release again.
+top's tree reaches that copy later. A trial with those two budgets taken
+from rel20's top (run fix-1) delivered them but then missed the response
+minimum of another copy by 8 ps, because each rebuild of the partition
+moves the top's tree by tens of picoseconds. The top's clock arrival at
+the partition pins must be held to a target before the budgets are
+derived again (`runs/derivative.rst`).
+
+A run of `.ci/run` on a clean checkout of commit 6486012 with an empty
+HOME passed 30 of 30 steps in about 41 minutes (the derivative's steps
+among them). Its clean build equals `runs/release_1.2.sha256` and
+`runs/release_1.3.sha256`, and the derivative's final DEF and netlists
+equal those of `runs/release_2.0.sha256` (CI draws no GDS of the
+derivative).
 
 | Target (four-bank derivative) | Limit | Measured | Run, commit |
 |---|---|---|---|
