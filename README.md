@@ -163,7 +163,10 @@ HOME passed 30 of 30 steps in about 41 minutes (the derivative's steps
 among them). Its clean build equals `runs/release_1.2.sha256` and
 `runs/release_1.3.sha256`, and the derivative's final DEF and netlists
 equal those of `runs/release_2.0.sha256` (CI draws no GDS of the
-derivative).
+derivative). The commits after 616442a change CI's derivative steps, the
+form of the route-knot procedure (the same nets in the same order) and
+the netlist testbenches' default sizes, and add records; no layout
+changes with them.
 
 | Target (four-bank derivative) | Limit | Measured | Run, commit |
 |---|---|---|---|
