@@ -419,3 +419,26 @@ Release 1.3's hand-off views are those of the ECO's top
 Both levels carry spare cell groups (``plan.rst``, Spare cells) for later
 changes in metal: after release 1.3 the top keeps 567 of its 572 spare
 cells and the partition all 170.
+
+Four-bank derivative
+--------------------
+
+``foremast_gmf_n4`` places four ``gmf_bank_n4`` (130.032 x 345.6 um) in
+two rows on each side of the spine, in a block of 436.752 x 698.49 um,
+with the same ports, clocks, resets, port delays and bump grid as the
+eight-bank block, 25 scan chains and the partition's pins on its spine
+edge in the order of ``doc/pins/gmf_bank_n4_pins.txt``. ``make signoff
+PRODUCT=foremast_gmf_n4`` writes its views into
+``build/handoff/gmf_bank_n4/`` and ``build/handoff/foremast_gmf_n4/``,
+with the same content as above plus each level's pin order and the
+partition's port budgets (``gmf_bank_n4_budgets.txt``). The top's GDS
+holds the partition's layout once, placed four times.
+
+The partition's budgets are those of the eight-bank partition but for the
+request (415 ps maximum) and the write bus (530 ps), which came from an
+early build of the derivative's top with 30 ps to spare. The insertion
+split is 260 ps inside the partition and 365 ps from the block's clock
+pin to the partition pins. Release 2.0's candidate (run rel20) delivers
+35 of the 36 groups at func SS: the request of ``g_bank[0]`` arrives at
+449.0 ps against 415 ps, and the release is not signed off until the
+budgets hold (``runs/derivative.rst``).
