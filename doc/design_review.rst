@@ -552,8 +552,8 @@ recorded run shows its fix.
      - The benches and the model take the bank count, set count, row
        width and design name from defines in each level's design file
        (``GMF_TB_BANKS``, ``GMF_TB_SETS``, ``GMF_TB_ROW_BITS``,
-       ``GMF_TB_DUT``). The change is written from the specification by
-       an engineer who writes none of the derivative's RTL, and the logs
+       ``GMF_TB_DUT``). The change is written from the specification
+       alone, apart from the derivative's RTL, and the logs
        of every eight-bank run before and after it, on release 1.2's RTL
        and on the patched copy, are compared. The bench is locked again
        at release 2.0.
