@@ -50,8 +50,8 @@ recorded run shows its fix.
      - High
      - A panel starts only when the writes that its header counts have
        reached the SRAMs. A write into the half of the panel being gathered
-       is held until that panel's last read, and the index buffer is freed
-       at the same point.
+       is held until that panel's last beat, padded or not, has passed the
+       SRAM, and the index buffer is freed at the same point.
      - hazards run (metadata before data, late data, writes into the half
        being gathered, each beat checked against the model), in the bench
        check of run top-signoff-4
@@ -192,7 +192,7 @@ recorded run shows its fix.
      - Dispatch beats are assigned to panels in metadata order. The port
        accepts no beat before its panel's header has loaded, and holds a
        beat whose slot half an earlier panel still reads until that
-       panel's last read has passed the SRAM.
+       panel's last beat, padded or not, has passed the SRAM.
      - hazards run (panels A, B and the first beat of C offered before
        the metadata of A), in the bench check of run top-signoff-4
      - Passed

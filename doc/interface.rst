@@ -94,9 +94,10 @@ Dispatch beats belong to panels in metadata order. The first
 that panel, the next ones to the next panel, and so on. The port accepts
 no beat until the header of the panel it belongs to has loaded. A beat
 whose slot lies in a slot half that an earlier panel still reads is held
-in the port's FIFO, and is not written, until that panel's last read has
-passed the SRAM. Beats behind it wait too, and ``dsp_ready`` falls once the
-input register and the four FIFO entries are full.
+in the port's FIFO, and is not written, until that panel's last beat,
+padded or not, has passed the SRAM. Beats behind it wait too, and
+``dsp_ready`` falls once the input register and the four FIFO entries are
+full.
 
 Metadata port
 -------------
@@ -129,10 +130,13 @@ odd, the upper field of the last word is ignored. The list is sorted by
 expert: the first ``count[0]`` entries are expert 0's rows, the next
 ``count[1]`` expert 1's, and so on. A slot may appear more than once.
 
-The metadata is kept in one of two index buffers, used in turn. A buffer
-is in use from its header word until the panel's last read has passed
-the SRAM. ``meta_ready`` is low while both buffers are in use, so the next
-header waits. A panel commits when its last index word (its last count
+The metadata is kept in one of two index buffers. The first panel after a
+reset uses buffer 0, and every header, ``N = 0`` included, takes the next.
+A buffer is in use from its header word until the panel's last beat,
+padded or not, has passed the SRAM. ``meta_ready`` is low while both
+buffers are in use, so the next header waits. It is also low for the 4
+cycles after each panel's last count word is accepted, while the counts
+are summed. A panel commits when its last index word (its last count
 word when ``N`` is 0) is accepted.
 
 Gather order and the array port
@@ -162,7 +166,8 @@ beat holds an uncorrectable word.
 A panel starts only when it has committed, all its ``beats`` writes have
 reached the SRAMs, the previous panel has issued its last beat, and the
 ``PAUSE`` bit is 0. A panel with ``N = 0`` sends no beat and no
-descriptor. Its buffer is freed once its writes have reached the SRAMs.
+descriptor. Its buffer is freed once its writes have reached the SRAMs
+and the panel before it has issued its last beat.
 
 Credits
 ~~~~~~~
@@ -191,9 +196,12 @@ The feeder sends one descriptor for each expert with rows in each pass,
 in gather order. The descriptor of the first expert of the first panel
 after reset leaves when that panel commits. Each later descriptor leaves
 when the previous expert's first beat issues, or when its own panel
-commits if that is later. So the loader holds exactly one descriptor
-ahead of the array. An expert's first beat waits until its descriptor has
-been accepted.
+commits if that is later. In cycles, ``wsd_valid`` rises in the cycle in
+which the previous expert's first beat issues, nine cycles before that
+beat is on the array port, or 3 to 7 cycles after the edge that accepts
+the panel's last index word, whichever is later. So the loader holds
+exactly one descriptor ahead of the array. An expert's first beat waits
+until its descriptor has been accepted.
 
 ======= ============ ========================================================
 Bits    Field        Meaning
@@ -230,13 +238,25 @@ When ``reg_req`` rises at least four ``reg_clk`` cycles after ``reg_ack``
 fell, the request is taken on the first rising edge of ``reg_clk`` at
 which ``reg_req`` is high. A write is then made on the fourth rising edge
 of ``clk`` strictly after that edge, and a read samples the registers on
-the same edge.
+the same edge. With both domains out of reset, ``reg_ack`` rises on the
+second ``reg_clk`` edge after the first ``reg_clk`` edge that follows that
+``clk`` edge. At the nominal clocks, where four ``clk`` cycles are shorter
+than one ``reg_clk`` cycle, this is the third ``reg_clk`` edge after the
+taking edge.
+
+A read shows a port transfer, or an ``arr_credit`` cycle, sampled on
+``clk`` edge A only when it samples the registers on edge A + 2 or later.
+For example, a dispatch beat accepted on edge A that takes the pending
+mode leaves that mode in ``ECC_INJECT`` for a read on edge A + 1, and a
+header accepted on edge A shows in ``STATUS`` [3:2] from a read on edge
+A + 2.
 
 Register map
 ~~~~~~~~~~~~
 
-Unlisted addresses read 0 and ignore writes. Counters are 32 bits,
-saturate at all ones, and clear on any write.
+Unlisted addresses, and the bits outside the listed fields, read 0 and
+ignore writes. Counters are 32 bits, saturate at all ones, and clear on
+any write.
 
 ======= ================== ====== ========== ===========================================
 Offset  Name               Access Reset      Fields
@@ -248,22 +268,43 @@ Offset  Name               Access Reset      Fields
 0x010   ECC_CORRECTED      RC     0          Bank reads with at least one corrected word
 0x014   ECC_UNCORRECTABLE  RC     0          Bank reads with at least one uncorrectable word
 0x018   ECC_LAST_ERROR     RC     0          [8:0] row, [11:9] bank, [12] uncorrectable, [31] valid (eight banks)
-0x01C   PERF_DATA_BEATS    RC     0          Data beats sent
-0x020   PERF_PAD_BEATS     RC     0          Padded beats sent
-0x024   PERF_CREDIT_STALLS RC     0          Cycles a beat was ready and the credit count was 0
-0x028   PERF_DESC_STALLS   RC     0          Cycles a first beat waited for its descriptor
+0x01C   PERF_DATA_BEATS    RC     0          Data beats issued
+0x020   PERF_PAD_BEATS     RC     0          Padded beats issued
+0x024   PERF_CREDIT_STALLS RC     0          Cycles the next beat waited for a credit alone
+0x028   PERF_DESC_STALLS   RC     0          Cycles an expert's first beat waited for its descriptor
 0x02C   PERF_PANELS        RC     0          Panels whose last beat issued
 ======= ================== ====== ========== ===========================================
+
+In ``STATUS``, gather busy is high from the issue of a panel's first beat
+to the issue of its last, paused or not, and [3:2] has one bit for each
+index buffer (bit 2 for buffer 0).
 
 RC registers read their count and clear on any write. ``ECC_INJECT``
 ``MODE`` 1 flips data bit 0 of each of the eight 64-bit words of the beat
 as it is written, after the check bits are formed, and ``MODE`` 2 flips
-bits 0 and 1 of each word. ``MODE`` 3 is taken as 0. A read of such a row
-reports a corrected word (``MODE`` 1, data returned corrected) or an
-uncorrectable word (``MODE`` 2, data returned as stored, ``arr_error``
-high) in each of its eight words. ``ECC_LAST_ERROR`` takes the most recent
-bank read with an error. The outcome of a register write that meets a beat
-or an event is given under Meeting requests.
+bits 0 and 1 of each word. ``MODE`` 3 is taken as 0 and reads 0. A read
+of such a row reports a corrected word (``MODE`` 1, data returned
+corrected) or an uncorrectable word (``MODE`` 2, data returned as stored,
+``arr_error`` high) in each of its eight words. ``ECC_LAST_ERROR`` takes
+the most recent bank read with an error. The outcome of a register write
+that meets a beat or an event is given under Meeting requests.
+
+``PERF_DATA_BEATS``, ``PERF_PAD_BEATS`` and ``PERF_PANELS`` count a beat
+when it issues. A read that samples on edge E therefore counts the beats
+that are on the array port up to cycle E + 7, and also the beats in
+flight that a later ``rst_n`` drops. ``ECC_CORRECTED``,
+``ECC_UNCORRECTABLE`` and ``ECC_LAST_ERROR`` take a bank read when its
+beat is on the array port, so a read that samples on edge E includes the
+reads of the beats on the port up to cycle E - 2.
+
+A stall cycle is counted 10 cycles ahead of the array port cycle that it
+leaves without a beat. From a panel's first beat on the array port to its
+last, every cycle ``m`` without a beat while ``PAUSE`` is 0 counts once.
+It counts in ``PERF_DESC_STALLS`` when the next beat is an expert's first
+whose descriptor is accepted on edge m - 9 or later, and in
+``PERF_CREDIT_STALLS`` otherwise. In the gap before a panel's first beat,
+only some of these cycles count, because the ports do not show when that
+beat is formed or when the panel's writes have reached the SRAMs.
 
 Revisions
 ~~~~~~~~~
@@ -300,10 +341,10 @@ feeder does not check for it.
      - Outcome
    * - Dispatch write and gather read of one bank row
      - They do not meet. A write into a slot half that an earlier panel
-       reads is held at the dispatch port until that panel's last read has
-       passed the SRAM, and a panel starts only after all its own writes
-       have reached the SRAMs. A panel therefore reads the data of its own
-       writes, never that of a later panel.
+       reads is held at the dispatch port until that panel's last beat,
+       padded or not, has passed the SRAM, and a panel starts only after
+       all its own writes have reached the SRAMs. A panel therefore reads
+       the data of its own writes, never that of a later panel.
    * - Dispatch beat into a slot half that an earlier panel still reads
      - Held as given under Dispatch port. The beats behind it wait too,
        even those into the other half.
@@ -338,17 +379,17 @@ feeder does not check for it.
      - ``meta_ready`` stays low until the older panel frees its buffer.
    * - New header while the last pass of the panel before is still reading
      - With the other buffer free, the header and the rest of the metadata
-       load at once, and the new panel's beats are accepted (or held, if
-       they go into the half still being read). Its first descriptor leaves
-       once the first beat of the previous panel's last expert has issued
-       and the new panel has committed, and its first beat issues after the
-       previous panel's last beat. With both buffers in use the header
-       waits as above.
+       load without waiting for the earlier panel, and the new panel's
+       beats are accepted (or held, if they go into the half still being
+       read). Its first descriptor leaves once the first beat of the
+       previous panel's last expert has issued and the new panel has
+       committed, and its first beat issues after the previous panel's last
+       beat. With both buffers in use the header waits as above.
    * - Counts that sum to more than 512
      - Not allowed.
    * - ``arr_credit`` and a beat in the same cycle
      - The count is unchanged.
-   * - ``arr_credit`` while the count is 255
+   * - ``arr_credit`` while the count is 255 and no beat issues
      - The credit is dropped.
    * - ``arr_credit`` while ``arr_link_up`` is low
      - The credit is dropped.
@@ -374,7 +415,8 @@ feeder does not check for it.
      - The counter stays at all ones.
    * - Errors in both halves of one beat
      - Each half counts once in its counter. ``ECC_LAST_ERROR`` takes the
-       half with an uncorrectable word, and otherwise half 0.
+       half with an uncorrectable word, and half 0 when both or neither have
+       one.
    * - Corrected and uncorrectable words in one bank read
      - The read counts in both ``ECC_CORRECTED`` and
        ``ECC_UNCORRECTABLE``, and ``ECC_LAST_ERROR`` bit 12 is set.
@@ -404,9 +446,12 @@ feeder does not check for it.
      - The panels, index buffers, credits and beats in flight are dropped,
        and ``arr_valid`` and ``arr_link_up`` are low from the fourth edge.
        Writes in flight may or may not reach the SRAMs, and rows written
-       earlier are kept. The weight loader must discard its unused
-       descriptors (see Weight-switch descriptor port), and the array sends
-       its buffer depth again after ``arr_link_up`` rises.
+       earlier are kept. A write accepted at least 20 cycles before
+       ``rst_n`` falls has reached its SRAM, unless it or a beat ahead of
+       it was held for an earlier panel's reads. The weight loader must
+       discard its unused descriptors (see Weight-switch descriptor port),
+       and the array sends its buffer depth again after ``arr_link_up``
+       rises.
    * - Register access while ``rst_n`` is low
      - Waits, and completes after the reset ends.
    * - ``rst_n`` during a register access

@@ -124,7 +124,7 @@ Gather scheduler
   double-buffered tile buffer, and forms the pair and row of each beat.
   Padded rows are masked. Each beat waits for a credit, and the first beat
   of an expert also waits for its descriptor. The scheduler frees the index
-  buffer when the panel's last read has passed the SRAM.
+  buffer when the panel's last beat, padded or not, has passed the SRAM.
 
 8-to-2 crossbar
   The crossbar has two lanes. The east lane carries half 0 from the four
@@ -248,14 +248,16 @@ keep the reads and writes of different panels apart.
   count, belong to that panel, and the next ones to the next panel.
 - The port accepts no beat before the header of its panel has loaded.
 - A beat whose slot half an earlier panel still reads is held until that
-  panel's last read has passed the SRAM. If panel A fills slots 0 to 255
-  and panel B slots 256 to 511, a beat of panel C to slot 0 therefore waits
-  until A has been gathered, even when it arrives before A's metadata.
+  panel's last beat, padded or not, has passed the SRAM. If panel A fills
+  slots 0 to 255 and panel B slots 256 to 511, a beat of panel C to slot 0
+  therefore waits until A has been gathered, even when it arrives before
+  A's metadata.
 - A panel starts only when it has committed, all the writes that its
   header counts have reached the SRAMs, and the previous panel has issued
   its last beat.
-- An index buffer is in use from its header until its panel's last read
-  has passed the SRAM, and ``meta_ready`` is low while both are in use.
+- An index buffer is in use from its header until its panel's last beat,
+  padded or not, has passed the SRAM, and ``meta_ready`` is low while both
+  are in use.
 - Writes to one bank row stay in port order. A read and a write of one row
   in the same cycle return the old data to the read, and a read does not
   see a write that is still waiting.

@@ -68,7 +68,7 @@ panel_committed[1:0]             gmf_meta_loader      gather, sequencer     All 
 panel_beats0/1[12:0]             gmf_meta_loader      ingress               Header beat count of buffer ``b``
 panel_half0/1[1:0]               gmf_meta_loader      ingress               Header slot halves of buffer ``b`` (0 taken as 3)
 panel_writes_done[1:0]           gmf_dispatch_ingress gather                All beats of buffer ``b`` have reached the SRAMs
-panel_free[1:0]                  gmf_gather           loader, ingress       One-cycle pulse: buffer ``b``'s last read passed the SRAM
+panel_free[1:0]                  gmf_gather           loader, ingress       One-cycle pulse: buffer ``b``'s last beat, padded or not, passed the SRAM
 gather_sel                       gmf_gather           ingress               Buffer of the oldest panel in use
 issue_valid                      gmf_gather           stations, egress      A beat is in the issue register (edge 0)
 issue_read                       gmf_gather           stations              The beat reads a pair (not padded)
