@@ -28,6 +28,15 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 
+# The partitions' SRAMs take the same derate wherever they are loaded: in
+# flat timing, which links the partitions' netlists, and in the hand-off
+# constraints. A session with the partitions' abstracts has none of them.
+set bank_srams [get_lib_cells -quiet {*/fakeram_256x128 */fakeram_256x64}]
+if {[llength $bank_srams] > 0} {
+  set_timing_derate -early 0.90 -cell_delay $bank_srams
+  set_timing_derate -late 1.10 -cell_delay $bank_srams
+}
+
 # Port groups
 set array_inputs [get_ports arr_credit]
 set array_outputs [get_ports {arr_valid arr_data[*] arr_mask arr_first arr_error arr_link_up}]

@@ -41,8 +41,11 @@ handoff_block_views = $($(1)_BLOCK_LEFS) $(subst CORNER,$(2),$($(1)_BLOCK_LIBS))
 
 # Run one session of handoff.tcl for a level
 # $(call handoff_pnr,LEVEL,TASK,CORNER,MODE,LOG NAME)
+# A top's constraints also take the partition's SRAM views, so that their
+# derate is written for flat timing.
 handoff_pnr = export FLOW_CORNERS=$(3) FLOW_MODE=$(4) HANDOFF_TASK=$(2) HANDOFF_DIR=$(HANDOFF)/$(1) \
-  HANDOFF_WORK=$(HANDOFF)/work HANDOFF_SDC=$($(1)_HANDOFF_SDC_$(4)); \
+  HANDOFF_WORK=$(HANDOFF)/work HANDOFF_SDC=$($(1)_HANDOFF_SDC_$(4)) \
+  HANDOFF_FLAT_MACROS='$(if $(filter $(BANK_LEVEL),$(1)),,$($(BANK_LEVEL)_MACROS))'; \
   $(call flow_pnr,$(1),flow/common/handoff.tcl,$(5))
 
 define handoff_level_rules

@@ -63,6 +63,9 @@ if {$task eq "corner"} {
 # The port budgets are resolved against this layout's clock arrivals at SS,
 # so the written file needs none of the project's procedures.
 if {$task eq "mode"} {
+  foreach macro $::env(HANDOFF_FLAT_MACROS) {
+    read_liberty $lib_dir/$macro.lib
+  }
   read_sdc $::env(HANDOFF_SDC)
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $handoff_dir/${name}_$::env(FLOW_MODE).sdc
