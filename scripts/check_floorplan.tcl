@@ -150,14 +150,15 @@ verdict routing_layer_wires [expr {$wires_above == 0}] "$wires_above nets above 
 
 if {$is_partition} {
 
-  # Check utilisation against 62%
+  # Check utilisation between 61.7% and 62%
   set used 0.0
   foreach inst [concat $cells $macros] {
     set master [$inst getMaster]
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set utilisation [expr {100.0 * $used / $core_area}]
-  verdict utilisation [expr {$utilisation <= 62.0}] "[format %.1f $utilisation]%, limit 62%"
+  verdict utilisation [expr {$utilisation <= 62.0 && $utilisation > 61.7}] \
+    "[format %.2f $utilisation]%, at most 62% and above 61.7%"
 
   # Check that every pin is on the spine edge on M4 or M6
   set off_edge 0

@@ -3,14 +3,15 @@
 FLOORPLAN_SELFTEST ?= $(BUILD)/selftest/floorplan
 FLOORPLAN_SELFTEST_DEF_$(BANK_LEVEL) ?= $(BUILD)/$(BANK_LEVEL)/4_place.def
 FLOORPLAN_SELFTEST_DEF_$(TOP_LEVEL) ?= $(BUILD)/$(TOP_LEVEL)/4_place.def
+FLOORPLAN_SELFTEST_FINAL_$(BANK_LEVEL) ?= $(BUILD)/$(BANK_LEVEL)/6_final.def
 
 # Damage a copy of a level's layout and expect the check to fail one verdict
 # A damaged copy is removed once its verdict has failed, and kept otherwise.
-# $(call floorplan_case,LEVEL,VERDICT,DAMAGE,SETTINGS)
+# $(call floorplan_case,LEVEL,VERDICT,DAMAGE,SETTINGS[,CASE,LAYOUT])
 floorplan_case = \
-  case=$(FLOORPLAN_SELFTEST)/$(1)_$(2); \
-  echo "floorplan selftest: case $(1) $(2)"; \
-  if python3 tests/cases/floorplan_damage.py $(FLOORPLAN_SELFTEST_DEF_$(1)) $$case.def $(3); then \
+  case=$(FLOORPLAN_SELFTEST)/$(1)_$(2)$(if $(5),_$(5)); \
+  echo "floorplan selftest: case $(1) $(2)$(if $(5), $(5))"; \
+  if python3 tests/cases/floorplan_damage.py $(or $(6),$(FLOORPLAN_SELFTEST_DEF_$(1))) $$case.def $(3); then \
     $(if $(4),echo "floorplan selftest: $(1) checked with $(4)";) \
     $(call flow_env,$(1)) $(4) CHECK_DEF=$$case.def CHECK_CHAINS=1 \
       openroad -no_splash -exit scripts/check_floorplan.tcl > $$case.log 2>&1; \
@@ -33,14 +34,17 @@ floorplan_case = \
 # Each case damages one thing, so that the verdict it names has only that
 # cause. The partition's die is shrunk about its middle and the top's die is
 # widened about its middle, so the clock pin stays at the middle and the
-# ports stay on their edges.
+# ports stay on their edges. The utilisation floor is judged on the routed
+# partition made 3% taller, since the placed one lies below it.
 .PHONY: check-floorplan-selftest
-check-floorplan-selftest: $(FLOORPLAN_SELFTEST_DEF_$(BANK_LEVEL)) $(FLOORPLAN_SELFTEST_DEF_$(TOP_LEVEL))
+check-floorplan-selftest: $(FLOORPLAN_SELFTEST_DEF_$(BANK_LEVEL)) $(FLOORPLAN_SELFTEST_DEF_$(TOP_LEVEL)) \
+    $(FLOORPLAN_SELFTEST_FINAL_$(BANK_LEVEL))
 	@rm -rf $(FLOORPLAN_SELFTEST)
 	@mkdir -p $(FLOORPLAN_SELFTEST)
 	@$(call floorplan_case,$(BANK_LEVEL),routing_layer_setting,none,FLOW_SIGNAL_LAYERS=M2-M7)
 	@$(call floorplan_case,$(BANK_LEVEL),routing_layer_wires,wire M7)
 	@$(call floorplan_case,$(BANK_LEVEL),utilisation,die y 0.8)
+	@$(call floorplan_case,$(BANK_LEVEL),utilisation,die y 1.03,,floor,$(FLOORPLAN_SELFTEST_FINAL_$(BANK_LEVEL)))
 	@$(call floorplan_case,$(BANK_LEVEL),pin_side,pin_edge rsp_wr_done east)
 	@$(call floorplan_case,$(BANK_LEVEL),pin_layers,pin_layer req_rd_valid M5)
 	@$(call floorplan_case,$(BANK_LEVEL),pin_order,pin_swap 'req_rd_row[7]' 'req_rd_row[5]')
