@@ -46,6 +46,24 @@ check-floorplan-%:
 	$(call flow_env,$*) CHECK_DEF=$(BUILD)/$*/$(CHECK_STAGE).def CHECK_CHAINS=$(CHECK_CHAINS) \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep '^floorplan:' ; exit $${PIPESTATUS[0]}
 
+# Judge a level's setup and hold slack at both corners
+# The final layout is read with the extraction of its finish stage, and an
+# earlier routed one (CHECK_SLACK_STAGE=5_3_route) is extracted anew.
+check-slack-%:
+	@mkdir -p $(BUILD)/checks/slack; failed=0; \
+	for corner in SS FF; do \
+	  log=$(BUILD)/checks/slack/$*_$(CHECK_SLACK_STAGE)_$$corner.log; \
+	  $(call flow_env,$*) FLOW_HOOKS= FLOW_MODE=flow FLOW_CORNERS=$$corner CHECK_DEF=$(BUILD)/$*/$(CHECK_SLACK_STAGE).def \
+	    CHECK_SPEF='$(if $(filter 6_final,$(CHECK_SLACK_STAGE)),$(BUILD)/$*/6_final.spef)' \
+	    openroad -no_splash -exit scripts/check_slack.tcl > $$log 2>&1; status=$$?; \
+	  grep -E '^(slack: (pass|FAIL)|Error)' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^slack: pass' $$log; then \
+	    failed=1; grep -q '^slack: FAIL' $$log || { tail -n 5 $$log; echo "slack: FAIL  $* $$corner did not run"; }; \
+	  fi; \
+	done; \
+	exit $$failed
+CHECK_SLACK_STAGE ?= 6_final
+
 # The checks that CI runs
 ci:
 	scripts/ci.sh

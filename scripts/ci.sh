@@ -32,7 +32,7 @@ run_step() {
     echo "ci: FAIL  $name $took"
     tail -n 30 "build/ci/$name.log" | sed 's/^/    /'
   fi
-  grep -E '^(SIGNOFF|floorplan: [0-9]+ checks|equiv: |FAIL|PASS  |BENCH)' "build/ci/$name.log" | tail -n 12 | sed 's/^/    /'
+  grep -E '^(SIGNOFF|floorplan: [0-9]+ checks|slack: (pass|FAIL)|equiv: |FAIL|PASS  |BENCH)' "build/ci/$name.log" | tail -n 12 | sed 's/^/    /'
 }
 
 # Run a step that must pass
@@ -80,6 +80,11 @@ step equiv make equiv
 step equiv_selftest make equiv-selftest
 listed_step equiv_foremast_gmf_eco equiv-foremast_gmf_eco make equiv-foremast_gmf_eco
 
+# Judge the slack of every final layout at both corners
+for level in gmf_bank foremast_gmf foremast_gmf_eco; do
+  listed_step "slack_$level" "slack-$level" make "check-slack-$level"
+done
+
 # Hold the routed layouts to the floorplan targets
 step floorplan_gmf_bank make check-floorplan-gmf_bank CHECK_STAGE=6_final
 step floorplan_foremast_gmf make check-floorplan-foremast_gmf CHECK_STAGE=6_final
@@ -107,6 +112,9 @@ done
 step "flow_$bank" make PRODUCT=$derivative "finish-$bank" "views-$bank"
 step "flow_$top" make PRODUCT=$derivative "finish-$top"
 step "equiv_$derivative" make PRODUCT=$derivative equiv
+for level in "$bank" "$top"; do
+  listed_step "slack_$level" "slack-$level" make PRODUCT=$derivative "check-slack-$level"
+done
 for level in "$bank" "$top"; do
   step "floorplan_$level" make PRODUCT=$derivative "check-floorplan-$level" CHECK_STAGE=6_final
 done
