@@ -311,16 +311,21 @@ Revisions
 
 Two revisions of the eight-bank feeder share one layout below the metal
 layers, and the four-bank derivative is built with revision 2. Software
-tells them apart by the version and bank fields of ``ID``.
+tells them apart by the version and bank fields of ``ID``. Releases 1.4
+and 2.1 lower ``dsp_ready``, ``arr_valid`` and ``arr_link_up`` on the edge
+at which the ``clk`` reset takes effect (see Resets), where releases 1.2,
+1.3 and 2.0 lower them one edge later. ``ID`` does not show this
+difference.
 
 ======== ============ =============== ==========================================================
 Revision ID[15:8]     ID              Difference
 ======== ============ =============== ==========================================================
 1        1            0x474D0108      Release 1.2
-2        2            0x474D0208      Release 1.3: an ``ECC_INJECT`` write made on the edge that
-                                      accepts a beat while a mode is pending is kept (see
-                                      Meeting requests)
-2        2            0x474D0204      Release 2.0, ``foremast_gmf_n4``: revision 2 with four banks
+2        2            0x474D0208      Releases 1.3 and 1.4: an ``ECC_INJECT`` write made on the
+                                      edge that accepts a beat while a mode is pending is kept
+                                      (see Meeting requests)
+2        2            0x474D0204      Releases 2.0 and 2.1, ``foremast_gmf_n4``: revision 2 with
+                                      four banks
 ======== ============ =============== ==========================================================
 
 Every other behaviour in this document holds for both revisions.
@@ -491,10 +496,11 @@ synchronously to ``reg_clk``. Both clocks must run during their resets,
 and the two resets may be asserted and released in any order.
 
 The ``clk`` domain's reset takes effect on the third rising edge of
-``clk`` after ``rst_n`` falls. ``meta_ready`` and ``wsd_valid`` fall at
-that edge and ``dsp_ready``, ``arr_valid`` and ``arr_link_up`` one edge
-later, so a port can still complete a transfer in the first cycles of
-``rst_n``. The reset ends on the fifth rising edge after ``rst_n`` rises,
+``clk`` after ``rst_n`` falls. ``dsp_ready``, ``meta_ready``,
+``wsd_valid``, ``arr_valid`` and ``arr_link_up`` fall at that edge, so a
+port can complete a transfer on the first three edges after the fall and
+on no later edge, and a credit sent in the cycle after the third edge or
+later is not counted. The reset ends on the fifth rising edge after ``rst_n`` rises,
 and ``arr_link_up`` and ``meta_ready`` rise on the sixth, or one edge later
 when the release meets the synchroniser's setup window. ``reg_ack`` falls
 as soon as ``reg_rst_n`` falls, and the front end leaves reset on the

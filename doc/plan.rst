@@ -301,7 +301,12 @@ behaves as follows.
 
 No port accepts a transfer while the logic behind it is in reset, and each
 ready or acknowledge output stays low for at least one cycle after its
-reset ends. The minimum length of each reset is given under Resets in
+reset ends. ``meta_ready`` and ``wsd_valid`` are gated with ``rst``. The
+registers behind ``dsp_ready``, ``arr_valid`` and ``arr_link_up`` are
+cleared one edge ahead of the rest by ``rst_next``, the value that ``rst``
+takes on the next edge, so all five fall on the edge at which ``rst``
+rises. Gating these three with ``rst`` would put the reset's tree into the
+array port's output budget. The minimum length of each reset is given under Resets in
 ``interface.rst``. It covers the synchroniser, the reset pipeline to the
 partitions and the handshake of the crossing. The reset_clk and reset_reg
 runs of the testbench apply each reset at that length, alone and together,
@@ -588,12 +593,14 @@ there.
 Metal-only changes
 ------------------
 
-A change after release is made in the metal layers of the top alone, as
-release 1.3 does. Its RTL and bench changes are patches in ``eco/`` that
-make applies to a copy of the tree, so that the tree itself still builds
-and signs off the release it changes. The copy's synthesis is the
-reference for equivalence. The ECO stage (``flow/foremast_gmf_eco/``)
-works on the released top database:
+A change after release is made in the metal layers of the top alone.
+Release 1.3 makes one such change on release 1.2's top, and release 1.4
+makes that change and a second one together on the same top. The RTL and
+bench changes are patches in ``eco/`` that make applies, in order, to a
+copy of the tree, so that the tree itself still builds and signs off
+release 1.2. The copy's synthesis is the reference for equivalence, and
+the four-bank derivative is built from the same copy. The ECO stage
+(``flow/foremast_gmf_eco/``) works on release 1.2's top database:
 
 #. It compares the rebuilt base with the release's digests and stops if
    any differs.

@@ -62,6 +62,7 @@ that steps through the same sequence.
 Signal                           From                 To                    Meaning
 ================================ ==================== ===================== =========================================================
 rst                              gmf_reset            spine units           Synchronous reset, active high
+rst_next                         gmf_reset            ingress, egress       The value of ``rst`` on the next edge (releases 1.4 and 2.1)
 bank_rst[k]                      gmf_reset            partition k           Partition reset, released on the same edge as ``rst``
 panel_loaded[1:0]                gmf_meta_loader      ingress, gather       Header of buffer ``b`` has loaded; low once freed
 panel_committed[1:0]             gmf_meta_loader      gather, sequencer     All metadata of buffer ``b`` has loaded

@@ -1,4 +1,4 @@
-# foremast_gmf_eco: release 1.3, a change in metal alone on release 1.2's top
+# foremast_gmf_eco: release 1.4, the changes of eco/ in metal alone on release 1.2's top
 
 # Release 1.2's RTL, bench and flow stay as they are. The change is a patch
 # in eco/, applied to a copy under BUILD (flow/product.mk), and the ECO stage edits release

@@ -1,16 +1,17 @@
 # Product selection
 
 # PRODUCT picks the block that make builds. foremast_gmf is the eight-bank
-# block of releases 1.2 and 1.3, built from rtl/ as it stands.
-# foremast_gmf_n4 is the four-bank derivative: the same RTL with revision
-# 2 of the register file, taken from the patched copy that eco/ makes, and
-# elaborated with the defines below.
+# block of releases 1.2 to 1.4, built from rtl/ as it stands.
+# foremast_gmf_n4 is the four-bank derivative: the same RTL with the
+# changes of eco/ (revision 2 of the register file and the port registers
+# cleared as rst rises), taken from the patched copy, and elaborated with
+# the defines below.
 PRODUCT ?= foremast_gmf
 
-# Patched copy of the RTL, bench and models (revision 2)
+# Patched copy of the RTL, bench and models
 REVISION2 := $(BUILD)/foremast_gmf_eco
 ECO_SOURCE := $(REVISION2)/src
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_PATCHES := eco/rtl.patch eco/bench.patch eco/reset_rtl.patch eco/reset_bench.patch
 ECO_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f sim/models/*.v sim/models/*.sv))
 
 .PHONY: eco-source derivative-source

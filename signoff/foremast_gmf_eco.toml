@@ -1,4 +1,4 @@
-# foremast_gmf_eco: release 1.2's top with the change of eco/ made in metal alone
+# foremast_gmf_eco: release 1.2's top with the changes of eco/ made in metal alone
 include = ["signoff/foremast_gmf_eco.limits.toml", "signoff/foremast_gmf_bumps.toml", "signoff/foremast_gmf_common.toml"]
 design = "designs/foremast_gmf_eco.json"
 patience = 3
@@ -16,11 +16,11 @@ keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"
 layers = ["V7", "M8", "V8", "M9"]
 reason = "a change in metal alone: cells, places, pins and the clock tree stay, and signal wires stay below M8"
 
-# The patch's 14 nets are the only ones routed again
+# The patch's 42 nets are the only ones routed again
 [[goal]]
 figure = "nets_rerouted"
-min = 14
-max = 14
+min = 42
+max = 42
 
 # The ECO stage stops on a base that is not release 1.2
 [[fault]]

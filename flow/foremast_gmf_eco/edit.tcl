@@ -251,6 +251,68 @@ eco_connect $select9 A [eco_net $gate9 Y]
 eco_connect $select9 B $id_select_n
 eco_connect $mux9 A1 [eco_output $select9 Y]
 
+# Reset: dsp_ready, arr_valid and arr_link_up cleared as rst rises
+# Each port's register clears only on the edge after rst rises. Its next
+# state is ANDed with the inverse of the reset's middle stage, the value
+# that rst takes on the next edge, which the stage's QN carries. A spare
+# buffer beside the stage drives a wire to each register, with a spare
+# buffer every 100 um, since the three lie 170 to 300 um from the stage.
+
+# Carry a net from one instance towards another through spare buffers
+proc eco_repeated {net from to} {
+  global dbu
+  lassign [$from getLocation] x0 y0
+  lassign [$to getLocation] x1 y1
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  set count [expr {int($length / 100.0)}]
+  for {set k 1} {$k <= $count} {incr k} {
+    set share [expr {double($k) / ($count + 1)}]
+    set buffer [eco_spare BUFx2 [expr {int($x0 + $share * ($x1 - $x0))}] [expr {int($y0 + $share * ($y1 - $y0))}]]
+    eco_connect $buffer A $net
+    set net [eco_output $buffer Y]
+  }
+  return $net
+}
+
+# Where the next state comes from an OA21, whose A inputs carry the
+# dispatch port's path, the clear goes on its B input, the AND term of
+# (A1 | A2) & B. Where an inverter drives the term, a NOR2 of the
+# inverter's input and the middle stage takes its place, which keeps the
+# term's own path to one gate. Elsewhere a NAND2 of the term and QN and an
+# inverter do.
+set middle [eco_instance {u_reset.reset_spine_middle$*}]
+set middle_root [eco_spare BUFx4 {*}[eco_centre [list $middle]]]
+eco_connect $middle_root A [eco_net $middle QN]
+set middle_n [eco_output $middle_root Y]
+puts "eco: reset middle stage [$middle getName], buffered by [$middle_root getName]"
+foreach register {u_ingress.dsp_ready$* u_egress.arr_valid$* u_egress.arr_link_up$*} {
+  set flop [eco_instance $register]
+  set target [list $flop D]
+  set driver [flow_net_driver [eco_net $flop D]]
+  if {$driver ne "" && [string match OA21x* [[$driver getMaster] getName]]} {
+    set target [list $driver B]
+  }
+  set place [eco_centre [list [lindex $target 0]]]
+  set term [eco_net {*}$target]
+  set term_driver [flow_net_driver $term]
+  set clear_n [eco_repeated $middle_n $middle [lindex $target 0]]
+  if {$term_driver ne "" && [string match INV* [[$term_driver getMaster] getName]]} {
+    set inverter [eco_spare INVx1 {*}$place]
+    eco_connect $inverter A $clear_n
+    set clear [eco_spare NOR2x1 {*}$place]
+    eco_connect $clear A [eco_net $term_driver A]
+    eco_connect $clear B [eco_output $inverter Y]
+  } else {
+    set keep [eco_spare NAND2x1 {*}$place]
+    eco_connect $keep A $term
+    eco_connect $keep B $clear_n
+    set clear [eco_spare INVx1 {*}$place]
+    eco_connect $clear A [eco_output $keep Y]
+  }
+  eco_connect {*}$target [eco_output $clear Y]
+  puts "eco: [$flop getName] cleared by the middle stage at [[lindex $target 0] getName]/[lindex $target 1] through [$clear getName]"
+}
+
 # Write the edited layout and the nets that changed
 # A net that lost every reader keeps its driver alone, and its old wire
 # goes with the reroute.
