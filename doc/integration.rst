@@ -380,8 +380,10 @@ A view written with a driving cell would count that cell into every arc
 and show a boundary hold that flat timing does not. To time flat across
 the levels, read the top's netlist with the partition's netlist under each
 of the eight instances, the top's SPEF with the partition's SPEF under
-each copy, and the SDC of the mode. The project's flat timing reads the
-levels this way.
+each copy, and the SDC of the mode. The top's SDC derates the
+partitions' SRAMs by 10% wherever their views are loaded, so you must
+read the views of ``fakeram_256x128`` and ``fakeram_256x64`` before it.
+The project's flat timing reads the levels this way.
 
 What the views leave out
 ------------------------
@@ -411,13 +413,15 @@ What the views leave out
 Revisions and spare cells
 -------------------------
 
-Two revisions share one layout below the metal: release 1.2 (revision 1)
-and release 1.3 (revision 2), which differ in the ``ECC_INJECT`` meeting
-case and in the ID's version field (``interface.rst``, Revisions).
-Release 1.3's hand-off views are those of the ECO's top
+Three releases share one layout below the metal: release 1.2 (revision
+1), release 1.3 (revision 2), which differs in the ``ECC_INJECT`` meeting
+case and in the ID's version field, and release 1.4 (revision 2), which
+also lowers ``dsp_ready``, ``arr_valid`` and ``arr_link_up`` on the edge
+at which the ``clk`` reset takes effect (``interface.rst``, Revisions and
+Resets). Release 1.4's hand-off views are those of the ECO's top
 (``build/foremast_gmf_eco``), whose partition views are release 1.2's.
 Both levels carry spare cell groups (``plan.rst``, Spare cells) for later
-changes in metal: after release 1.3 the top keeps 567 of its 572 spare
+changes in metal: after release 1.4 the top keeps 555 of its 572 spare
 cells and the partition all 170.
 
 Four-bank derivative

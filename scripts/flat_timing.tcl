@@ -81,6 +81,21 @@ foreach {kind pins} [list into $bank_inputs out_of $bank_outputs] {
     report_checks -through $pins -path_delay $side -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
   }
 }
+
+# Report the worst setup from the partitions' SRAMs
+# They have a typical view only, and the mode's constraints give them a 10%
+# derate in place of 5%, which their paths here show.
+set srams [get_cells -hierarchical -filter "ref_name == fakeram_256x128 || ref_name == fakeram_256x64"]
+set sram_clocks [get_pins -of_objects $srams -filter "direction == input && is_clock"]
+if {[llength $sram_clocks] == 0} {
+  puts "timing: FAIL  $label no clock pin of a partition SRAM"
+  exit 1
+}
+set worst [lindex [find_timing_paths -from $sram_clocks -path_delay max -group_path_count 1] 0]
+puts [format "timing: %s setup from the partitions' SRAMs %.1f ps, %s to %s (%d SRAMs)" $label \
+  [get_property $worst slack] [get_full_name [get_property $worst startpoint]] \
+  [get_full_name [get_property $worst endpoint]] [llength $srams]]
+report_checks -from $sram_clocks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
 puts "timing: paths in $report"
 
 # Judge
