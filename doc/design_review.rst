@@ -10,7 +10,9 @@ reading of the plan. ``plan.rst`` carries the fix of each. Rows R16 to R33
 are faults that the flow and sign-off runs found later. Rows E1 to E5 are
 faults found in the plan of releases 1.2 and 1.3 (spare cells and a
 change in metal alone), and rows D1 to D3 in the plan of the four-bank
-derivative (release 2.0), whose fixes the plan took before the work.
+derivative (release 2.0), whose fixes the plan took before the work. Rows
+F1 to F4 are faults found in releases 1.3 and 2.0 against the statement of
+work, fixed in releases 1.4 and 2.1.
 
 The last two columns name the test or run that covers each row and its
 result as recorded in ``runs/``. The testbench runs (workload, hazards,
@@ -600,6 +602,54 @@ recorded run shows its fix.
        level's 12 runs pass with their logs unchanged, the derivative's
        runs read 0x474D0204, and a clean build of commit d15eabc equals
        both releases' digests (run v8-2).
+   * - F1
+     - ``rst_n`` falls between edges 91 and 92, so the ``clk`` reset takes
+       effect at edge 94. ``meta_ready`` and ``wsd_valid`` fall there, but
+       ``dsp_ready``, ``arr_valid`` and ``arr_link_up`` stay high in cycle
+       94: a beat offered then is taken at edge 95 by the ingress in
+       reset, and a credit sent then counts at the array and is lost.
+     - High
+     - The three registers are cleared with ``rst | rst_next``
+       (``eco/reset_rtl.patch``), so they fall on the edge at which
+       ``rst`` rises. Gating the outputs with ``rst`` missed the array
+       port's 250 ps output budget by 75.7 ps in metal.
+     - ``reset_clk`` run (``eco/reset_bench.patch``): ports judged from
+       the third edge, and a beat, a word and credits offered into a
+       reset
+     - Closed. The run fails on release 1.3's RTL and passes on the
+       patched RTL (``release_1.4.rst``).
+   * - F2
+     - Flat timing reads the top's SDC, which derated only the index SRAMs
+       by 10%, so the 80 bank SRAMs of either product were timed at 5%,
+       and the top's hand-off SDC had the same gap.
+     - Medium
+     - Both top SDCs derate the partitions' SRAMs wherever their views are
+       loaded, and the hand-off session loads them before it writes the
+       SDC.
+     - Flat timing, which now prints the worst path from the partitions'
+       SRAMs; the hand-off SDC
+     - Closed. The worst path from a bank SRAM of the four-bank product
+       reads 96.4 ps at func SS in place of 107.3 ps (``release_1.4.rst``).
+   * - F3
+     - The floorplan check judged the partition's utilisation against
+       62.0% alone, so a partition widened back to 142.128 um (about
+       59.9%) passed the target "above 61.7%".
+     - Medium
+     - The verdict also fails at or below 61.7%.
+     - Floorplan selftest case ``utilisation floor``
+     - Closed. The routed partition made 3% taller fails at 60.06%.
+   * - F4
+     - CI built every level to its final layout but judged no slack, so
+       layouts with negative slack and no DRC fault (runs spares-2,
+       n4-top-2, n4p-top-1) would have passed.
+     - Medium
+     - ``make check-slack-LEVEL`` times each final layout at SS and FF, and
+       CI runs it on all five levels, each listable in
+       ``signoff/pending``.
+     - CI steps ``slack_*``
+     - Closed. The check fails on the four-bank partition's routed layout
+       before its ECO stage (hold -21.6 ps at SS) and passes on every
+       final layout (``release_1.4.rst``).
 
 The first pass also held these points on paper, and the runs have since
 checked them. The bank map is free of conflicts at eight, six and four

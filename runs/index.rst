@@ -137,6 +137,23 @@ rel20 (top)               top_n4      sign-off  +5.2   0      +3.9   0        0 
 rel20 (flat)              flat (n4)   final     +7.7   0      +3.9   \-       \-    \-
 fix-1 (partition)         gmf_bank_n4 final     +28.0  0      +4.1   0        0     2,485 um2
 fix-1 (top)               top_n4      final     +10.8  0      +8.2   0        0     8,501 um2
+reset-eco-1               ECO top     final     -213.6 -612.4 +8.0   0        0     9,341 um2
+reset-eco-2               ECO top     final     -34.9  -34.9  +8.0   0        0     9,341 um2
+reset-eco-3               ECO top     final     -21.1  -21.1  +8.0   0        0     9,341 um2
+reset-eco-4               ECO top     final     -3.0   -3.0   +8.0   0        0     9,341 um2
+reset-eco-5               ECO top     final     +6.3   0      +8.0   0        0     9,341 um2
+reset-eco-6               ECO top     final     +6.2   0      +8.0   0        0     9,341 um2
+n4-top-4                  top_n4      final     +12.0  0      +7.8   0        0     8,395 um2
+flat-n4-old               flat (n4)   final     +15.9  0      +7.8   \-       \-    \-
+flat-n4-new               flat (n4)   final     +15.9  0      +7.8   \-       \-    \-
+signoff-21 (partition)    gmf_bank_n4 sign-off  +30.0  0      +6.2   0        0     2,245 um2
+signoff-21 (top)          top_n4      sign-off  +10.0  0      +6.7   0        0     8,001 um2
+signoff-21 (flat)         flat (n4)   final     +16.0  0      +6.7   \-       \-    \-
+signoff-14 (partition)    gmf_bank    sign-off  +40.3  0      +8.7   0        0     1,925 um2
+signoff-14 (top)          top         sign-off  +8.9   0      +7.6   0        0     9,341 um2
+signoff-14 (ECO top)      ECO top     sign-off  +9.0   0      +7.6   0        0     9,341 um2
+signoff-14 (flat, ECO)    flat (ECO)  final     +20.5  0      +5.4   \-       \-    \-
+flat-8-old                flat (ECO)  final     +20.5  0      +14.6  \-       \-    \-
 ========================= =========== ========= ====== ====== ====== ======== ===== ===========
 
 The runs from top-checks-3 to top-checks-4 are no whole ``make
@@ -339,6 +356,30 @@ PRODUCT=foremast_gmf_n4 SIGNOFF_RELEASE=1`` on a clean checkout of
 eight-bank builds of commits 24a9ec6 and d15eabc in a scratch tree, both
 equal to ``release_1.2.sha256`` and ``release_1.3.sha256``.
 
+Runs reset-eco-1 to reset-eco-6 are the ECO stage's trials of the reset
+change on release 1.2's top in a scratch folder, with the flow's own
+extraction (``release_1.4.rst``); reset-eco-6 equals the ECO stage as
+committed in e3c5759, and the build's ECO layout equals it byte for
+byte. Run eco-bench-3 is ``signoff run signoff/foremast_gmf_eco.toml
+--only lock,design,bench`` and ``--only coverage,mutants`` on the patched
+copy of that commit (16 of 16 bench items, coverage 3 of 3, mutants 2 of
+2). Run n4-top-4 is the derivative's top rebuilt from that copy in the
+working build. Runs flat-n4-old and flat-n4-new are the project's flat
+timing at func SS on n4-top-4's layouts with the flow's extraction, with
+the top's SDC before and after the partitions' SRAM derate (commit
+9d80fa2's flat check). Run slack-1 is ``make check-slack-LEVEL`` on the
+five final layouts of the working build (commit a47d36f's check). Run
+signoff-21 is ``make signoff PRODUCT=foremast_gmf_n4 SIGNOFF_RECORD=1``
+on the working build, whose files that it read equal commit 9d80fa2's:
+both levels SIGNOFF PASS, every project check but the budget check
+passed. Run signoff-14 is the eight-bank ``make signoff SIGNOFF_RECORD=1``
+on the working build of commit 1109c6b, whose ECO level's sign-off run
+and last check steps were run by hand beside each other once release
+1.2's top had passed (``README.md``, Releases). Run flat-8-old is the
+project's flat timing at func SS alone (hold at SS) on signoff-14's
+patched top with its sign-off parasitics and the top's SDC before the
+partitions' SRAM derate.
+
 Records
 -------
 
@@ -353,3 +394,6 @@ Records
 - ``bench_banks.rst``: the benches for four and eight banks, and the
   eight-bank logs before and after
 - ``derivative.rst``: the four-bank derivative, release 2.0
+- ``release_1.4.rst``: the port registers cleared as the reset takes
+  effect, the flat SRAM derate, the utilisation floor and the CI slack
+  check, releases 1.4 and 2.1

@@ -37,14 +37,14 @@ foremast_gmf_eco,core_area_um2,109427
 foremast_gmf_eco,die_area_um2,313715
 foremast_gmf_eco,excepted_endpoints,220
 foremast_gmf_eco,exceptions,28
-foremast_gmf_eco,hold_slack_ns,0.007567
+foremast_gmf_eco,hold_slack_ns,0.007563
 foremast_gmf_eco,max_delays_ns,8.571
 foremast_gmf_eco,period_ns,0.714
-foremast_gmf_eco,power_mw,947.652
-foremast_gmf_eco,setup_slack_ns,0.007582
-foremast_gmf_eco,synth_cells,35404
+foremast_gmf_eco,power_mw,947.653
+foremast_gmf_eco,setup_slack_ns,0.008987
+foremast_gmf_eco,synth_cells,35716
 foremast_gmf_eco,timed_endpoints,63064
-foremast_gmf_eco,wire_length_um,2.0995e+06
+foremast_gmf_eco,wire_length_um,2.10033e+06
 foremast_gmf_n4,bench_beats_per_cycle,1
 foremast_gmf_n4,bench_full512_dispatch_beats_per_cycle,0.9394
 foremast_gmf_n4,bench_nopad_beats_per_cycle,1
