@@ -527,10 +527,11 @@ recorded run shows its fix.
      - Medium
      - Every wire but the patch's is held as special wiring in a scratch
        session, and the patch's wiring is spliced in; a goal on
-       ``nets_rerouted`` at the patch's 14 nets.
+       ``nets_rerouted`` at the patch's count of nets (42 in release 1.4).
      - ``foremast_gmf_eco``'s frozen check and its ``nets_rerouted`` goal
-     - Closed. 14 nets rerouted, clock tree and base layers unchanged,
-       every other net's DEF entry equal to release 1.2's (``eco.rst``).
+     - Closed. 14 nets rerouted in release 1.3 and 42 in release 1.4,
+       clock tree and base layers unchanged (``eco.rst``,
+       ``release_1.4.rst``).
    * - E5
      - ``[frozen]`` compares the patch with whatever base is rebuilt, so
        a changed tool or setting could rebuild a base that is not the
