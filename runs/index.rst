@@ -378,7 +378,10 @@ and last check steps were run by hand beside each other once release
 1.2's top had passed (``README.md``, Releases). Run flat-8-old is the
 project's flat timing at func SS alone (hold at SS) on signoff-14's
 patched top with its sign-off parasitics and the top's SDC before the
-partitions' SRAM derate.
+partitions' SRAM derate. Run ci-14 is ``.ci/run`` on a clean checkout of
+commit 4ffe6c4 with an empty HOME: 35 of 35 steps passed in 47 minutes,
+and its build equals the DEFs and netlists of ``release_1.4.sha256`` and
+``release_2.1.sha256``.
 
 Records
 -------

@@ -73,15 +73,13 @@ release-digests RELEASE=1.4` wrote `runs/release_1.4.sha256`. Run rel13
 (release 1.3, commit 6c69282, 2 h 42 min) is the last clean-checkout
 release run of the eight-bank block.
 
-`.ci/run` was not run on the commits of releases 1.4 and 2.1 before they
-landed. Its new steps were run one at a time on the working build: the
-slack check on the five final layouts (run slack-1), the floorplan
-selftest with its utilisation floor at both products (24 of 24 cases
-each), the ECO level's bench, coverage and mutant checks (run
-eco-bench-3), the equivalence of the ECO's and the derivative's final
-netlists, and the early sign-off of the ECO level and of the new
-derivative top. With the slack steps CI takes about 50 minutes, over its
-30-minute aim.
+A run of `.ci/run` on a clean checkout of commit 4ffe6c4 with an empty
+HOME (run ci-14) passed 35 of 35 steps in 47 minutes, over CI's
+30-minute aim; among them the slack check on the five final layouts, the
+floorplan selftest with its utilisation floor, the ECO's flow and the
+equivalence of every final netlist. Its clean build equals the DEFs and
+netlists of `runs/release_1.4.sha256` and `runs/release_2.1.sha256` (CI
+draws no GDS of the derivative, and the GDS digests were not compared).
 
 Release 1.0.1 has the layouts of runs rel6 and rel7 byte for byte.
 Release 1.1 takes area and power back from it (`runs/recovery.rst`):
@@ -216,8 +214,8 @@ eight-bank block's; the top's insertion to the partition pins moved between
 256 and 358 ps from build to build (runs n4-top-1 to n4-top-4, n4p-top-2),
 because the tree balances the spine to the partitions' mean arrival; the
 four-set partition's SRAM inputs need 12 ps more hold in the flow than
-sign-off's extraction shows it; CI takes about 45 minutes with the
-derivative, over its 30-minute aim; the derivative's top pin order is not
+sign-off's extraction shows it; CI takes 47 minutes (run ci-14), over
+its 30-minute aim; the derivative's top pin order is not
 kept in `doc/pins/`; and two top mutants survive (a clock gate's test
 enable and `head_free` stuck at 1, which the partition's bench catches).
 
