@@ -449,7 +449,7 @@ feeder does not check for it.
        header.
    * - ``rst_n`` in mid panel (link down)
      - The panels, index buffers, credits and beats in flight are dropped,
-       and ``arr_valid`` and ``arr_link_up`` are low from the fourth edge.
+       and ``arr_valid`` and ``arr_link_up`` are low from the third edge.
        Writes in flight may or may not reach the SRAMs, and rows written
        earlier are kept. A write accepted at least 20 cycles before
        ``rst_n`` falls has reached its SRAM, unless it or a beat ahead of

@@ -226,7 +226,7 @@ enable and `head_free` stuck at 1, which the partition's bench catches).
 | Sustained throughput, data beats per cycle | at least 0.9 | 1.00 (workload run, full tiles, 6 panels); sign-off's goal check passes | signoff-14, 1109c6b |
 | Main clock, SS 0.63 V 100 C, 5% OCV | 714 ps | partition +40.3 ps setup at SS, +8.7 ps hold at FF; release 1.4's patched top +9.0 ps setup at SS, +7.6 ps hold at FF; release 1.2's top +8.9 ps, +7.6 ps (sign-off) | signoff-14, 1109c6b |
 | Flat timing, both levels with each copy's parasitics | no negative slack | patched top: func SS setup +20.5 ps, hold +14.6 ps; func FF hold +5.4 ps; shift SS setup +407.8 ps; shift FF hold +7.6 ps; from the partitions' SRAMs func SS +203.6 ps; release 1.2's top: func SS +21.9 / +14.6 ps, FF hold +5.8 ps, shift SS setup +407.8 ps, shift FF hold +7.6 ps; from the partitions' SRAMs func SS +203.6 ps | signoff-14, 1109c6b |
-| Partition port budgets delivered by the top | every group | @@BUDGETS_ECO@@ | signoff-14, 1109c6b |
+| Partition port budgets delivered by the top | every group | all 72 groups (nine for each of the eight copies) in both modes at SS and FF, on release 1.2's top and on the patched top (the project's budget check with sign-off's parasitics) | signoff-14, 1109c6b |
 | Insertion delay, both levels | at most 650 ps | 477 to 556 ps at partition flops and SRAMs, 536 to 597 ps at spine flops; partition share 161 to 230 ps (250), top to partition pins 312 to 332 ps (360); the same on the patched top | signoff-14, 1109c6b |
 | Partition utilisation | 62% (at most 62.0%, above 61.7%) | 61.85% routed with the spare cells (own check, fill and decap left out), 137.808 um wide | signoff-14, 1109c6b |
 | Channels between partitions | at most 10 um | 4.99 um (routed) | signoff-14, 1109c6b |
