@@ -28,9 +28,12 @@ proc gmf_bank_budget_groups {mode {partition gmf_bank}} {
   # uncertainty cover. The maximum budgets are the top's longest delivery at
   # SS with about 30 ps to spare, or those of the first floorplan where that
   # is more: doc/integration.rst gives the figures. The four-set partition
-  # takes the eight-bank figures where its top delivers within them, and
-  # the request and the write bus from its own top's delivery at SS (385
-  # and 501 ps, run n4-top-2) with 30 ps to spare.
+  # counts from the clock target of constraints/gmf_bank_clock.tcl, which
+  # holds its clock pins at a fixed lead from the spine's registers in
+  # every build, so that the spine's own paths alone set what its top
+  # delivers. Held there, its top delivers every eight-bank figure but the
+  # request and the write bus of the far copies, which take 415 and 530 ps
+  # with about 30 ps to spare.
   set request_max 400
   set write_bus_max 490
   if {$partition eq "gmf_bank_n4"} {

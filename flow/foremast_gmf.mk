@@ -98,7 +98,7 @@ $(FOREMAST_GMF)/4_place.odb $(FOREMAST_GMF)/4_place.def &: $(FOREMAST_GMF_STAMPS
 # hold (the SDC's flow mode)
 FOREMAST_GMF_REPAIR_SETTINGS = $(FOREMAST_GMF_PNR_SETTINGS) $(FLOW_REPAIR_CORNERS) flow
 $(TOP_LEVEL)_repair_env = export FLOW_CORNERS='$(FLOW_REPAIR_CORNERS)' FLOW_MODE=flow
-FOREMAST_GMF_REPAIR_INPUTS := $($(TOP_LEVEL)_SDC) $(FOREMAST_GMF_BANK_VIEWS) $(FOREMAST_GMF_BANK_CORNERS) \
+FOREMAST_GMF_REPAIR_INPUTS := $($(TOP_LEVEL)_SDC) constraints/gmf_bank_clock.tcl $(FOREMAST_GMF_BANK_VIEWS) $(FOREMAST_GMF_BANK_CORNERS) \
   $(FLOW_COMMON_TCL) scripts/clock_insertion.tcl flow/foremast_gmf/insertion.tcl \
   flow/foremast_gmf/references.tcl $(TOOL_FILES)
 

@@ -161,7 +161,7 @@ handoff: $(HANDOFF_VIEWS)
 # Release digests
 # A release lists the final layout, netlist and GDS of its levels. Release
 # 1.2 holds both eight-bank levels, and releases 1.3 and 1.4 the partition,
-# which must equal release 1.2's, with the ECO's top. Releases 2.0 and 2.1
+# which must equal release 1.2's, with the ECO's top. Releases 2.0 to 2.2
 # hold both levels of the four-bank derivative.
 RELEASE_FINAL_FILES := 6_final.def 6_final.v 6_final.gds
 ifeq ($(PRODUCT),foremast_gmf)
@@ -173,6 +173,7 @@ else ifeq ($(PRODUCT),foremast_gmf_n4)
 RELEASE ?= 2.0
 release_files_2.0 = $(foreach level,$(BANK_LEVEL) $(TOP_LEVEL),$(foreach file,$(RELEASE_FINAL_FILES),$(BUILD)/$(level)/$(file)))
 release_files_2.1 = $(release_files_2.0)
+release_files_2.2 = $(release_files_2.0)
 endif
 
 # Write a release's digests from its build

@@ -35,6 +35,14 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# Hold the partition clock pins to their target
+source constraints/gmf_bank_clock.tcl
+set clock_target [gmf_bank_clock_target [flow_bank_master]]
+if {[dict exists $clock_target lead]} {
+  estimate_parasitics -placement
+  top_hold_partition_clocks [dict get $clock_target lead] 6.0
+}
+
 # Repair setup, then hold at every corner loaded
 # The flow times scan_en at speed, so repair_design gives it a buffer tree
 # and the shift paths are held too. Hold keeps 6 ps in hand, which flat

@@ -29,6 +29,18 @@ flow_report 5_4_eco_before
 set standing [flow_eco_open_rows]
 repair_design
 
+# Take the partitions' early delays shorter for hold
+# Where the partition clock pins are held to a target, the budget table
+# may ask a deeper early derate of the partitions' own arcs for the trim
+# and the hold repairs below, so that the response lanes beside a copy,
+# which take its data with almost no wire, keep that much more hold.
+source constraints/gmf_bank_clock.tcl
+set clock_target [gmf_bank_clock_target [flow_bank_master]]
+set partitions [get_cells -filter "ref_name == [flow_bank_master]" *]
+if {[dict exists $clock_target hold_derate]} {
+  set_timing_derate -early [dict get $clock_target hold_derate] -cell_delay $partitions
+}
+
 # Take out the hold buffers that the extracted layout does not need
 # The tree and global-route stages repair hold on estimates with margins,
 # and on the routed top of release 1.0.1 (run rel9) most of their 19,500
@@ -79,6 +91,9 @@ set_input_delay {*}$::outside_early -min 0 $clock_inputs
 # The repair above passes by an input that the flat reference leaves no
 # room for, which then keeps sign-off's hold with 4 ps in hand.
 flow_hook_repair_hold 4
+if {[dict exists $clock_target hold_derate]} {
+  set_timing_derate -early 0.95 -cell_delay $partitions
+}
 
 # Buffer the ports again
 # The repairs after placement rebuilt the logic at a few ports, the kept
