@@ -438,11 +438,30 @@ with the same content as above plus each level's pin order and the
 partition's port budgets (``gmf_bank_n4_budgets.txt``). The top's GDS
 holds the partition's layout once, placed four times.
 
-The partition's budgets are those of the eight-bank partition but for the
-request (415 ps maximum) and the write bus (530 ps), which came from an
-early build of the derivative's top with 30 ps to spare. The insertion
-split is 260 ps inside the partition and 365 ps from the block's clock
-pin to the partition pins. Release 2.0's candidate (run rel20) delivers
-35 of the 36 groups at func SS: the request of ``g_bank[0]`` arrives at
-449.0 ps against 415 ps, and the release is not signed off until the
-budgets hold (``runs/derivative.rst``).
+The partition's budgets count from its mean register arrival, which sits
+about 210 ps inside its clock pin at SS. The derivative's top holds every
+partition clock pin at the spine registers' mean late arrival at SS less
+215 ps (``constraints/gmf_bank_clock.tcl``), so the partition's registers
+run about 5 ps ahead of the spine's mean in every build, and the budgets
+hold from one build to the next. A top that places this partition must
+hold its clock pins to the same target, or derive the budgets again from
+its own tree. The budgets are those of the eight-bank partition but for
+the request (415 ps maximum) and the write bus (530 ps) of the far
+copies. The insertion split is 260 ps inside the partition and 365 ps
+from the block's clock pin to the partition pins. What the top delivers
+in functional mode, with the flow's extraction (run n4-lead-8):
+
+============== =========== =========== ================ ================
+Group          func min    func max    Delivered min    Delivered max
+               (ps)        (ps)        at FF (ps)       at SS (ps)
+============== =========== =========== ================ ================
+Request        45          415         79.8             350.0
+Write valid    60          360         98.8             241.5
+Write bus      60          530         85.0             488.9
+Reset          45          360         66.0             137.2
+Scan input     0           440         24.4             310.9
+Response       -10         490         -3.0             409.4
+Response flags -10         380         53.7             271.7
+Write return   0           350         58.6             253.1
+Scan output    0           350         52.9             228.1
+============== =========== =========== ================ ================

@@ -774,13 +774,34 @@ partition's constraints (``constraints/gmf_bank_budgets.tcl``).
 =================================================== =========== =========
 Part                                                Eight banks Four banks
 =================================================== =========== =========
-Top, ``clk`` pin to partition clock pins            360 ps      340 ps
-Partition, clock pin to flops and SRAM clock pins   250 ps      270 ps
-Clock-port offset of the partition's timing view    40 ps       40 ps
+Top, ``clk`` pin to partition clock pins            360 ps      365 ps
+Partition, clock pin to flops and SRAM clock pins   250 ps      260 ps
+Clock-port offset of the partition's timing view    40 ps       25 ps
 =================================================== =========== =========
 
-The derivative's first top tree reached the partition clock pins at 310 to
-319 ps at SS.
+The tree builder balances the spine's registers against the partitions'
+mean arrival inside, and its depth changed from build to build, so the
+derivative's early tops reached the partition clock pins anywhere between
+256 and 358 ps at SS, and the partitions' registers up to 27 ps apart.
+Budgets that count from a partition's mean register arrival then moved
+with every build. The top therefore holds each partition clock pin at a
+target once its tree is built: the spine registers' mean late arrival at
+SS less a lead of 215 ps (``constraints/gmf_bank_clock.tcl``). Buffers
+ahead of a pin delay it to within 6 ps of the target, and a pin that the
+tree reaches after its target stops the flow. With its registers about
+210 ps inside its pin, each partition then runs about 5 ps ahead of the
+spine's mean in every build.
+
+The lead is a balance of two limits. The block's port reference is the
+register nearest the mean arrival of every register, the partitions'
+included, so partitions that run after the spine move it later, and the
+dispatch inputs, whose window is held on both sides, lose setup. The
+response lanes beside the north copies take the copies' data with almost
+no wire, so partitions that run early cost them hold. At leads of 175 to
+195 ps flat timing missed the dispatch inputs' setup by 7 to 8 ps, so the
+lead keeps the partitions ahead of the spine, and the top's last hold
+repair takes the partitions' own early delays 10% short, in place of the
+SDC's 5%, to keep the lanes' hold (``runs/release_2.2.rst``).
 
 Budgets
 ~~~~~~~
@@ -789,8 +810,12 @@ SRAM power, IR drop shares, utilisation, channels, aspect, layers, SLVT
 share and spare cells are as at eight banks. The block holds 64
 ``fakeram_256x128``, 16 ``fakeram_256x64`` and 2 ``fakeram7_256x32``
 at eight banks and half the partition SRAMs at four: 192 + 24 + 3 =
-219 mW. The partition's port budgets are derived from the derivative's
-top as at eight banks and kept in the partition's constraints.
+219 mW. The partition's port budgets count from its mean register
+arrival, which the clock target holds at a fixed offset from the spine's
+registers, so what the top delivers depends on the spine's own paths
+alone. They are the eight-bank figures but for the request and the write
+bus of the far copies (``doc/integration.rst``), and they are kept in the
+partition's constraints.
 
 RTL freeze
 ----------
