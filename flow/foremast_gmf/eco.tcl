@@ -30,10 +30,10 @@ set standing [flow_eco_open_rows]
 repair_design
 
 # Take the partitions' early delays shorter for hold
-# Where the partition clock pins are held to a target, the budget table
-# may ask a deeper early derate of the partitions' own arcs for the trim
-# and the hold repairs below, so that the response lanes beside a copy,
-# which take its data with almost no wire, keep that much more hold.
+# Where the partition clock pins are held to a target, the target may ask
+# a deeper early derate of the partitions' own arcs for the trim and the
+# hold repairs below, so that the response lanes beside a copy, which take
+# its data with almost no wire, keep that much more hold.
 source constraints/gmf_bank_clock.tcl
 set clock_target [gmf_bank_clock_target [flow_bank_master]]
 set partitions [get_cells -filter "ref_name == [flow_bank_master]" *]
@@ -91,6 +91,8 @@ set_input_delay {*}$::outside_early -min 0 $clock_inputs
 # The repair above passes by an input that the flat reference leaves no
 # room for, which then keeps sign-off's hold with 4 ps in hand.
 flow_hook_repair_hold 4
+
+# Give the partitions the SDC's early derate again
 if {[dict exists $clock_target hold_derate]} {
   set_timing_derate -early 0.95 -cell_delay $partitions
 }
