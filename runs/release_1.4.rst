@@ -184,3 +184,24 @@ With the former SDC the same patched layout reads +214.5 ps from a
 partition SRAM at func SS and the same block figures (run flat-8-old), so
 the derate costs those paths 10.9 ps and leaves the block's worst paths
 as they were.
+
+Release run of release 1.4
+--------------------------
+
+Run rel14 is ``make signoff SIGNOFF_RELEASE=1`` on a clean checkout of
+commit dc9de2f, whose inputs equal those of release 1.4's commit 1109c6b
+(the commits between them add records), from 10:47 to 13:51::
+
+  signoff: done  gmf_bank (263 s): SIGNOFF PASS gmf_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  signoff: done  foremast_gmf (3319 s): SIGNOFF PASS foremast_gmf: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  signoff: done  foremast_gmf_eco (4096 s): SIGNOFF PASS foremast_gmf_eco: 31 passed; not applicable: lock, antenna, rebuilt
+  budgets: pass  func SS all 72 groups inside the partition's budgets
+  signoff: PASS  every level and check at 13:51:20
+
+Every level ran with the release bars, and each record check passed
+against signoff-14's figures. The lock check reads not applicable in the
+checkout's folder, which has no locked copies beside it. The ECO stage
+found the rebuilt base equal to release 1.2's digests, and the ECO's
+final DEF, netlist and GDS equal ``release_1.4.sha256``. All 22 steps
+passed, the hand-off views included, and the figures of the table above
+came out the same.
