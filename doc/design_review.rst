@@ -11,8 +11,8 @@ are faults that the flow and sign-off runs found later. Rows E1 to E5 are
 faults found in the plan of releases 1.2 and 1.3 (spare cells and a
 change in metal alone), and rows D1 to D3 in the plan of the four-bank
 derivative (release 2.0), whose fixes the plan took before the work. Rows
-F1 to F4 are faults found in releases 1.3 and 2.0 against the statement of
-work, fixed in releases 1.4 and 2.1.
+F1 to F5 are faults found in releases 1.3, 2.0 and 2.1 against the
+statement of work, fixed in releases 1.4, 2.1 and 2.2.
 
 The last two columns name the test or run that covers each row and its
 result as recorded in ``runs/``. The testbench runs (workload, hazards,
@@ -651,6 +651,23 @@ recorded run shows its fix.
      - Closed. The check fails on the four-bank partition's routed layout
        before its ECO stage (hold -21.6 ps at SS) and passes on every
        final layout (``release_1.4.rst``).
+   * - F5
+     - The derivative's port budgets were taken from one build of its top,
+       whose tree reached the partition clock pins at 256 to 358 ps over
+       the builds and up to 27 ps apart within one, so each rebuild moved
+       a group out of its budget: the request maximum of ``g_bank[0]`` in
+       release 2.0, the response minimum of ``g_bank[0]`` and
+       ``g_bank[2]`` in release 2.1.
+     - High
+     - The tree stage holds every partition clock pin at the spine
+       registers' mean arrival at SS less 215 ps, and the last hold repair
+       takes the partitions' early arcs with a 0.90 derate, so that the
+       response lanes beside the north copies keep their hold
+       (``constraints/gmf_bank_clock.tcl``).
+     - The project's budget check and flat timing on the derivative's top
+     - Closed. All 36 groups hold in both modes at SS and FF, and flat
+       timing passes, with sign-off's parasitics (run rel22,
+       ``release_2.2.rst``).
 
 The first pass also held these points on paper, and the runs have since
 checked them. The bank map is free of conflicts at eight, six and four

@@ -154,6 +154,23 @@ signoff-14 (top)          top         sign-off  +8.9   0      +7.6   0        0 
 signoff-14 (ECO top)      ECO top     sign-off  +9.0   0      +7.6   0        0     9,341 um2
 signoff-14 (flat, ECO)    flat (ECO)  final     +20.5  0      +5.4   \-       \-    \-
 flat-8-old                flat (ECO)  final     +20.5  0      +14.6  \-       \-    \-
+n4-lead-1                 top_n4      final     +3.7   0      +7.4   0        0     8,319 um2
+n4-lead-2                 top_n4      final     +9.2   0      +8.4   0        0     8,410 um2
+n4-lead-2 (flat)          flat (n4)   final     +6.0   0      -0.4   \-       \-    \-
+n4-lead-3                 top_n4      final     +14.5  0      +6.9   0        0     8,362 um2
+n4-lead-3 (flat)          flat (n4)   final     -6.9   -10.9  +7.0   \-       \-    \-
+n4-lead-4 (flat)          flat (n4)   final     -7.8   -13.8  +8.4   \-       \-    \-
+n4-lead-5 (flat)          flat (n4)   final     -7.3   -8.3   +8.2   \-       \-    \-
+n4-lead-6                 top_n4      final     -2.0   -2.0   +6.9   0        0     8,326 um2
+n4-lead-8                 top_n4      final     +13.1  0      +7.7   0        0     8,543 um2
+n4-lead-8 (flat)          flat (n4)   final     +14.2  0      +7.7   \-       \-    \-
+rel14 (partition)         gmf_bank    sign-off  +40.3  0      +8.7   0        0     1,925 um2
+rel14 (top)               top         sign-off  +8.9   0      +7.6   0        0     9,341 um2
+rel14 (ECO top)           ECO top     sign-off  +9.0   0      +7.6   0        0     9,341 um2
+rel14 (flat, ECO)         flat (ECO)  final     +20.5  0      +5.4   \-       \-    \-
+rel22 (partition)         gmf_bank_n4 sign-off  +30.0  0      +6.2   0        0     2,245 um2
+rel22 (top)               top_n4      sign-off  +7.1   0      +5.8   0        0     8,149 um2
+rel22 (flat)              flat (n4)   final     +13.6  0      +5.5   \-       \-    \-
 ========================= =========== ========= ====== ====== ====== ======== ===== ===========
 
 The runs from top-checks-3 to top-checks-4 are no whole ``make
@@ -383,6 +400,22 @@ commit 4ffe6c4 with an empty HOME: 35 of 35 steps passed in 47 minutes,
 and its build equals the DEFs and netlists of ``release_1.4.sha256`` and
 ``release_2.1.sha256``.
 
+Runs n4-lead-1 to n4-lead-8 are the derivative's top with its partition
+clock pins held to a target, in the working build, from commit 8a6e57a's
+scripts with the lead and settings of each row (``release_2.2.rst``);
+their flat rows are the project's flat timing with the flow's extraction.
+n4-lead-1 and n4-lead-5 share one layout, and so do n4-lead-2 and
+n4-lead-4; in the first of each pair the chain nets bore their buffers'
+names, which cost them their parasitics in flat timing. Run n4-lead-7
+stopped in its tree stage, and run n4-lead-8 is the layout of commit
+8a6e57a.
+Run rel14 is release 1.4's ``make signoff SIGNOFF_RELEASE=1`` on a clean
+checkout of commit dc9de2f (``release_1.4.rst``).
+Run rel22 is release 2.2's ``make signoff PRODUCT=foremast_gmf_n4
+SIGNOFF_RECORD=1`` on a clean checkout of commit fb7e424, whose layouts
+equal run n4-lead-8's, and run equiv-22 is ``make PRODUCT=foremast_gmf_n4
+equiv`` on the working build with those layouts (``release_2.2.rst``).
+
 Records
 -------
 
@@ -400,3 +433,5 @@ Records
 - ``release_1.4.rst``: the port registers cleared as the reset takes
   effect, the flat SRAM derate, the utilisation floor and the CI slack
   check, releases 1.4 and 2.1
+- ``release_2.2.rst``: the derivative's partition clock pins held to a
+  target, release 2.2

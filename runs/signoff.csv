@@ -55,19 +55,19 @@ foremast_gmf_n4,bench_random64_beats_per_cycle,1
 foremast_gmf_n4,bench_random64_padded_beats,44544
 foremast_gmf_n4,bench_random64_slices_per_cycle,0.2689
 foremast_gmf_n4,bench_slices_per_cycle,1
-foremast_gmf_n4,cell_area_um2,8001.34
+foremast_gmf_n4,cell_area_um2,8149.26
 foremast_gmf_n4,core_area_um2,114498
 foremast_gmf_n4,die_area_um2,305067
 foremast_gmf_n4,excepted_endpoints,220
 foremast_gmf_n4,exceptions,28
-foremast_gmf_n4,hold_slack_ns,0.006702
+foremast_gmf_n4,hold_slack_ns,0.005765
 foremast_gmf_n4,max_delays_ns,8.571
 foremast_gmf_n4,period_ns,0.714
-foremast_gmf_n4,power_mw,881.635
-foremast_gmf_n4,setup_slack_ns,0.010025
+foremast_gmf_n4,power_mw,882.204
+foremast_gmf_n4,setup_slack_ns,0.007127
 foremast_gmf_n4,synth_cells,32013
-foremast_gmf_n4,timed_endpoints,54354
-foremast_gmf_n4,wire_length_um,1.35957e+06
+foremast_gmf_n4,timed_endpoints,54350
+foremast_gmf_n4,wire_length_um,1.36038e+06
 gmf_bank,cell_area_um2,1925.22
 gmf_bank,core_area_um2,20576.1
 gmf_bank,die_area_um2,23813.2
