@@ -415,6 +415,9 @@ Run rel22 is release 2.2's ``make signoff PRODUCT=foremast_gmf_n4
 SIGNOFF_RECORD=1`` on a clean checkout of commit fb7e424, whose layouts
 equal run n4-lead-8's, and run equiv-22 is ``make PRODUCT=foremast_gmf_n4
 equiv`` on the working build with those layouts (``release_2.2.rst``).
+Run ci-15 is ``.ci/run`` on a clean checkout of commit f2afca7 with an
+empty HOME: 35 of 35 steps passed in 58 minutes, and its build equals the
+DEFs and netlists of ``release_1.4.sha256`` and ``release_2.2.sha256``.
 
 Records
 -------

@@ -74,12 +74,12 @@ which wrote the records. Each level's lock check reads not applicable in
 the checkout's folder, which has no locked copies beside it; `signoff
 lock` passes in the project (5 files).
 
-A run of `.ci/run` on a clean checkout of commit 4ffe6c4 with an empty
-HOME (run ci-14) passed 35 of 35 steps in 47 minutes, over CI's
+A run of `.ci/run` on a clean checkout of commit f2afca7 with an empty
+HOME (run ci-15) passed 35 of 35 steps in 58 minutes, over CI's
 30-minute aim; among them the slack check on the five final layouts, the
 floorplan selftest with its utilisation floor, the ECO's flow and the
 equivalence of every final netlist. Its clean build equals the DEFs and
-netlists of `runs/release_1.4.sha256` and `runs/release_2.1.sha256` (CI
+netlists of `runs/release_1.4.sha256` and `runs/release_2.2.sha256` (CI
 draws no GDS of the derivative, and the GDS digests were not compared).
 
 Release 1.0.1 has the layouts of runs rel6 and rel7 byte for byte.
@@ -229,8 +229,8 @@ each group by a few picoseconds between builds, and the budget check has
 passed on three layouts with a target (runs n4-lead-1 and n4-lead-2 at
 leads of 195 and 185 ps, whose flat reading lost the chain nets'
 parasitics, and n4-lead-8, which rel22 rebuilt byte for byte); the four-set partition's SRAM inputs need 12 ps more hold in
-the flow than sign-off's extraction shows it; CI takes 47 minutes (run
-ci-14), over its 30-minute aim; the derivative's top pin order is not
+the flow than sign-off's extraction shows it; CI takes 58 minutes (run
+ci-15), over its 30-minute aim; the derivative's top pin order is not
 kept in `doc/pins/`; and two top mutants survive (a clock gate's test
 enable and `head_free` stuck at 1, which the partition's bench catches).
 
